@@ -1,0 +1,163 @@
+Ostrich-RWE interface
+=====================
+
+This is what a user sees at the pins and in the registers. It is written to
+be verified against. Numbers are given in the arithmetic note where they are
+part of the computation.
+
+Ports
+-----
+
+Every stream uses valid/ready. A transfer happens at a rising edge of its clock
+when valid and ready are both high. A valid source holds its data until the
+transfer.
+
+================== ====== ======= ======== ===================================================
+Port               Dir    Width   Clock    Meaning
+================== ====== ======= ======== ===================================================
+clk_core           in     1                1.40 GHz engine clock
+rst_core_n         in     1                engine reset, active low, asynchronous assertion
+clk_cfg            in     1                200 MHz register port clock
+rst_cfg_n          in     1                register port reset, active low
+landmark_valid     in     1       clk_core keypoint beat valid
+landmark_ready     out    1       clk_core engine takes a beat
+landmark_data      in     32      clk_core {y, x}, each signed Q12.4
+landmark_last      in     1       clk_core last beat of the ROI
+landmark_class     in     2       clk_core ROI class, read on the ROI's first beat
+fetch_valid        out    1       clk_core request valid
+fetch_ready        in     1       clk_core memory takes the request
+fetch_data         out    64      clk_core footprint request (arithmetic note)
+pixel_valid        in     1       clk_core block valid
+pixel_ready        out    1       clk_core engine takes a block
+pixel_data         in     1024    clk_core 4x4 pixels, four 16-bit fields each
+quad_valid         out    1       clk_core quad valid
+quad_ready         in     1       clk_core tensor buffer takes the quad
+quad_data          out    128     clk_core four pixels of four INT8 channels
+quad_last          out    1       clk_core last quad of the ROI
+quad_flags         out    2       clk_core bit 0 scale above one, bit 1 degenerate fit
+cfg_req            in     1       clk_cfg  access request (four-phase)
+cfg_ack            out    1       clk_cfg  access done
+cfg_write          in     1       clk_cfg  1 for a write
+cfg_addr           in     8       clk_cfg  word address
+cfg_wdata          in     32      clk_cfg  write data
+cfg_rdata          out    32      clk_cfg  read data, valid while cfg_ack is high
+irq                out    1       clk_core interrupt, level, active high
+scan_en            in     1                scan shift enable, 0 in operation
+scan_in            in     9                scan chain inputs
+scan_out           out    9                scan chain outputs
+================== ====== ======= ======== ===================================================
+
+Every output comes from a flop. Every valid and ready output resets to 0, so no
+port takes a transfer while its logic is in reset.
+
+Landmarks
+---------
+
+An ROI is one to eight beats. The first beat's ``landmark_class`` selects the
+template class, and later beats' class is not read. Beat k is paired with
+template point k. ``landmark_last`` closes the ROI. If the eighth beat arrives
+without ``landmark_last``, the ROI closes with eight points, status bit
+PROTOCOL is set, and the following beats are taken and discarded up to and
+including the next beat with ``landmark_last``. The beat after that starts a new
+ROI.
+
+``landmark_ready`` may stay low while the solver is busy or a solved fit waits
+for the fetch unit. An ROI's beats need not be back to back.
+
+Fetch requests and pixel blocks
+-------------------------------
+
+Each tile gives exactly one request, in tile order, and the memory must return
+the request's ``width * height`` blocks in row-major order and in request
+order. The engine issues at most three tile requests ahead of the tile being
+read. ``pixel_ready`` is low while the slot that the next block belongs to is
+still being read, so blocks may wait at the port. Blocks outside the frame are
+the memory's to supply. Every bit of a returned block is stored except the upper
+four bits of each 16-bit field.
+
+Quads
+-----
+
+Each ROI yields exactly 3,136 quads (12,544 pixels) in the order of the
+arithmetic note, with ``quad_last`` on the last and the ROI's flags on every
+quad. ``quad_ready`` may be low for any time. The walker issues a quad only with
+a credit, so the engine never drops a quad and never stalls its pipeline.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_cfg``. The host raises ``cfg_req``
+with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The engine raises
+``cfg_ack``, with ``cfg_rdata`` valid for a read. The host drops ``cfg_req``, and
+the engine then drops ``cfg_ack``. The host raises ``cfg_req`` again only after
+``cfg_ack`` is low. An access takes about six ``clk_cfg`` cycles and three
+``clk_core`` cycles each way across the domain boundary.
+
+Register map
+------------
+
+Word addresses. Bits not named read as 0 and are not written. Addresses not
+listed read as 0, and writes to them are ignored.
+
+========= ============== ===== ======= ==============================================================
+Address   Name           Type  Reset   Content
+========= ============== ===== ======= ==============================================================
+0x00-0x1F TEMPLATE[n]    RW    none    pending template point n = class*8 + index: [15:0] u, [31:16] v, signed Q12.4
+0x20-0x23 MEAN[c]        RW    none    pending mean of channel c, [11:0]
+0x24-0x27 SCALE[c]       RW    none    pending scale of channel c, [15:0] signed Q8.8
+0x30      CONTROL        RW    0       [0] COMMIT: write 1 to request a commit; reads 1 until the commit is bound
+0x31      STATUS         W1C   0       [0] DONE, [1] SCALE, [2] DEGENERATE, [3] PROTOCOL, sticky
+0x32      IRQ_ENABLE     RW    0       [3:0] enables for the STATUS bits
+0x33      CROP_COUNT     RO    0       [15:0] ROIs whose last quad was taken, wrapping
+0x34      FIT_COUNT      RO    0       [15:0] fits solved, wrapping
+0x3F      ID             RO    const   0x52574501
+========= ============== ===== ======= ==============================================================
+
+Writes go to the pending set. A commit binds the whole pending set (templates
+and constants) at the first beat of the next ROI that arrives after it. That
+ROI's fit uses the new templates, and its quads use the new constants. Every
+earlier ROI, and one whose first beat was taken before the commit, uses the set
+bound before. Reads of TEMPLATE, MEAN and SCALE return the pending set. The
+pending and active sets have no reset and survive ``rst_core_n``, so they must be
+written and committed once after power-up. A second commit request before the
+first is bound changes nothing, since the pending set is copied whole.
+
+STATUS bits are set by events: DONE when a quad with ``quad_last`` is taken,
+SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a landmark
+framing error. Writing 1 clears a bit. An event in the same cycle as the clear
+wins. ``irq`` is high while any STATUS bit and its enable are both set.
+
+Collisions
+----------
+
+========================================================= =================================================================
+Case                                                      Outcome
+========================================================= =================================================================
+Register write during a fit or a crop                     Goes to the pending set; the fit and crop in progress are unchanged
+Commit while an ROI's beats are arriving                  Bound at the next ROI's first beat, not the current one
+Read and write of one bank word in one cycle              Never happens: a slot is filled only when it is not being read
+Register access while ``rst_core_n`` is low               Held: ``cfg_ack`` rises only after the core leaves reset
+Core reset while a read is in flight                      ``cfg_rdata`` is the word held when the core raised its acknowledge
+Register access while ``rst_cfg_n`` is low                Not seen: ``cfg_ack`` is 0 and the request is not registered
+Register-port reset during an access                      The access is done once or not at all, and ``cfg_ack`` is 0
+Ninth landmark beat without ``landmark_last``             PROTOCOL, and beats are discarded up to the next ``landmark_last``
+STATUS event and a W1C clear of that bit in one cycle     The bit stays set
+Backpressure on any stream                                Data waits; nothing is dropped or repeated
+========================================================= =================================================================
+
+Resets
+------
+
+``rst_core_n`` resets the whole ``clk_core`` domain: the solver, the fetch unit,
+the slot state, the walker, the lanes' valid bits, the output queue, status,
+control and counters. Beats, requests, blocks and quads in flight are lost. The
+pixel memory's return path, the landmark source and the tensor buffer must be
+reset in the same event, because a returned block carries no tag. Templates and
+constants, pending and active, keep their values. The reset asserts on the
+third ``clk_core`` edge after ``rst_core_n`` falls and releases on the fourth
+edge after it rises. The ready and valid outputs are 0 from then until the
+logic behind them takes traffic.
+
+``rst_cfg_n`` resets only the register port's ``clk_cfg`` side. An access in
+flight is abandoned, a core access already started completes inside the core,
+and ``cfg_ack`` is 0 after the reset.
