@@ -1,0 +1,68 @@
+Ostrich-RWE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. A second set of cases came
+from a later reading of the plan. Every fault below was fixed in the plan and
+the design, and the last column names the test or run that shows the fix
+holds. Runs of the testbench are named by their ``+test`` value.
+
+First review
+------------
+
+== ========================================================================= ======== ========================================================================== =====================================================
+#  Failing case                                                              Severity Fix                                                                        Covered by
+== ========================================================================= ======== ========================================================================== =====================================================
+1  A core reset alone during a crop leaves up to 98 requested blocks in      high     ``rst_core_n`` resets the whole ``clk_core`` interface domain, and the     bench ``core_reset`` (models reset with the engine,
+   flight. They return after the reset and fill the next ROI's tiles,                 memory's return path, landmark source and tensor buffer are reset in the   first crop after it checked, access in the first
+   shifted by 68 blocks from then on. A landmark reset after beat 3 turns              same event (interface note, Resets; integration notes)                    cycle after)
+   beats 4 to 8 into a new five-point ROI.
+2  The solver's clock gate opens only on an accepted beat, so a reset        high     Users of ``clock_gate`` OR the domain reset into the enable of every gate  four-state reset simulation (no control output
+   after beat 3 leaves the beat count and partial moments alive, and                  that clocks control state                                                  unknown after reset), gate-level runs from all ones,
+   status and ``irq`` behind the register gate stay unknown                                                                                                      bench ``core_reset``
+3  B1 summed four 12x17 products per channel in one stage: 48 rows, nine     high     B1 reduces to four rows, B2 finishes the reduction, the final add and the  placed timing at SS with the worst lane paths quoted
+   full-adder levels, about 780 ps against 714                                        rounding. No lane stage needs more than about seven full-adder levels      (runs/), SLVT share script on the final netlist
+4  The credit loop is 12 cycles at 9 stages against 12 credits, so one       high     Credit count and queue depth both equal the walker-to-output depth plus 3  bench ``workload`` (``crop_cycles``), bench
+   spare stage gives 12 quads every 13 cycles (3,397 cycles a crop)                   (``rwe_pkg::CREDITS``)                                                     ``backpressure`` (every quad checked once)
+5  With ``quad_ready`` registered at the pin, a quad taken at edge t is      medium   ``fetch_ready`` and ``quad_ready`` drive their stream's head register      bench ``backpressure`` (random ``quad_ready`` and
+   taken again at edge t+1, and ``fetch_ready`` repeats a request the                 directly                                                                   ``fetch_ready``, every quad and request counted)
+   same way
+6  Two tiles at scale 0.9 give 4x5 and 5x4 block footprints from one         medium   The request carries width and height in blocks (1 to 8), served in order,  bench memory model serves blocks from the request
+   origin, and a request with origin and count cannot give the row length             blocks returned in row-major order                                         fields alone, model footprint tests
+7  A fit at scale 2.7 asks for 12x12 blocks per tile, one across the Q12     medium   A request never exceeds 8x8 blocks. A flagged fit's request is clamped     bench ``flagged`` (flags, request sizes, cycle count)
+   range about 51 million cycles, and a slot holds only 64 blocks                     around the tile's center
+8  ``rst_core_n`` clears the core's read-data hold register while the        medium   The crossing's data flops take no reset. A read that overlaps a core       bench ``read_in_core_reset``, crossings check on the
+   clk_cfg side samples it, so a read returns a mixed word                            reset returns the value held when the core raised its acknowledge          final netlist
+9  Lanes, queue, solver and registers put about 8,800 um2 in the 13,755 um2  medium   The solver and configuration registers move into the band between the      per-region utilization from the floorplan check at
+   east half, 64% at start                                                            SRAM rows, with their pins on the north edge over the west half            placement
+10 A synchronous reset on all 10,000 flops adds about 7,000 cells and a      medium   Only control state takes the reset                                         first synthesis cell count (runs/), gate-level runs
+   gate in front of every datapath register                                                                                                                      from random starts
+11 With ``scan_en`` held at 1 in the flow's shift constraints, about 5,000   medium   The flow repairs with ``scan_en`` free, and sign-off's modes hold it by    sign-off hold in ``shift`` at FF
+   gated flops get no hold repair on their scan links                                 case analysis
+== ========================================================================= ======== ========================================================================== =====================================================
+
+The footprint bound was also corrected from 23 to 24 pixels, which is still at
+most 7x7 blocks.
+
+Second review
+-------------
+
+== ========================================================================= ======== ========================================================================== =====================================================
+#  Failing case                                                              Severity Fix                                                                        Covered by
+== ========================================================================= ======== ========================================================================== =====================================================
+12 No sign-off mode times the scan paths of gated registers: ``func`` holds  medium   A timing run of our own on the final extracted layout with ``scan_en``     own script ``scan-timing`` (open until the first
+   ``scan_en`` at 0 and ``shift`` passes no clock through the gates, so a             free at SS and FF, failing on any unclocked scan flop or shift-path        routed layout)
+   shift hold miss between two gated lane flops is never reported                     violation
+13 Templates and constants sit behind clock gates that the reset forces      high     Gates of unreset storage (templates, constants, read data) take no reset   bench ``core_reset`` (configuration not reloaded after
+   open, so a core reset writes the last write-data word into every point,            term, and that storage survives ``rst_core_n``                             the reset, second case's crops checked)
+   making every later ROI degenerate
+14 Reset assertion reaches control flops and gate enables asynchronously,   medium   Each synchronizer output passes two plain flops, so the reset asserts and   reset synchronizer unit test, sign-off timing of the
+   so one edge resets some flops and not others, and a closing ICG latch              releases on a clock edge and is timed                                      reset nets
+   can pass a short pulse
+15 Keypoints up to 2047.9 are legal, so a crop can cross x = 2048, where     medium   Positions carry one more integer bit (Q13.20) from the solver's             bench ``wrap2048``, model tests
+   Q12.20 wraps to -2048 and the whole tile is fetched from the wrong side            translation through walker, corners and footprint, sign-extended into
+                                                                                      the 16-bit block origin
+16 When a register write takes effect is undefined, and back-to-back ROIs    medium   Writes go to a pending set. A commit binds the whole set at the next ROI's  bench ``config_change``
+   leave no safe moment to change a channel's mean and scale                          first keypoint: its fit uses the new templates and its quads the new
+                                                                                      constants
+== ========================================================================= ======== ========================================================================== =====================================================

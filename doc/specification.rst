@@ -1,0 +1,235 @@
+Ostrich-RWE specification
+=========================
+
+Ostrich-RWE is the ROI warp engine of the vision SoC's NPU. It crops faces and
+license plates out of camera frames into normalized INT8 tensors. For each
+region of interest (ROI) it takes up to eight keypoints, fits a similarity
+transform against one of four class templates, and walks a 112x112 output crop
+through that transform. Source pixels arrive from NPU local memory as 4x4
+blocks and are held in a banked window buffer of sixteen SRAMs. A crossbar
+steers bank words to the gather lanes, which interpolate bilinearly and
+normalize each channel.
+
+The block is one flat hard macro, ``ostrich_rwe``, in ASAP7, closed at
+1.40 GHz at SS, 0.63 V, 100 C.
+
+The numbers of the computation are defined in *Ostrich-RWE arithmetic*. What is
+seen at the pins and in the registers is in *Ostrich-RWE interface*. The unit
+contracts and pipeline edges are in *Ostrich-RWE units*. The reference model
+(``model/rwe_model.py``) implements the arithmetic note exactly.
+
+Targets
+-------
+
+=================================== ============================================
+Target                              Value
+=================================== ============================================
+``clk_core``                        1.40 GHz (714 ps), setup uncertainty 21 ps, hold 8 ps
+``clk_cfg``                         200 MHz, asynchronous, register port only
+Modes                               ``func``, and ``shift`` at 100 MHz
+Corners                             setup at SS with 5% OCV and 10% on the SRAMs, hold at SS, TT and FF
+Clock tree                          insertion delay at most 380 ps, skew at most 60 ps, every ``clk_core`` flop and SRAM clock pin
+Port budgets                        pixels 320 ps, landmarks 360 ps, quads 285 ps, fetch 320 ps, register port 2.5 ns
+Vt                                  SLVT at most 25% of cells, LVT unrestricted
+Utilization                         60% at start
+Routing                             signals on M1 to M7
+Static IR drop                      at most 3% per rail, each SRAM at 2.5 mW
+Throughput                          12,544 / LANES cycles per crop, plus at most 64 in steady state
+Latency                             walker register to tensor output register at most 11 cycles
+=================================== ============================================
+
+Clocks, modes and resets
+------------------------
+
+``clk_core`` clocks everything but the clk_cfg side of the register port. It
+shares its source with the ISP's 350 MHz pixel clock, and no port is on a
+divided clock. ``clk_cfg`` clocks only the host side of the four-phase register
+handshake.
+
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case analysis.
+In ``func`` it is 0. The flow repairs timing with ``scan_en`` left free,
+because the timer passes no clock through an ICG whose test enable is held
+at 1, and the scan paths of gated registers would otherwise get no hold repair.
+
+Each reset is asserted asynchronously into a two-stage synchronizer in its own
+domain and then passes two plain flops, so the synchronous reset both asserts
+and releases on a clock edge. Only control state takes the reset: valid bits,
+pointers, counters, slot and solver state, status, and the port valid and
+ready flops. ASAP7 scan flops have no asynchronous reset, and a reset on the
+datapath would add a gate in front of about 7,000 flops. The ``clock_gate``
+wrapper's users OR the domain reset into the enable of gates that clock
+control state. Gates that clock only unreset storage (templates, constants,
+read data) take their load enable alone, so a reset never writes them.
+
+``rst_core_n`` resets the whole ``clk_core`` interface domain. The pixel
+memory's return path, the landmark source and the tensor buffer are reset in
+the same event, because returned blocks and beats carry no tag.
+
+Data flow
+---------
+
+The landmark solver accumulates exact integer moments at one beat per cycle
+and then solves the fit sequentially with a normalized 24-bit reciprocal. It
+solves ROI n+1 while ROI n is warped. The fetch unit takes the fit, walks the
+ROI's 49 tiles, and requests each tile's footprint (its bounding box in 4x4
+blocks, at most 8x8) up to three tiles ahead of the tile being read. The
+window buffer fills tile k into slot k mod 2 of the sixteen banks. Bank
+(i, j) holds the pixels with x mod 4 = i and y mod 4 = j, so the sixteen taps
+of a quad read each bank at most once. The walker steps the four pixel
+positions of each quad in Q13.20 and issues one quad per cycle while it holds a
+credit. Sixteen address generators turn the quad's 4x4 window into bank
+addresses. The crossbar steers the read words to the lanes, which interpolate
+and normalize, and the output queue presents the quads on the tensor port.
+
+Throughput
+----------
+
+A 16x16 output tile is 64 quads, so 64 cycles at four lanes. At scale one or
+less the tile's footprint spans at most 15 * sqrt(2) + 1 = 22.2 source pixels
+on each axis, which touches at most 24 pixels and so at most 7x7 = 49 blocks.
+The next tile's fill at one block per cycle therefore fits in the current
+tile's 64 read cycles with 15 to spare, and the walker goes from tile to tile
+without a bubble. The fit of the next ROI and the first tile's fetch overlap
+the current crop. A crop then takes 3,136 cycles in steady state at four lanes,
+and the goal allows 64 more.
+
+A quad's taps lie inside the 4x4 window that starts at floor(center) - 1 on each
+axis while |a| + |b| <= 2, which every fit of scale one or less meets
+(|a| + |b| <= sqrt(2)). A flagged fit (scale above one) is clamped to 8x8
+blocks around the tile's center, so a flagged tile costs at most 64 fill
+cycles.
+
+Pipeline
+--------
+
+===== ===== ======================================================= =====================
+Edge  Stage Content                                                 Placed
+===== ===== ======================================================= =====================
+0     W     walker registers: pixel positions and window origin    center of the SRAM field
+1     A     bank read addresses, tap selects and weights            pin channels, lanes
+2     M     SRAM samples its read address                           SRAM
+3     R     read data registers, 16 x 48 bits                       pin channels
+4     X     crossbar output registered at each lane                 lanes
+5     B1    four weighted products per channel reduced to four rows lanes
+6     B2    reduced to two rows, final add and rounding             lanes
+7     N1    product with the channel scale                          lanes
+8     N2    rounding and saturation                                 lanes
+9     O     tensor output register (queue head)                     east edge
+===== ===== ======================================================= =====================
+
+The walker register to the tensor output register takes 9 cycles without
+backpressure, against a limit of 11, because the tensor buffer reserves write
+slots at that offset. The two spare stages are kept for timing fixes. At two
+lanes a quad is assembled over two cycles and the latency is 10.
+
+The pipeline never stalls. The walker issues a quad only when it holds a
+credit. A credit returns when a quad is taken at the output, one register
+later. The credit loop is the walker-to-output depth plus 3 cycles (issue, the
+9 stages, the transfer, the return register and reuse), so the credit count
+and the queue depth are both ``WALK_DEPTH + 3`` = 12. A stage added for timing
+raises both, keeps the full rate, and leaves no backlog after a stall.
+
+Timing budget
+-------------
+
+At SS in LVT a full-adder level costs about 59 ps. With 714 ps, 21 ps of
+uncertainty, 5% derate and a flop's clock-to-output and setup, about 7
+full-adder levels fit in one stage, so no lane stage needs more and SLVT is
+only margin. B1 therefore reduces the 48 partial-product rows of each channel
+to four rows only, and B2 finishes. The walker's add-and-reload and the moment
+accumulators are single-cycle loops by architecture, each one adder of at most
+40 bits and a 2:1 mux, with the loop register driving only the loop and a few
+copy registers. The walker's fanout to sixteen address generators and the tap
+selects goes through those copies.
+
+The ready inputs ``fetch_ready`` and ``quad_ready`` drive their stream's head
+register directly, since a registered ready would repeat a transfer. Their
+budgets (320 ps and 285 ps of input delay) leave about 400 ps for that logic.
+Every other input and every output is registered at the pins.
+
+Memories
+--------
+
+The window buffer holds sixteen ``fakeregfile_128x64`` macros (one read port,
+one write port, 8.36 x 33.6 um, all signal pins on the left edge in M4, typical
+Liberty only, 218 ps read access, 50 ps setup and hold). The address is
+{slot, block row[2:0], block column[2:0]}, so a slot is 8x8 blocks (32x32
+pixels) and the two slots fill and read in turn. Both clocks of each macro are
+``clk_core``, ``wmask_in`` is tied high and the upper 16 data bits low. The fill
+never writes a slot while it is being read, so a read and a write never meet on
+one address. The project writes its own macro model, since the kit's has other
+port names.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle sized as (cell area with scan + macro area)
+/ 0.60. The estimate is 12,000 um2 of cells and 4,494 um2 of macros, a core of
+about 210 x 131 um. The outline is fixed at RTL freeze.
+
+* The SRAMs sit in two rows of eight along the north and south edges of the west
+  half, flush with the core edge. Each row forms four facing pairs (one
+  mirrored), so that each pair's pins face a shared vertical channel of about
+  8 um, which holds the bank's address, write data and read data registers
+  and the hold buffers in front of the pins. A row is 8 x 8.36 + 4 x 8 = 99 um
+  long, inside the west half's 105 um.
+* The band between the rows (about 64 um) holds the pixel input register and
+  the fetch unit at the west edge, then the walker, address generators and
+  crossbar toward the center. The landmark solver and configuration registers
+  take the band's north part.
+* The lanes fill the east half, and the output queue lies along the east edge.
+  With the solver and registers in the band, both halves start at 50 to 56% of
+  their free area, against about 64% in the east half had they gone there.
+* Pins follow the data flow. About 1,100 west pins (pixel and fetch) go on M4
+  and M6, the quad pins on the east edge, the landmark, register port and
+  interrupt pins on the north edge over the west half on M5 and M7, and
+  ``clk_core`` at the center of the south edge.
+* Signals route on M1 to M7. M5 and above cross the SRAMs, whose obstructions
+  cover M1 to M4.
+
+Clock tree
+----------
+
+From the south-center pin the farthest sink is about 240 um away. The tree is a
+buffered trunk on M6 and M7 with a double-width, double-spacing rule, LVT clock
+buffers, and the 32 SRAM clock pins (25 fF each) hung on the register tree with
+their own leaf buffers. The budget at SS is about 150 ps of trunk, 100 ps of
+branch and 80 ps of leaf, against the 380 ps cap. Clock gates (ICGx1, test
+enable on ``scan_en``) sit at the solver, the configuration registers, the
+fetch unit and each lane's stage groups, each placed beside its registers.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps and an M8/M9 mesh whose M9 straps are the
+block's power pins. M5 straps over the SRAMs reach their M4 supply stripes.
+Static IR drop must stay within 3% per rail at the workload's power, with each
+SRAM taken at 2.5 mW on top of its Liberty power (40 mW for the sixteen).
+
+Test
+----
+
+Flops become SDFH scan flops after the floorplan and are stitched by location
+after the first global placement, in eight chains on ``clk_core`` (about 1,250
+flops each) and one on ``clk_cfg`` (index 8). Chains invert, because SDFH has
+only QN. Synchronizer and reset-synchronizer flops stay out of the chains, so no
+chain ends on a synchronizer stage. A scan shift simulation flushes every chain.
+
+Vt
+--
+
+Synthesis maps to LVT. SLVT enters only through a slack-driven swap after
+placement and routing, planned at no more than 20% of cells against the 25%
+limit. A project script counts the share on the final netlist.
+
+Verification
+------------
+
+The reference model defines every rounding, wrap and flag. The self-checking
+testbench (``tb/``) is written from this specification and the interface note,
+not from the RTL. It runs in Verilator and in the simulator, at most twelve runs
+under 40 s together. The workload run prints ``FIGURE crop_cycles N`` and
+``FIGURE lanes N`` and gives the activity for power. The other runs cover
+backpressure on every port, each reset alone in mid-traffic with an access in
+the first cycle after it ends, register writes during a crop, flagged fits and
+protocol errors.
