@@ -65,7 +65,7 @@ with ``a``, ``b`` in Q12.20 (32 bits) and ``tx``, ``ty`` in Q13.20 (33 bits).
    ``e = L - 24``. The 24-bit mantissa is ``Dt = floor(D / 2^e)`` when
    ``e >= 0`` and ``D * 2^-e`` when ``e < 0``, so ``2^23 <= Dt < 2^24``. The
    reciprocal is ``Rc = floor(2^47 / Dt)``, a 25-bit value in
-   ``(2^23, 2^24]``.
+   ``[2^23, 2^24]``.
 4. ``a = floor((Na*Rc + 2^(26+e)) / 2^(27+e))`` and
    ``b = floor((Nb*Rc + 2^(26+e)) / 2^(27+e))`` (half up), each then saturated
    to 32 bits. The shift ``27 + e`` lies between 4 and 41.
@@ -163,7 +163,10 @@ for ``dx, dy`` in {0, 1}. A tap that lies outside the window therefore returns t
 window pixel of the same bank, and a window pixel outside the slot's footprint
 returns the slot word at the wrapped address. The model keeps the contents of
 every bank word, so these cases are defined. For a fit of scale one or less every
-tap lies inside both the window and the footprint.
+tap lies inside both the window and the footprint. A flagged fit may read words
+written by an earlier fill of the slot, but only from fills that completed,
+so a flagged fit in the first two tiles after a core reset is not predicted by
+the model.
 
 Interpolation
 -------------

@@ -120,7 +120,9 @@ earlier ROI, and one whose first beat was taken before the commit, uses the set
 bound before. Reads of TEMPLATE, MEAN and SCALE return the pending set. The
 pending and active sets have no reset and survive ``rst_core_n``, so they must be
 written and committed once after power-up. A second commit request before the
-first is bound changes nothing, since the pending set is copied whole.
+first is bound changes nothing, since the pending set is copied whole. Writing 0
+to COMMIT has no effect. A core reset clears a commit that is not yet bound,
+though both sets keep their contents.
 
 STATUS bits are set by events: DONE when a quad with ``quad_last`` is taken,
 SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a landmark
@@ -140,7 +142,7 @@ Register access while ``rst_core_n`` is low               Held: ``cfg_ack`` rise
 Core reset while a read is in flight                      ``cfg_rdata`` is the word held when the core raised its acknowledge
 Register access while ``rst_cfg_n`` is low                Not seen: ``cfg_ack`` is 0 and the request is not registered
 Register-port reset during an access                      The access is done once or not at all, and ``cfg_ack`` is 0
-Ninth landmark beat without ``landmark_last``             PROTOCOL, and beats are discarded up to the next ``landmark_last``
+Eighth landmark beat without ``landmark_last``            PROTOCOL, and beats are discarded up to the next ``landmark_last``
 STATUS event and a W1C clear of that bit in one cycle     The bit stays set
 Backpressure on any stream                                Data waits; nothing is dropped or repeated
 ========================================================= =================================================================
