@@ -1,0 +1,167 @@
+// Quad assembly and the credit-bounded queue behind the tensor output register.
+module output_queue
+  import rwe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         issue,
+  input  logic         issue_last,
+  input  logic [1:0]   issue_flags,
+  input  logic         issue_half,
+  input  logic [31:0]  lane_pixel [LANES],
+  output logic         quad_valid,
+  input  logic         quad_ready,
+  output logic [127:0] quad_data,
+  output logic         quad_last,
+  output logic [1:0]   quad_flags,
+  output logic         credit_return,
+  output logic         event_done
+);
+
+  localparam int STAGES = 8;                  // issue to the lanes' N2 register
+  localparam int DEPTH = CREDITS - 1;         // entries behind the head
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // ISSUE PIPELINE
+  logic [STAGES:1] issued;
+  logic [STAGES:1] last;
+  logic [1:0]      flags [STAGES:1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued <= '0;
+    end else begin
+      issued <= {issued[STAGES-1:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last <= {last[STAGES-1:1], issue_last};
+    flags[1] <= issue_flags;
+    for (int stage = 2; stage <= STAGES; stage++) begin
+      flags[stage] <= flags[stage-1];
+    end
+  end
+
+  // QUAD ASSEMBLY
+  logic         entry_valid;
+  logic [127:0] entry_data;
+
+  if (LANES == 4) begin : g_whole
+    assign entry_valid = issued[STAGES];
+    assign entry_data = {lane_pixel[3], lane_pixel[2], lane_pixel[1], lane_pixel[0]};
+
+    assert property (@(posedge clk) disable iff (reset) issue |-> !issue_half);
+  end else begin : g_halves
+    logic [STAGES:1] half;
+    logic [63:0]     first_half;              // pixels 0 and 1
+
+    always_ff @(posedge clk) begin
+      half <= {half[STAGES-1:1], issue_half};
+    end
+
+    always_ff @(posedge clk) begin
+      if (issued[STAGES] & ~half[STAGES]) begin
+        first_half <= {lane_pixel[1], lane_pixel[0]};
+      end
+    end
+
+    assign entry_valid = issued[STAGES] & half[STAGES];
+    assign entry_data = {lane_pixel[1], lane_pixel[0], first_half};
+  end
+
+  // QUEUE
+  // Every arriving quad is written at the write pointer, whether or not it
+  // also goes straight to the head, so that quad_ready reaches only the head,
+  // the pointers and the count.
+  logic [127:0]            entry_quad [DEPTH];
+  logic                    entry_last [DEPTH];
+  logic [1:0]              entry_flags [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    transfer;
+  logic                    head_open;
+  logic                    buffered;
+  logic                    bypass;
+  logic                    pop;
+  logic                    push;
+
+  assign transfer = quad_valid & quad_ready;
+  assign head_open = ~quad_valid | quad_ready;
+  assign buffered = count != '0;
+  assign bypass = head_open & ~buffered;
+  assign pop = head_open & buffered;
+  assign push = entry_valid & ~bypass;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (entry_valid && write_pointer == POINTER_BITS'(entry)) begin
+        entry_quad[entry] <= entry_data;
+        entry_last[entry] <= last[STAGES];
+        entry_flags[entry] <= flags[STAGES];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // HEAD
+  logic head_load;
+
+  assign head_load = head_open & (buffered | entry_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quad_valid <= 1'b0;
+    end else if (head_open) begin
+      quad_valid <= buffered | entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quad_last <= 1'b0;
+      quad_flags <= '0;
+    end else if (head_load) begin
+      quad_last <= buffered ? entry_last[read_pointer] : last[STAGES];
+      quad_flags <= buffered ? entry_flags[read_pointer] : flags[STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      quad_data <= buffered ? entry_quad[read_pointer] : entry_data;
+    end
+  end
+
+  // CREDITS AND EVENTS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_return <= 1'b0;
+      event_done <= 1'b0;
+    end else begin
+      credit_return <= transfer;
+      event_done <= transfer & quad_last;
+    end
+  end
+
+  // The walker's credits bound the quads in flight, so the queue never fills.
+  assert property (@(posedge clk) disable iff (reset) entry_valid |-> count < COUNT_BITS'(DEPTH));
+
+endmodule
