@@ -52,6 +52,7 @@ module fetch_unit
   logic       column_last;
   logic       roi_last;
   logic       pending_valid;
+  logic       queue;
   logic       load;
 
   assign column_last = tile_column == 3'(TILES_PER_SIDE - 1);
@@ -75,10 +76,14 @@ module fetch_unit
         CORNER_DOWN: phase <= CORNER_FAR;
         CORNER_FAR: phase <= ADVANCE;
         ADVANCE: phase <= SPAN;
-        SPAN: phase <= CLAMP;
+        SPAN: begin
+          if (~pending_valid) begin
+            phase <= CLAMP;
+          end
+        end
         CLAMP: phase <= HOLD;
         HOLD: begin
-          if (~pending_valid) begin
+          if (queue) begin
             phase <= roi_last ? IDLE : CORNER_RIGHT;
             tile_column <= column_last ? 3'd0 : tile_column + 3'd1;
             if (column_last) begin
@@ -272,12 +277,15 @@ module fetch_unit
   end
 
   // REQUEST HEAD
-  // fetch_ready goes straight to the head, because a registered ready would
-  // repeat a transfer.
+  // A request is queued into the pending register, which counts it against
+  // the three tiles ahead and pushes the fill and tile queues. The head takes
+  // it from there. fetch_ready reaches only the head and the pending valid,
+  // because a registered ready would repeat a transfer.
   logic [1:0]  outstanding;
   logic [39:0] request;
 
-  assign load = pending_valid & (~fetch_valid | fetch_ready) & (outstanding < 2'(TILES_AHEAD));
+  assign queue = (phase == HOLD) & (outstanding < 2'(TILES_AHEAD));
+  assign load = pending_valid & (~fetch_valid | fetch_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -285,9 +293,9 @@ module fetch_unit
       fetch_valid <= 1'b0;
       outstanding <= '0;
     end else begin
-      pending_valid <= (phase == CLAMP) | (pending_valid & ~load);
+      pending_valid <= queue | (pending_valid & ~load);
       fetch_valid <= load | (fetch_valid & ~fetch_ready);
-      outstanding <= outstanding + 2'(load) - 2'(tile_release);
+      outstanding <= outstanding + 2'(queue) - 2'(tile_release);
     end
   end
 
@@ -300,7 +308,7 @@ module fetch_unit
   assign fetch_data = {24'h000000, request};
 
   // FILL QUEUE
-  // Both queues shift toward entry 0, which is the head. A request is loaded
+  // Both queues shift toward entry 0, which is the head. A request is queued
   // only while fewer than three tiles are outstanding, so neither queue can
   // overflow.
   logic [QUEUE_DEPTH-1:0] fill_held;
@@ -311,14 +319,14 @@ module fetch_unit
       fill_held <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        fill_held[entry] <= shift_in(fill_held, entry, fill_pop, load);
+        fill_held[entry] <= shift_in(fill_held, entry, fill_pop, queue);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (take_entry(fill_held, entry, fill_pop, load)) begin
+      if (take_entry(fill_held, entry, fill_pop, queue)) begin
         fill_entry[entry] <= {request_size[0], request_size[1]};
       end else if (fill_pop && entry < QUEUE_DEPTH - 1) begin
         fill_entry[entry] <= fill_entry[entry+1];
@@ -339,14 +347,14 @@ module fetch_unit
       tile_held <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        tile_held[entry] <= shift_in(tile_held, entry, tile_pop, load);
+        tile_held[entry] <= shift_in(tile_held, entry, tile_pop, queue);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (take_entry(tile_held, entry, tile_pop, load)) begin
+      if (take_entry(tile_held, entry, tile_pop, queue)) begin
         tile_entry[entry] <= {request_origin[0][2:0], request_origin[1][2:0]};
       end else if (tile_pop && entry < QUEUE_DEPTH - 1) begin
         tile_entry[entry] <= tile_entry[entry+1];
