@@ -32,7 +32,8 @@ module fetch_unit
   // SEQUENCE
   // One 33-bit adder per axis does the ROI set-up and then, for each tile, the
   // three far corners and the step to the next tile. The corners' integer parts
-  // are folded into the bounding box one cycle behind the adder.
+  // are folded into the bounding box one cycle behind the adder. A tile waits in
+  // SPAN while the previous request still occupies the pending register.
   typedef enum logic [3:0] {
     IDLE,
     SCALE,                                    // 15a and 15b
