@@ -63,6 +63,87 @@ module gather_lane
   localparam logic [B1_BITS-1:0] B1_CONSTANT = B1_BITS'((longint'(1) << 15) - TAPS * sign_offsets(DIGITS - 1));
   localparam logic [N1_BITS-1:0] N1_CONSTANT = N1_BITS'(longint'(128) - sign_offsets(SCALE_DIGITS));
 
+  // LIVE BITS
+  // The trees are run once on masks of the bits that can be non-zero, and the
+  // B1 and N1 registers keep only those bits.
+  typedef logic [B1_ROWS-1:0][B1_BITS-1:0] masks_t;
+
+  function automatic masks_t compress_masks(input masks_t masks, input int rows, input int target);
+    masks_t next;
+    int     count;
+    count = rows;
+    while (count > target) begin
+      next = '0;
+      for (int group = 0; group < count / 3; group++) begin
+        next[2 * group] = masks[3 * group] | masks[3 * group + 1] | masks[3 * group + 2];
+        next[2 * group + 1] = ((masks[3 * group] & masks[3 * group + 1]) | (masks[3 * group] & masks[3 * group + 2]) | (masks[3 * group + 1] & masks[3 * group + 2])) << 1;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        next[2 * (count / 3) + rest] = masks[3 * (count / 3) + rest];
+      end
+      masks = next;
+      count = 2 * (count / 3) + count % 3;
+    end
+    return masks;
+  endfunction
+
+  function automatic masks_t b1_masks();
+    masks_t masks;
+    masks = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (digit == DIGITS - 1) begin
+          masks[TAPS * digit + tap] = B1_BITS'(12'hfff) << (2 * digit);
+        end else begin
+          masks[TAPS * digit + tap] = B1_BITS'(14'h3fff) << (2 * digit);
+        end
+        if (digit > 0) begin
+          masks[TAPS * digit + tap] |= B1_BITS'(1) << (2 * digit - 2);
+        end
+      end
+    end
+    masks[B1_ROWS-1] = {{DIFFERENCE_BITS{1'b1}}, B1_CONSTANT[15:0]};
+    return masks;
+  endfunction
+
+  function automatic masks_t n1_masks();
+    masks_t             masks;
+    logic [N1_BITS-1:0] moved;
+    logic [N1_BITS-1:0] varying;
+    masks = '0;
+    for (int digit = 0; digit < SCALE_DIGITS; digit++) begin
+      masks[digit] = B1_BITS'(14'h3fff) << (2 * digit);
+      if (digit > 0) begin
+        masks[digit] |= B1_BITS'(1) << (2 * digit - 2);
+      end
+    end
+    moved = N1_CONSTANT + (N1_BITS'(1) << (2 * SCALE_DIGITS - 2));
+    varying = N1_CONSTANT | (N1_CONSTANT ^ moved);
+    masks[N1_ROWS-1] = B1_BITS'(varying);
+    return masks;
+  endfunction
+
+  // Columns below the first one with two live bits never carry, so their bits are dropped.
+  function automatic masks_t drop_lone_bits(input masks_t masks, input int rows);
+    int count;
+    for (int column = 0; column < B1_BITS; column++) begin
+      count = 0;
+      for (int row = 0; row < rows; row++) begin
+        count += int'(masks[row][column]);
+      end
+      if (count > 1) begin
+        break;
+      end
+      for (int row = 0; row < rows; row++) begin
+        masks[row][column] = 1'b0;
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam masks_t B1_LIVE = drop_lone_bits(compress_masks(b1_masks(), B1_ROWS, 4), 4);
+  localparam masks_t N1_LIVE = drop_lone_bits(compress_masks(n1_masks(), N1_ROWS, 2), 2);
+
   // RADIX-4 BOOTH DIGIT
   function automatic logic [2:0] booth(input logic [2:0] bits);   // {negative, two, one}
     booth[0] = bits[1] ^ bits[0];
@@ -286,9 +367,7 @@ module gather_lane
   end
 
   // CHANNEL DATAPATH
-  logic [B1_BITS-1:0]         reduced_b1 [CHANNELS][4];
   logic [DIFFERENCE_BITS-1:0] difference [CHANNELS];
-  logic [N1_BITS-1:0]         reduced_n1 [CHANNELS][2];
   logic [7:0]                 normalized [CHANNELS];
   logic [B1_BITS-1:0]         rows_b1 [CHANNELS][4];
   logic [DIFFERENCE_BITS-1:0] difference_b2 [CHANNELS];
@@ -357,8 +436,16 @@ module gather_lane
       end
     end
 
-    for (genvar row = 0; row < 4; row++) begin : g_b1_out
-      assign reduced_b1[channel][row] = g_b1[B1_LEVELS].row[row];
+    for (genvar row = 0; row < 4; row++) begin : g_b1_row
+      for (genvar bit_index = 0; bit_index < B1_BITS; bit_index++) begin : g_bit
+        if (B1_LIVE[row][bit_index]) begin : g_live
+          always_ff @(posedge clock_b1) begin
+            rows_b1[channel][row][bit_index] <= g_b1[B1_LEVELS].row[row][bit_index];
+          end
+        end else begin : g_zero
+          assign rows_b1[channel][row][bit_index] = 1'b0;
+        end
+      end
     end
 
     // B2 FINAL ADD
@@ -427,8 +514,17 @@ module gather_lane
       end
     end
 
-    assign reduced_n1[channel][0] = g_n1[N1_LEVELS].row[0];
-    assign reduced_n1[channel][1] = g_n1[N1_LEVELS].row[1];
+    for (genvar row = 0; row < 2; row++) begin : g_n1_row
+      for (genvar bit_index = 0; bit_index < N1_BITS; bit_index++) begin : g_bit
+        if (N1_LIVE[row][bit_index]) begin : g_live
+          always_ff @(posedge clock_n1) begin
+            rows_n1[channel][row][bit_index] <= g_n1[N1_LEVELS].row[row][bit_index];
+          end
+        end else begin : g_zero
+          assign rows_n1[channel][row][bit_index] = 1'b0;
+        end
+      end
+    end
 
     // N2 ROUNDING AND SATURATION
     logic [N1_BITS-9:0] shifted;                // floor of the rounded product over 256
@@ -444,16 +540,8 @@ module gather_lane
   end
 
   // STAGE REGISTERS
-  always_ff @(posedge clock_b1) begin
-    rows_b1 <= reduced_b1;
-  end
-
   always_ff @(posedge clock_b2) begin
     difference_b2 <= difference;
-  end
-
-  always_ff @(posedge clock_n1) begin
-    rows_n1 <= reduced_n1;
   end
 
   always_ff @(posedge clock_n2) begin
