@@ -33,8 +33,8 @@ module walker_fetch_tb;
   traffic_t active;
   int       reset_roi;                        // fit whose ROI is cut by a reset, or -1
 
-  // +dump=FILE lists the fits, requests and bank addresses for comparison with
-  // the reference model.
+  // +dump=FILE lists the fits, requests, W outputs and bank addresses for
+  // comparison with the reference model.
   int     dump;
   string  dump_name;
 
