@@ -1,0 +1,150 @@
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "$name is not set"
+  }
+  return $default
+}
+
+set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set vt_flavors [setting VT_FLAVORS "LVT SLVT"]
+
+# LIBRARIES
+# The register file has a typical view only, which serves every corner.
+proc corner_libraries {corner} {
+  set library_dir $::platform_dir/lib/NLDM
+  set libraries {}
+  foreach flavor $::vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]
+      if {[llength $found] != 1} {
+        error "expected one $group $flavor $corner library in $library_dir, found [llength $found]"
+      }
+      lappend libraries [lindex $found 0]
+    }
+  }
+  lappend libraries $library_dir/fakeregfile_128x64.lib
+  return $libraries
+}
+
+# SPEF is one file for every corner, or corner=file pairs.
+proc corner_spef {corner} {
+  set spef [setting SPEF]
+  if {[llength $spef] == 1 && ![string match *=* $spef]} {
+    return $spef
+  }
+  foreach pair $spef {
+    lassign [split $pair =] name file
+    if {$name eq $corner} {
+      return $file
+    }
+  }
+  error "SPEF names no file for corner $corner"
+}
+
+# LAYOUT
+# A DEF needs the kit's LEF, and a netlist (.v) serves where the timer cannot
+# read a layout.
+proc load_corner {corner} {
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+
+  set layout [setting LAYOUT]
+  if {![file exists $layout]} {
+    error "no layout $layout"
+  }
+  switch -glob $layout {
+    *.def {
+      read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+      foreach flavor $::vt_flavors {
+        set tag [dict get {LVT L RVT R SLVT SL SRAM SRAM} $flavor]
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+      }
+      read_lef $::platform_dir/lef/fakeregfile_128x64.lef
+      read_def $layout
+    }
+    *.odb {
+      read_db $layout
+    }
+    *.v {
+      read_verilog $layout
+      link_design [setting DESIGN ostrich_rwe]
+    }
+    default {
+      error "LAYOUT must be a .def, .odb or .v file: $layout"
+    }
+  }
+
+  set spef [corner_spef $corner]
+  if {![file exists $spef]} {
+    error "no parasitics $spef"
+  }
+  read_spef $spef
+
+  set ::env(TIMING_MODE) [setting TIMING_MODE func]
+  read_sdc [setting SDC $::project_dir/constraints/ostrich_rwe.sdc]
+  set_propagated_clock [all_clocks]
+}
+
+# CORNER SESSIONS
+# Each corner is timed in a session of its own, because with several corners
+# in one session the timer mixes their clock latencies. The script runs itself
+# once a corner with CORNER set, and prints its figures on lines that begin
+# with "ROW ". A session that fails, times out or prints no row fails the check.
+proc run_corners {script corners seconds} {
+  set rows {}
+  foreach corner $corners {
+    set ::env(CORNER) $corner
+    set status [catch {
+      exec timeout $seconds [info nameofexecutable] -no_splash -exit $script 2>@1
+    } output]
+    unset ::env(CORNER)
+    set found {}
+    foreach line [split $output \n] {
+      if {[string match "ROW *" $line]} {
+        lappend found [string range $line 4 end]
+      }
+    }
+    if {$status || [llength $found] == 0} {
+      set messages [lsearch -all -inline -not -regexp [split $output \n] {^\[(INFO|WARNING)|^read }]
+      puts "Corner $corner did not finish. Its last lines:"
+      puts [join [lrange $messages end-9 end] \n]
+      return -code error "corner $corner did not finish"
+    }
+    lappend rows {*}$found
+  }
+  return $rows
+}
+
+# Names of the nets at these pins whose driver has no parasitics, because a
+# SPEF of another layout would otherwise pass with wire delays of zero.
+proc unannotated_nets {pins} {
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  set missing {}
+  foreach line [lrange [split $report \n] 1 end] {
+    dict set missing [string trim $line] 1
+  }
+  set nets {}
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  set names {}
+  dict for {name net} $nets {
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      if {[dict exists $missing [get_full_name $driver]]} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+proc corner_row {args} {
+  puts "ROW [list {*}$args]"
+}
