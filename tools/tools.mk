@@ -32,6 +32,14 @@ WRITE_NETLIST = ODB_FILE=$(abspath $(1)) VERILOG_FILE=$(abspath $(2)) \
 SIMULATE = poppy sim --timescale $(TIMESCALE) -nospecify $(1) $(addprefix -v ,$(CELL_MODELS)) \
 	--top $(2) --seed $(3) $(4) > $(5) 2>&1
 
+# Own checks call the simulator with the top module first and the sources
+# after it. Its four states keep a flop that misses its reset unknown.
+CHECK_SIMULATOR = poppy sim --timescale 1ps/1ps -nospecify --top
+
+# The own timing checks run in the router's timer, which reads the flow's
+# databases as they are.
+CHECK_TIMER = laypnr -no_splash -exit
+
 # EQUIVALENCE
 # $(1) netlist, $(2) work folder
 CHECK_EQUIVALENCE = python3 tools/equivalence.py --top $(DESIGN) --netlist $(1) \
