@@ -75,9 +75,11 @@ module output_queue
   // Every arriving quad is written at the write pointer, whether or not it
   // also goes straight to the head, so that quad_ready reaches only the head,
   // the pointers and the count.
-  logic [127:0]            entry_quad [DEPTH];
-  logic                    entry_last [DEPTH];
-  logic [1:0]              entry_flags [DEPTH];
+  localparam int ENTRY_BITS = 128 + 1 + 2;
+
+  logic [ENTRY_BITS-1:0]   arriving;
+  logic [ENTRY_BITS-1:0]   entry [DEPTH];
+  logic [ENTRY_BITS-1:0]   oldest;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
@@ -88,6 +90,7 @@ module output_queue
   logic                    pop;
   logic                    push;
 
+  assign arriving = {last[STAGES], flags[STAGES], entry_data};
   assign transfer = quad_valid & quad_ready;
   assign head_open = ~quad_valid | quad_ready;
   assign buffered = count != '0;
@@ -96,12 +99,19 @@ module output_queue
   assign push = entry_valid & ~bypass;
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry_valid && write_pointer == POINTER_BITS'(entry)) begin
-        entry_quad[entry] <= entry_data;
-        entry_last[entry] <= last[STAGES];
-        entry_flags[entry] <= flags[STAGES];
+    for (int index = 0; index < DEPTH; index++) begin
+      if (entry_valid && write_pointer == POINTER_BITS'(index)) begin
+        entry[index] <= arriving;
       end
+    end
+  end
+
+  // The select is an AND-OR over the entries, so a pointer past the last
+  // entry reads zero rather than an undefined word.
+  always_comb begin
+    oldest = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      oldest |= {ENTRY_BITS{read_pointer == POINTER_BITS'(index)}} & entry[index];
     end
   end
 
@@ -122,9 +132,11 @@ module output_queue
   end
 
   // HEAD
-  logic head_load;
+  logic                  head_load;
+  logic [ENTRY_BITS-1:0] next_head;
 
   assign head_load = head_open & (buffered | entry_valid);
+  assign next_head = buffered ? oldest : arriving;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -139,14 +151,14 @@ module output_queue
       quad_last <= 1'b0;
       quad_flags <= '0;
     end else if (head_load) begin
-      quad_last <= buffered ? entry_last[read_pointer] : last[STAGES];
-      quad_flags <= buffered ? entry_flags[read_pointer] : flags[STAGES];
+      quad_last <= next_head[ENTRY_BITS-1];
+      quad_flags <= next_head[ENTRY_BITS-2:ENTRY_BITS-3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      quad_data <= buffered ? entry_quad[read_pointer] : entry_data;
+      quad_data <= next_head[127:0];
     end
   end
 
