@@ -395,10 +395,10 @@ module lanes_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         next_x[lane] = {2'($urandom), random_weight()};
         next_y[lane] = {2'($urandom), random_weight()};
-        if (next_x[lane][7:0] == 8'h00 || next_y[lane][7:0] == 8'h00) begin
+        if (next_x[lane][7:0] == 8'h00 && next_y[lane][7:0] == 8'h00) begin
           weight_zero++;
         end
-        if (next_x[lane][7:0] == 8'hff || next_y[lane][7:0] == 8'hff) begin
+        if (next_x[lane][7:0] == 8'hff && next_y[lane][7:0] == 8'hff) begin
           weight_full++;
         end
         building.data[32 * (LANES * half_next + lane) +: 32] = reference_pixel(read.words, next_x[lane], next_y[lane], roi_constants);
@@ -468,7 +468,7 @@ module lanes_tb;
     end
     $display("lanes_tb: LANES %0d, %0d quads checked, %0d at latency %0d, %0d resets", LANES, checked, exact_latency, WALK_DEPTH, resets);
     $display("lanes_tb: outputs %0d in range, %0d at 127, %0d at -128", in_range, saturated_high, saturated_low);
-    $display("lanes_tb: weights at 0: %0d, at 255: %0d, ROIs overlapping in the pipeline %0d, cycles with every credit spent %0d", weight_zero, weight_full, roi_overlaps, queue_full);
+    $display("lanes_tb: pixels with fx = fy = 0: %0d, with fx = fy = 255: %0d, ROIs overlapping in the pipeline %0d, cycles with every credit spent %0d", weight_zero, weight_full, roi_overlaps, queue_full);
     if (exact_latency == 0 || in_range == 0 || saturated_high == 0 || saturated_low == 0 || weight_zero == 0 || weight_full == 0 || roi_overlaps == 0 || queue_full == 0 || resets == 0) begin
       $error("a stimulus class was never reached");
       errors++;
