@@ -56,8 +56,9 @@ module landmark_solver
   logic       closed_next;
   logic [2:0] beat_count;              // beats taken of the open ROI
   logic       discarding;
-  logic       roi_closed;              // closed, moments not yet copied
+  logic       roi_closed;              // closed, fit not yet loaded
   logic       copy_moments;
+  logic       finish;
 
   assign accept = landmark_valid & landmark_ready;
   assign first_beat = (beat_count == 3'd0) & ~discarding;
@@ -65,10 +66,12 @@ module landmark_solver
   assign overflow = closing & ~landmark_last;
   assign template_bind = accept & first_beat;
   assign discard_next = overflow | (discarding & ~(accept & landmark_last));
-  assign closed_next = closing | (roi_closed & ~copy_moments);
+  assign closed_next = closing | (roi_closed & ~finish);
 
-  // Beats that are discarded never reach the moments, so they are taken even
-  // while the closed ROI waits for the solver.
+  // A closed ROI holds off the next first beat until its fit is loaded, since
+  // that beat may bind new constants and the fit takes them at the load.
+  // Beats that are discarded bind nothing and never reach the moments, so
+  // they are taken meanwhile.
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_count <= '0;
@@ -513,7 +516,6 @@ module landmark_solver
 
   logic        [37:0] spread;                         // D, then its normalized form
   logic               degenerate;
-  logic               finish;
   state_e             state_next;
   logic [4:0]         step_next;
 
