@@ -71,17 +71,27 @@ module landmark_solver_tb;
 
   // TEMPLATE REGISTERS
   // Pending and active sets as the register block keeps them: a commit binds
-  // at the edge that takes a first beat, and only the commit flag is reset.
+  // templates and constants at the edge that takes a first beat, and only the
+  // commit flag is reset. Each ROI's fit must carry the constants bound at
+  // its first beat.
   logic [31:0] pending [32];
   logic [31:0] active [32];
+  constants_t  pending_constants;
   logic        commit_pending;
   logic        commit_request;
+  constants_t  bound_constants [$];
 
   assign template_point = active[template_select];
 
   always @(posedge clk) begin
-    if (template_bind && commit_pending)
+    if (reset)
+      bound_constants.delete();
+    else if (template_bind)
+      bound_constants.push_back(commit_pending ? pending_constants : constants);
+    if (template_bind && commit_pending) begin
       active <= pending;
+      constants <= pending_constants;
+    end
     if (reset)
       commit_pending <= 1'b0;
     else if (commit_request)
@@ -150,11 +160,6 @@ module landmark_solver_tb;
   int reset_roi = -1;
   int slow_takes = 1;
 
-  // CONSTANTS
-  // Changed at random every cycle, so a fit must show the value of its load edge.
-  always @(negedge clk)
-    constants <= 112'({$urandom, $urandom, $urandom, $urandom});
-
   // FIT TAKER
   // Takes in phases: mostly prompt, sometimes slow enough that beats of the
   // next ROI queue behind a waiting fit.
@@ -197,6 +202,7 @@ module landmark_solver_tb;
       pending[point] = $urandom;
     for (int point = 0; point < 8; point++)
       pending[roi_class[roi] * 8 + point] = roi_template[roi][point];
+    pending_constants = 112'({$urandom, $urandom, $urandom, $urandom});
     commit_request = 1'b1;
     @(negedge clk);
     commit_request = 1'b0;
@@ -249,7 +255,6 @@ module landmark_solver_tb;
   int     latency_count [2] = '{0, 0};
   logic   fit_valid_last = 1'b0;
   logic   reset_last = 1'b0;
-  constants_t constants_last;
 
   always @(posedge clk) begin
     reset_last <= reset;
@@ -268,8 +273,10 @@ module landmark_solver_tb;
           fail("fit loaded without event_fit");
         if (event_scale !== fit.scale_flag || event_degenerate !== fit.degenerate)
           fail("event flags differ from the fit");
-        if (fit.constants !== constants_last)
-          fail("fit constants are not those of the load edge");
+        if (bound_constants.size() == 0)
+          fail("fit without a bound ROI");
+        else if (fit.constants !== bound_constants.pop_front())
+          fail("fit constants are not those bound at the ROI's first beat");
         if (close_cycle.size() == 0) begin
           fail("fit without a closed ROI");
         end else begin
@@ -303,7 +310,6 @@ module landmark_solver_tb;
       end
     end
     fit_valid_last <= fit_valid && !reset;
-    constants_last <= constants;
   end
 
   // RESET IN THE MIDDLE OF AN ROI
@@ -359,6 +365,7 @@ module landmark_solver_tb;
     landmark_last = 1'b0;
     landmark_class = '0;
     commit_request = 1'b0;
+    constants = '0;
     fit_take = 1'b0;
     repeat (5)
       @(negedge clk);
