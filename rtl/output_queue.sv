@@ -45,12 +45,12 @@ module output_queue
   end
 
   // QUAD ASSEMBLY
-  logic         entry_valid;
-  logic [127:0] entry_data;
+  logic         assembled_valid;
+  logic [127:0] assembled_quad;
 
   if (LANES == 4) begin : g_whole
-    assign entry_valid = issued[STAGES];
-    assign entry_data = {lane_pixel[3], lane_pixel[2], lane_pixel[1], lane_pixel[0]};
+    assign assembled_valid = issued[STAGES];
+    assign assembled_quad = {lane_pixel[3], lane_pixel[2], lane_pixel[1], lane_pixel[0]};
 
     assert property (@(posedge clk) disable iff (reset) issue |-> !issue_half);
   end else begin : g_halves
@@ -67,8 +67,8 @@ module output_queue
       end
     end
 
-    assign entry_valid = issued[STAGES] & half[STAGES];
-    assign entry_data = {lane_pixel[1], lane_pixel[0], first_half};
+    assign assembled_valid = issued[STAGES] & half[STAGES];
+    assign assembled_quad = {lane_pixel[1], lane_pixel[0], first_half};
   end
 
   // QUEUE
@@ -90,17 +90,17 @@ module output_queue
   logic                    pop;
   logic                    push;
 
-  assign arriving = {last[STAGES], flags[STAGES], entry_data};
+  assign arriving = {last[STAGES], flags[STAGES], assembled_quad};
   assign transfer = quad_valid & quad_ready;
   assign head_open = ~quad_valid | quad_ready;
   assign buffered = count != '0;
   assign bypass = head_open & ~buffered;
   assign pop = head_open & buffered;
-  assign push = entry_valid & ~bypass;
+  assign push = assembled_valid & ~bypass;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (entry_valid && write_pointer == POINTER_BITS'(index)) begin
+      if (assembled_valid && write_pointer == POINTER_BITS'(index)) begin
         entry[index] <= arriving;
       end
     end
@@ -135,14 +135,14 @@ module output_queue
   logic                  head_load;
   logic [ENTRY_BITS-1:0] next_head;
 
-  assign head_load = head_open & (buffered | entry_valid);
+  assign head_load = head_open & (buffered | assembled_valid);
   assign next_head = buffered ? oldest : arriving;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       quad_valid <= 1'b0;
     end else if (head_open) begin
-      quad_valid <= buffered | entry_valid;
+      quad_valid <= buffered | assembled_valid;
     end
   end
 
@@ -174,6 +174,6 @@ module output_queue
   end
 
   // The walker's credits bound the quads in flight, so the queue never fills.
-  assert property (@(posedge clk) disable iff (reset) entry_valid |-> count < COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (reset) assembled_valid |-> count < COUNT_BITS'(DEPTH));
 
 endmodule
