@@ -52,7 +52,7 @@ module output_queue
     assign assembled_valid = issued[STAGES];
     assign assembled_quad = {lane_pixel[3], lane_pixel[2], lane_pixel[1], lane_pixel[0]};
 
-    assert property (@(posedge clk) disable iff (reset) issue |-> !issue_half);
+    no_half: assert property (@(posedge clk) disable iff (reset) issue |-> !issue_half);
   end else begin : g_halves
     logic [STAGES:1] half;
     logic [63:0]     first_half;              // pixels 0 and 1
@@ -174,6 +174,6 @@ module output_queue
   end
 
   // The walker's credits bound the quads in flight, so the queue never fills.
-  assert property (@(posedge clk) disable iff (reset) assembled_valid |-> count < COUNT_BITS'(DEPTH));
+  queue_space: assert property (@(posedge clk) disable iff (reset) assembled_valid |-> count < COUNT_BITS'(DEPTH));
 
 endmodule
