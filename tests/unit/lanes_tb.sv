@@ -4,7 +4,7 @@ module lanes_tb;
 
   localparam time CLOCK_PERIOD = 714ps;
   localparam int HALVES = 4 / LANES;          // issue cycles per quad
-  localparam int QUEUE_DELAY = 9;             // issue of the last half to the head
+  localparam longint QUEUE_DELAY = 9;         // issue of the last half to the head
   localparam int CYCLES = 24000;
 
   logic clk;
@@ -294,7 +294,7 @@ module lanes_tb;
             $error("quad %0d presented at edge %0d, expected %0d", checked, edge_number - 1, due);
             errors++;
           end
-          if (edge_number - 1 - expected[0].first_edge == WALK_DEPTH) begin
+          if (edge_number - 1 - expected[0].first_edge == longint'(WALK_DEPTH)) begin
             exact_latency++;
           end else if (mode == FREE_FLOW) begin
             $error("quad %0d took %0d edges without backpressure", checked, edge_number - 1 - expected[0].first_edge);
