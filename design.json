@@ -56,7 +56,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rwe_model.py",
-  "macros": [],
+  "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": null,
   "goal": null,

@@ -91,7 +91,9 @@ Fetch
     tiles, computes each footprint and loads the request into the head
     register (``fetch_valid``, ``fetch_data``), which ``fetch_ready`` drives
     directly. At most three tiles may be requested and not yet released by
-    ``tile_release`` (one pulse per tile). When a request is loaded it pushes
+    ``tile_release`` (one pulse per tile). When a request enters the register
+    ahead of the head (so that the queues stay off the ``fetch_ready`` path) it
+    pushes
     ``{fill_width, fill_height}`` onto the fill queue and
     ``{tile_origin_x, tile_origin_y}`` (the low three bits of bx0 and by0) onto
     the tile queue. Each queue shows its head with a valid bit and is popped by
@@ -122,8 +124,10 @@ Walker
     a next fit is held, which then becomes the current fit. It pops the tile
     queue as it starts. It issues one quad per cycle (one half-quad per cycle at
     two lanes) while it holds a credit. It starts with ``CREDITS`` credits,
-    spends one per quad and regains one per ``credit_return`` pulse, which it may
-    use in the same cycle. After a tile's last read address has been sampled by
+    spends one per quad and regains one per ``credit_return`` pulse, which
+    crosses the block in one register of the walker's and may be spent in the
+    cycle after that register. The loop is then exactly ``CREDITS`` cycles
+    long, so no backlog stays in the queue after a stall. After a tile's last read address has been sampled by
     the macros (edge 2 of the last quad) it pulses ``slot_release`` for that
     slot and ``tile_release``. The add-and-reload registers drive only their
     loops and copy registers, and the outputs below come from the copies.
@@ -160,7 +164,9 @@ Crossbar and lanes
     N2 (edges 7 and 8). ``pixel`` is the N2 register: channel c at bits
     8c+7:8c. Quads of an ROI are normalized with the constants that the walker
     showed at that ROI's first quad, and earlier quads still in the lane with
-    their own. Clock gates open each stage group only for valid data.
+    their own. The mean is loaded at edge 4 and the scale at edge 6 of the first
+    quad, which relies on the walker's constants holding for six cycles after
+    it, as they do for the 3,136 quads of an ROI. Clock gates open each stage group only for valid data.
 
 Output
 ------

@@ -290,19 +290,25 @@ module coordinate_walker
   end
 
   // CREDITS
+  // A returned credit crosses the block in one register, so the loop is the
+  // walker-to-output depth plus 3 cycles and equals the credit count. With a
+  // shorter loop a one-quad backlog would stay in the queue after a stall.
+  logic                   credit_arrive;
   logic [CREDIT_BITS-1:0] credit_count;
   logic                   credit_held;
   logic                   spend;
   logic [CREDIT_BITS-1:0] credit_next;
 
   assign spend = go & ~half;
-  assign credit_next = credit_count + CREDIT_BITS'(credit_return) - CREDIT_BITS'(spend);
+  assign credit_next = credit_count + CREDIT_BITS'(credit_arrive) - CREDIT_BITS'(spend);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      credit_arrive <= 1'b0;
       credit_count <= CREDIT_BITS'(CREDITS);
       credit_held <= 1'b1;
     end else begin
+      credit_arrive <= credit_return;
       credit_count <= credit_next;
       credit_held <= credit_next != '0;
     end
@@ -350,7 +356,7 @@ module coordinate_walker
   end
 
   // ISSUE
-  assign go = quad_valid & tile_open & (half | credit_held | credit_return);
+  assign go = quad_valid & tile_open & (half | credit_held | credit_arrive);
 
   if (LANES == 4) begin : g_whole
     assign half = 1'b0;
