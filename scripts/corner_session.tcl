@@ -86,6 +86,10 @@ proc load_corner {corner} {
   }
   read_spef $spef
 
+  # Port budgets count from the mean clock arrival once the tree is built.
+  # Without this flag they count from an ideal edge, and every port path is
+  # off by the insertion delay.
+  set ::clock_tree_built 1
   set ::env(TIMING_MODE) [setting TIMING_MODE func]
   read_sdc [setting SDC $::project_dir/constraints/ostrich_rwe.sdc]
   set_propagated_clock [all_clocks]
