@@ -1,0 +1,227 @@
+DESIGN := ostrich_rwe
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 2
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := final
+
+# SOURCES
+RTL_FILES := rtl/rwe_pkg.sv $(filter-out rtl/rwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODEL_FILES := $(sort $(wildcard models/*.v))
+SDC_FILE := constraints/$(DESIGN).sdc
+FLOW_FILES := $(sort $(wildcard flow/*))
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# LIBRARIES
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+slow_libs = $(foreach group,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
+	OA_$(1)_SS_nldm_211120.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz SEQ_$(1)_SS_nldm_220123.lib, \
+	$(LIB_DIR)/asap7sc7p5t_$(group))
+SLOW_LIBS := $(call slow_libs,LVT) $(MACRO_LIB)
+EQUIVALENCE_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT) $(MACRO_LIB)
+
+CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(BUILD)/sim/cells_lvt.v $(BUILD)/sim/cells_slvt.v
+
+# RESULTS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
+VIEWS_DIR := $(BUILD)/views
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place cts route final views bench unit model equivalence floorplan-check early ci checks signoff clean
+
+# STAGES
+# A stage runs again only when the sha256 of its input files and settings
+# differs from the one kept beside its result.
+# $(1) hash file, $(2) input files, $(3) settings, $(4) result, $(5) command
+define run_stage
+	@mkdir -p $(dir $(1))
+	@hash=$$( { sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -e $(4) ] && [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ]; then \
+	  echo "$(basename $(notdir $(1))): inputs unchanged"; \
+	else \
+	  echo "$(basename $(notdir $(1))): running"; \
+	  rm -f $(1); \
+	  ( $(5) ) || { echo "$(basename $(notdir $(1))): failed"; exit 1; }; \
+	  echo "$$hash" > $(1); \
+	fi
+endef
+
+# SYNTHESIS
+synth:
+	$(call run_stage,$(SYNTH_DIR)/synth.sha256,$(RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,\
+	$(SYNTHESIS_VERSION),$(SYNTH_NETLIST),rm -rf $(SYNTH_DIR)/stages && $(SYNTHESIZE))
+
+# LAYOUT
+# The flow runs each stage unconditionally, and the hashes above decide which
+# stages it is asked for. scan_en is left free in repair mode.
+FLOW = $(MAKE) --no-print-directory -C $(BUILD)/flow -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/flow) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(NUM_CORES) \
+	TIMING_MODE=repair $(FLOW_TOOLS)
+FLOW_SETTINGS = $(LAYOUT_VERSION) $(FLOW_HOME) TIMING_MODE=repair
+
+floorplan: synth
+	@mkdir -p $(BUILD)/flow
+	$(call run_stage,$(FLOW_RESULTS)/2_floorplan.sha256,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_FILES),\
+	$(FLOW_SETTINGS),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW) do-yosys do-1_synth do-floorplan)
+
+place: floorplan
+	$(call run_stage,$(FLOW_RESULTS)/3_place.sha256,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_FILES),\
+	$(FLOW_SETTINGS),$(FLOW_RESULTS)/3_place.def,\
+	$(FLOW) do-place && $(call WRITE_DEF,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def))
+
+cts: place
+	$(call run_stage,$(FLOW_RESULTS)/4_cts.sha256,$(FLOW_RESULTS)/3_place.odb $(FLOW_FILES),\
+	$(FLOW_SETTINGS),$(FLOW_RESULTS)/4_cts.odb,$(FLOW) do-cts)
+
+route: cts
+	$(call run_stage,$(FLOW_RESULTS)/5_route.sha256,$(FLOW_RESULTS)/4_cts.odb $(FLOW_FILES),\
+	$(FLOW_SETTINGS),$(FLOW_RESULTS)/5_route.def,\
+	$(FLOW) do-route && $(call WRITE_DEF,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def))
+
+final: route
+	$(call run_stage,$(FLOW_RESULTS)/6_final.sha256,$(FLOW_RESULTS)/5_route.odb $(FLOW_FILES),\
+	$(FLOW_SETTINGS),$(FLOW_RESULTS)/6_final.gds,$(FLOW) do-finish do-gds)
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+VIEW_CORNERS := slow fast
+
+views: final
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_FILES),\
+	$(FLOW_SETTINGS) $(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).lef,\
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract CORNERS=$(corner) && \
+	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/ && ) \
+	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v sdc spef) $(VIEWS_DIR)/ && \
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS_DIR)/)
+
+# SIMULATION
+# Cell models renamed from RVT to the flavours in use
+$(BUILD)/sim/cells_lvt.v: $(wildcard $(CELL_DIR)/asap7sc7p5t_*.v) $(CELL_DIR)/empty.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(BUILD)/sim/cells_slvt.v: $(wildcard $(CELL_DIR)/asap7sc7p5t_*.v) $(CELL_DIR)/empty.v
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
+
+# Unit benches count time in picoseconds.
+unit: TIMESCALE := 1ps/1ps
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+
+unit: $(CELL_MODELS)
+	@mkdir -p $(BUILD)/unit
+	@passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  top=$$(basename $$bench .sv); \
+	  if $(call SIMULATE,$(RTL_FILES) $(MODEL_FILES) $$bench,$$top,1,,$(BUILD)/unit/$$top.log); then \
+	    passed=$$((passed + 1)); echo "PASS $$top"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$top (see $(BUILD)/unit/$$top.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The bench's files and runs come from design.json, as sign-off reads them.
+# Each run gets the period that sign-off appends to its plusargs.
+design_query = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
+BENCH_FILES = $(shell $(call design_query," ".join(design["files"] + design["bench"]["files"])))
+BENCH_TOP = $(shell $(call design_query,design["bench"]["top"]))
+BENCH_PERIOD = $(shell $(call design_query,design["clocks"][0]["period_ns"]))
+
+bench: TIMESCALE = $(shell $(call design_query,design["bench"]["timescale"]))
+
+bench: $(CELL_MODELS)
+	@mkdir -p $(BUILD)/bench
+	@passed=0; failed=0; run=0; \
+	while IFS= read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  log=$(BUILD)/bench/run$$run.log; \
+	  if $(call SIMULATE,$(BENCH_FILES),$(BENCH_TOP),$$run,$$plusargs +period_ns=$(BENCH_PERIOD),$$log) \
+	     && tail -n 1 $$log | grep -q 'BENCH PASS'; then \
+	    passed=$$((passed + 1)); echo "PASS $$plusargs"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$plusargs (see $$log)"; \
+	  fi; \
+	done < <($(call design_query,"\n".join(design["bench"]["plusargs"]))); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+model:
+	python3 -m pytest -q tests/model
+
+# EQUIVALENCE
+# The netlist is written from the last database that the CI stage left.
+CI_STAGE ?= route
+STAGE_DATABASE := $(FLOW_RESULTS)/$(word 2,$(subst :, ,$(filter $(CI_STAGE):%,\
+	floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final))).odb
+
+equivalence:
+	@test -f $(STAGE_DATABASE) || { echo "equivalence: $(STAGE_DATABASE) is missing; run make $(CI_STAGE)"; exit 1; }
+	@mkdir -p $(BUILD)/equivalence
+	$(call WRITE_NETLIST,$(STAGE_DATABASE),$(BUILD)/equivalence/$(DESIGN).v)
+	$(call CHECK_EQUIVALENCE,$(BUILD)/equivalence/$(DESIGN).v,$(BUILD)/equivalence/run)
+
+# FLOORPLAN CHECK
+FLOORPLAN_CHECK_INPUTS = --config flow/config.mk --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+	--placed $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.tsv
+ROUTED_DEF := $(if $(filter route final,$(CI_STAGE)),$(FLOW_RESULTS)/5_route.def)
+
+floorplan-check:
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF))
+
+# SIGN-OFF
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+early:
+	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is missing; run make place"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory $(CI_STAGE)
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory floorplan-check
+
+# Own checks of the targets that sign-off does not measure, on the final layout
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+CHECK_LAYOUT := LAYOUT=$(abspath $(FLOW_RESULTS)/6_final.def) SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef)
+CHECK_MODELS := $(CELL_MODELS) $(MODEL_FILES)
+
+checks: $(CELL_MODELS)
+	@mkdir -p $(BUILD)/checks
+	@failed=0; \
+	run_check() { echo "+ $$*"; "$$@" || failed=$$((failed + 1)); }; \
+	run_check env $(CHECK_LAYOUT) CSV=$(abspath $(BUILD)/checks/clock_tree.csv) $(CHECK_TIMER) scripts/clock_tree.tcl; \
+	run_check env $(CHECK_LAYOUT) $(CHECK_TIMER) scripts/scan_timing.tcl; \
+	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(FLOW_RESULTS)/scan_chains.tsv \
+	  --models $(CHECK_MODELS) --work $(BUILD)/checks/scan_shift --simulator "$(CHECK_SIMULATOR)"; \
+	run_check python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) \
+	  --models $(CHECK_MODELS) --work $(BUILD)/checks/reset_xcheck --simulator "$(CHECK_SIMULATOR)"; \
+	run_check python3 scripts/vt_share.py $(FINAL_NETLIST); \
+	run_check python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) --routed $(FLOW_RESULTS)/5_route.def; \
+	echo "checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off runs every check on the rebuilt layout, then the own checks, and
+# fails if either fails.
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/*
