@@ -67,7 +67,11 @@ if {[info exists ::env(CORNER)]} {
   }
   set early [lsort -real -index 1 $early]
   set late [lsort -real -index 1 $late]
-  set sram_late [lsort -real [lmap pin $srams {get_property $pin arrival_max_rise}]]
+  set sram_names [lmap pin $srams {get_full_name $pin}]
+  set sram_late [lsort -real [lmap item $late {
+    if {[lindex $item 0] ni $sram_names} continue
+    lindex $item 1
+  }]]
   if {[llength $sram_late] == 0} {
     set sram_late {0 0}
   }
