@@ -46,6 +46,7 @@ export CORE_MARGIN = 2.16
 # Synchronizer stages stay plain flops, out of the scan chains.
 export SCAN_EXCLUDE = u_core_reset[./]* u_cfg_reset[./]* u_cfg_port[./]u_ack_sync[./]* u_config[./]u_req_sync[./]*
 
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
@@ -55,6 +56,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 export HOLD_SLACK_MARGIN = 10
