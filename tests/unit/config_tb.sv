@@ -401,6 +401,7 @@ module config_tb;
   int          accesses;
   bit          request_served;
   bit          monitors_on;
+  logic        cut_read;
 
   initial begin
     forever begin
@@ -417,6 +418,9 @@ module config_tb;
       end
       if (monitors_on && previous_cfg_reset === 1'b1 && (cfg_ack !== 1'b0 || xfer_req !== 1'b0)) begin
         fail("cfg_ack or xfer_req high after an edge in port reset");
+      end
+      if (previous_cfg_reset === 1'b1 && previous_xfer_req === 1'b1 && xfer_ack === 1'b1) begin
+        cut_read = 1'b1;
       end
       previous_xfer_req = xfer_req;
       previous_xfer_ack_cfg = xfer_ack;
@@ -964,6 +968,51 @@ module config_tb;
     end
     write_register(8'd8, 32'h1234_5678);
     check_register(8'd8);
+    end_test();
+
+    // A port reset pulsed with the request reaches the port's flops four edges
+    // later, after the core has acknowledged but before the port completes. The
+    // host keeps cfg_req up, so the port must wait for the old acknowledge to
+    // fall and read afresh, or it returns the stale word.
+    begin_test("request held through a port reset that cut an acknowledged read");
+    write_register(ADDRESS_STATUS, 32'hF);
+    host_cycle();
+    cfg_write = 1'b0;
+    cfg_addr = ADDRESS_STATUS;
+    cfg_req = 1'b1;
+    cut_read = 1'b0;
+    rst_cfg_n = 1'b0;
+    fork
+      begin
+        #(cfg_ps / 2);
+        rst_cfg_n = 1'b1;
+      end
+      begin
+        for (int cycle = 0; cycle < 64 && xfer_ack !== 1'b1; cycle++) begin
+          core_cycle();
+        end
+        if (xfer_ack === 1'b1) begin
+          pulse_events(1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+        end
+      end
+    join
+    for (int cycle = 0; cycle < TIMEOUT_CYCLES && cfg_ack !== 1'b1; cycle++) begin
+      host_cycle();
+    end
+    if (cfg_ack !== 1'b1) begin
+      fail("no cfg_ack for a request held through a port reset");
+    end
+    else if (!cut_read) begin
+      $display("note: at this clock ratio the port reset did not cut an acknowledged read");
+    end
+    else if (cfg_rdata !== model_read(ADDRESS_STATUS)) begin
+      fail($sformatf("read after the cut returned %h, expected %h", cfg_rdata, model_read(ADDRESS_STATUS)));
+    end
+    cfg_req = 1'b0;
+    while (cfg_ack !== 1'b0) begin
+      host_cycle();
+    end
+    write_register(ADDRESS_STATUS, 32'hF);
     end_test();
 
     // CLOSING
