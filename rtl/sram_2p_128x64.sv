@@ -31,6 +31,10 @@ module sram_2p_128x64 (
   // COLLISION CHECK
   // The macro gives no defined result for a read and a write of one word at one
   // edge. The fill never writes a slot that is being read, so a hit is a design fault.
-  read_write_collision : assert property (@(posedge clk) (read_enable && write_enable) |-> (read_address != write_address));
+  always_ff @(posedge clk) begin
+    if (read_enable && write_enable) begin
+      read_write_collision : assert (read_address != write_address);
+    end
+  end
 
 endmodule
