@@ -90,8 +90,10 @@ An access is a four-phase handshake on ``clk_cfg``. The host raises ``cfg_req``
 with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The engine raises
 ``cfg_ack``, with ``cfg_rdata`` valid for a read. The host drops ``cfg_req``, and
 the engine then drops ``cfg_ack``. The host raises ``cfg_req`` again only after
-``cfg_ack`` is low. An access takes about six ``clk_cfg`` cycles and three
-``clk_core`` cycles each way across the domain boundary.
+``cfg_ack`` is low. A whole access takes eight ``clk_cfg`` cycles: five from
+the first sampled ``cfg_req`` to ``cfg_ack``, and three from the sampled fall of
+``cfg_req`` to the fall of ``cfg_ack``. Inside, each direction takes three
+``clk_core`` cycles.
 
 Register map
 ------------
@@ -144,6 +146,10 @@ Register access while ``rst_cfg_n`` is low                Not seen: ``cfg_ack`` 
 Register-port reset during an access                      The access is done once or not at all, and ``cfg_ack`` is 0
 Eighth landmark beat without ``landmark_last``            PROTOCOL, and beats are discarded up to the next ``landmark_last``
 STATUS event and a W1C clear of that bit in one cycle     The bit stays set
+COMMIT written in the cycle of a bind, none pending       Bound at the following ROI's first beat
+COMMIT written in the cycle of a bind, one pending        Absorbed by that bind
+Pending write in the cycle of a bind                      The active set takes the word as it was before the write
+Host holds ``cfg_req`` high through ``rst_cfg_n``         The request is seen again after the reset and done once more
 Backpressure on any stream                                Data waits; nothing is dropped or repeated
 ========================================================= =================================================================
 
