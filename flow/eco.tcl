@@ -1,0 +1,100 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+puts "ECO: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SNAPSHOT
+# Each net's pins are noted, so that only nets whose pins change or move
+# lose their wires.
+proc net_pins { block } {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+set before [net_pins $block]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+}
+
+# REPAIR
+# The routed design is the first place where SLVT may be used, so the swap
+# spends it only on paths that still miss.
+set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+remove_fillers
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Cells that kept their master and place are locked while the new and resized
+# ones are legalized, so that the routed wires around them stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $places $name]
+       && [dict get $places $name] == "[[$inst getMaster] getName] [$inst getLocation]" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+}
+detailed_placement
+foreach name $locked {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+set after [net_pins $block]
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] == [dict get $after $name]) } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "ECO: $touched nets to route again."
+global_route -end_incremental
+
+# ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+puts "ECO: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The routed database is replaced, so that the finishing stage takes the
+# repaired design.
+write_db $::env(RESULTS_DIR)/5_route.odb
