@@ -8,8 +8,9 @@ module rwe_landmark_source
   input  int          gap_percent,
   input  logic        scramble_class,     // random class on every beat but an ROI's first
   input  int          seed,
-  input  int          hold_roi,           // stop after this ROI's first beat, -1 for never
-  input  logic        hold_release,
+  input  int          hold_first,         // ROIs that stop after their first beat, none when -1
+  input  int          hold_last,
+  input  int          releases,           // held ROIs let go so far
 
   output logic        landmark_valid,
   input  logic        landmark_ready,
@@ -20,6 +21,7 @@ module rwe_landmark_source
   output int          beats_taken,
   output int          rois_taken,
   output logic        holding,
+  output int          held_roi,
   output logic        first_beat_event,
   output logic        protocol_event
 );
@@ -35,6 +37,15 @@ module rwe_landmark_source
     if (count > 0)
       $readmemh({folder, "/beats.hex"}, beats, 0, count - 1);
     beat_count = count;
+  endtask
+
+  task automatic clear();
+    beat_count = 0;
+  endtask
+
+  task automatic add(logic [34:0] beat);
+    beats[beat_count] = beat;
+    beat_count++;
   endtask
 
   // Beats that open an ROI and never close it.
@@ -56,6 +67,7 @@ module rwe_landmark_source
       beats_taken <= 0;
       rois_taken <= 0;
       holding <= 1'b0;
+      held_roi <= -1;
       first_beat_event <= 1'b0;
       protocol_event <= 1'b0;
       random_state <= seed_random(seed, 1);
@@ -63,6 +75,7 @@ module rwe_landmark_source
       automatic int          index = next_beat;
       automatic int          in_roi = beats_in_roi;
       automatic logic        hold = holding;
+      automatic int          roi = held_roi;
       automatic logic [31:0] random = next_random(random_state);
       automatic logic [34:0] beat;
 
@@ -74,8 +87,10 @@ module rwe_landmark_source
         index++;
         if (in_roi == 0) begin
           first_beat_event <= 1'b1;
-          if (rois_taken == hold_roi)
+          if (hold_first >= 0 && rois_taken >= hold_first && rois_taken <= hold_last) begin
             hold = 1'b1;
+            roi = rois_taken;
+          end
         end
         if (in_roi == 7 && !landmark_last)
           protocol_event <= 1'b1;
@@ -86,7 +101,7 @@ module rwe_landmark_source
           in_roi++;
         end
       end
-      if (hold && hold_release)
+      if (hold && releases > roi - hold_first)
         hold = 1'b0;
 
       // NEXT BEAT
@@ -108,6 +123,7 @@ module rwe_landmark_source
       next_beat <= index;
       beats_in_roi <= in_roi;
       holding <= hold;
+      held_roi <= roi;
       random_state <= random;
     end
   end

@@ -48,6 +48,15 @@ module rwe_memory_model
     request_count = count;
   endtask
 
+  task automatic clear();
+    request_count = 0;
+  endtask
+
+  task automatic add(logic [63:0] word);
+    expected[request_count] = word;
+    request_count++;
+  endtask
+
   task automatic fail(string message);
     errors++;
     if (errors <= 10)

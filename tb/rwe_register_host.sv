@@ -1,4 +1,6 @@
-module rwe_register_host (
+module rwe_register_host
+  import rwe_tb_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -9,13 +11,18 @@ module rwe_register_host (
   output logic [31:0] cfg_wdata,
   input  logic [31:0] cfg_rdata,
 
+  input  int          seed,
+  input  int          linger_max,      // clk_cfg cycles the host may keep cfg_req high after cfg_ack
   output int          errors
 );
 
   localparam int TIMEOUT = 2000;       // clk_cfg cycles for either half of an access
   localparam real HOLD_NS = 0.1;       // drive delay after the sampling edge
 
+  logic [31:0] random_state;
+
   initial begin
+    random_state = 32'h0;
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = '0;
@@ -68,6 +75,12 @@ module rwe_register_host (
     end
     data = cfg_rdata;
     done = 1'b1;
+    random_state = next_random(random_state == 0 ? seed_random(seed, 4) : random_state);
+    repeat (random_state % (linger_max + 1)) begin
+      @(posedge clk);
+      if (!rst_n)
+        break;
+    end
     #HOLD_NS cfg_req = 1'b0;
     waited = 0;
     forever begin

@@ -41,6 +41,15 @@ module rwe_tensor_sink
     quad_count = count;
   endtask
 
+  task automatic clear();
+    quad_count = 0;
+  endtask
+
+  task automatic add(logic [130:0] quad);
+    expected[quad_count] = quad;
+    quad_count++;
+  endtask
+
   task automatic fail(string message);
     errors++;
     if (errors <= 10)
