@@ -51,7 +51,8 @@
       "+test=flagged",
       "+test=protocol",
       "+test=wrap2048",
-      "+test=registers"
+      "+test=registers",
+      "+test=rotations"
     ]
   },
   "spec": "doc/specification.rst",

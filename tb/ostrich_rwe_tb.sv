@@ -86,8 +86,9 @@ module ostrich_rwe_tb;
   logic source_enable = 1'b0;
   int   source_gap = 0;
   logic scramble_class = 1'b0;
-  int   hold_roi = -1;
-  logic hold_release = 1'b0;
+  int   hold_first = -1;
+  int   hold_last = -1;
+  int   releases = 0;
   logic memory_enable = 1'b1;
   int   memory_ready = 100;
   int   memory_gap = 0;
@@ -96,10 +97,12 @@ module ostrich_rwe_tb;
   int   sink_ready = 100;
   int   sink_stall = 0;
   int   sink_stall_max = 1;
+  int   host_linger = 0;
 
   int     beats_taken;
   int     rois_taken;
   logic   holding;
+  int     held_roi;
   logic   first_beat_event;
   logic   protocol_event;
   int     requests_taken;
@@ -120,8 +123,9 @@ module ostrich_rwe_tb;
     .gap_percent      (source_gap),
     .scramble_class   (scramble_class),
     .seed             (seed),
-    .hold_roi         (hold_roi),
-    .hold_release     (hold_release),
+    .hold_first       (hold_first),
+    .hold_last        (hold_last),
+    .releases         (releases),
     .landmark_valid   (landmark_valid),
     .landmark_ready   (landmark_ready),
     .landmark_data    (landmark_data),
@@ -130,6 +134,7 @@ module ostrich_rwe_tb;
     .beats_taken      (beats_taken),
     .rois_taken       (rois_taken),
     .holding          (holding),
+    .held_roi         (held_roi),
     .first_beat_event (first_beat_event),
     .protocol_event   (protocol_event)
   );
@@ -177,15 +182,17 @@ module ostrich_rwe_tb;
   );
 
   rwe_register_host host (
-    .clk       (clk_cfg),
-    .rst_n     (rst_cfg_n),
-    .cfg_req   (cfg_req),
-    .cfg_ack   (cfg_ack),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_rdata (cfg_rdata),
-    .errors    (host_errors)
+    .clk        (clk_cfg),
+    .rst_n      (rst_cfg_n),
+    .cfg_req    (cfg_req),
+    .cfg_ack    (cfg_ack),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .seed       (seed),
+    .linger_max (host_linger),
+    .errors     (host_errors)
   );
 
   // TRAFFIC TOTALS
@@ -647,6 +654,7 @@ module ostrich_rwe_tb;
     sink_ready = 40 + random % 50;
     sink_stall = 3;
     sink_stall_max = 300;
+    host_linger = 8;
     $display("landmark gaps %0d%%, fetch_ready %0d%%, pixel gaps %0d%%, quad_ready %0d%%", source_gap, memory_ready,
              memory_gap, sink_ready);
     source_enable = 1'b1;
@@ -844,11 +852,12 @@ module ostrich_rwe_tb;
     power_up();
     load_case("config_change");
     apply_setup();
-    hold_roi = counts[6];
+    hold_first = counts[6];
+    hold_last = counts[6];
     source_enable = 1'b1;
     while (!holding) begin
       @(posedge clk_core);
-      check_progress($sformatf("ROI %0d's first beat", hold_roi));
+      check_progress($sformatf("ROI %0d's first beat", hold_first));
     end
 
     // WRITES AFTER THE FIRST BEAT
@@ -859,10 +868,10 @@ module ostrich_rwe_tb;
     apply_mid_writes();
     expect_register(ADDR_CONTROL, {31'b0, commit}, "(commit before the next ROI)");
     expect_pending_set();
-    hold_release = 1'b1;
+    releases = 1;
 
-    if (hold_roi + 1 < counts[5]) begin
-      wait_beats(roi_first_beat[hold_roi + 1] + 1);
+    if (hold_first + 1 < counts[5]) begin
+      wait_beats(roi_first_beat[hold_first + 1] + 1);
       expect_register(ADDR_CONTROL, 32'h0, "(commit after the next ROI's first beat)");
 
       // WRITES DURING A CROP
@@ -946,6 +955,7 @@ module ostrich_rwe_tb;
                                  8'h7F, 8'h80, 8'hB0, 8'hB1, 8'hB2, 8'hBF, 8'hC0, 8'hF0, 8'hFF};
     logic [31:0] pattern;
     power_up();
+    host_linger = 8;
 
     // RESET VALUES
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL");
@@ -1013,6 +1023,204 @@ module ostrich_rwe_tb;
     check_case_done();
   endtask
 
+  // EXACT FITS
+  // Template points turned by a multiple of 90 degrees and shifted give a fit of scale one with no rounding,
+  // so the bench computes these crops itself, for any constants and position.
+  function automatic logic [47:0] source_pixel(longint x, longint y);
+    logic [47:0] word;
+    logic [15:0] field;
+    for (int channel = 0; channel < 4; channel++) begin
+      field = pixel_field(int'(x), int'(y), channel);
+      word[12 * channel +: 12] = field[11:0];
+    end
+    return word;
+  endfunction
+
+  function automatic logic [7:0] normalize(int value, int mean, int scale);
+    int result = ((value - mean) * scale + 128) >>> 8;
+    return result > 127 ? 8'h7F : result < -128 ? 8'h80 : 8'(result);
+  endfunction
+
+  function automatic logic [31:0] crop_pixel(longint x, longint y, logic [47:0] means, logic [63:0] scales);
+    longint      column = x >>> 20;
+    longint      row = y >>> 20;
+    int          fx = int'((x & 64'hF_FFFF) >> 12);
+    int          fy = int'((y & 64'hF_FFFF) >> 12);
+    logic [47:0] taps [4];
+    int          weights [4];
+    int          sum;
+    logic [31:0] pixel;
+    taps[0] = source_pixel(column, row);
+    taps[1] = source_pixel(column + 1, row);
+    taps[2] = source_pixel(column, row + 1);
+    taps[3] = source_pixel(column + 1, row + 1);
+    weights[0] = (256 - fx) * (256 - fy);
+    weights[1] = fx * (256 - fy);
+    weights[2] = (256 - fx) * fy;
+    weights[3] = fx * fy;
+    for (int channel = 0; channel < 4; channel++) begin
+      sum = 32768;
+      for (int tap = 0; tap < 4; tap++)
+        sum += weights[tap] * int'(taps[tap][12 * channel +: 12]);
+      pixel[8 * channel +: 8] = normalize(sum >>> 16, int'(means[12 * channel +: 12]),
+                                          int'($signed(scales[16 * channel +: 16])));
+    end
+    return pixel;
+  endfunction
+
+  task automatic test_rotations();
+    localparam int ROIS = 6;
+    int          template_u [32] = '{12, 95, 50, 20, 88, 40, 70, 30,   20, 85, 55, 25, 90, 45, 75, 15,
+                                     62, 108, 85, 65, 104, 75, 95, 70,  10, 100, 55, 30, 80, 50, 20, 95};
+    int          template_v [32] = '{15, 20, 60, 90, 85, 30, 45, 70,   25, 30, 75, 95, 90, 15, 55, 60,
+                                     55, 58, 80, 105, 100, 65, 70, 90,  50, 52, 12, 100, 105, 50, 20, 90};
+    int          quarter [ROIS] = '{0, 1, 2, 3, 0, 2};
+    int          points [ROIS] = '{5, 2, 8, 3, 4, 6};
+    longint      origin_x [ROIS];      // Q12.4
+    longint      origin_y [ROIS];
+    logic [47:0] means [ROIS];
+    logic [63:0] scales [ROIS];
+    logic [31:0] random = seed_random(seed, 9);
+    logic [15:0] special [8] = '{16'h7FFF, 16'h8000, 16'h0100, 16'h0000, 16'hFFFF, 16'h00FF, 16'h5555, 16'hAAAA};
+    longint      u;
+    longint      v;
+    longint      x;
+    longint      y;
+    longint      a;
+    longint      b;
+    longint      position_x [4];
+    longint      position_y [4];
+    longint      low_x;
+    longint      high_x;
+    longint      low_y;
+    longint      high_y;
+    logic [127:0] data;
+    int          class_index;
+    int          tile_column;
+    int          tile_row;
+    int          quad_column;
+    int          quad_row;
+
+    // POSITIONS AND CONSTANTS
+    // The second and third ROIs cross x = 2048 and y = 2048 or lie below zero, the last two are drawn.
+    origin_x = '{700 * 16, 1500 * 16 + 5, 2100 * 16 + 8, -300 * 16 - 14, 0, 0};
+    origin_y = '{400 * 16, -20 * 16 - 11, 2090 * 16 + 4, 1990 * 16 + 1, 0, 0};
+    for (int roi = 4; roi < ROIS; roi++) begin
+      random = next_random(random);
+      origin_x[roi] = longint'(random % 60800) - 30400;
+      random = next_random(random);
+      origin_y[roi] = longint'(random % 60800) - 30400;
+    end
+    for (int roi = 0; roi < ROIS; roi++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        random = next_random(random);
+        means[roi][12 * channel +: 12] = random[27:16];
+        case (random[1:0])
+          2'd0: scales[roi][16 * channel +: 16] = random[31:16];
+          2'd1: scales[roi][16 * channel +: 16] = 16'(random[31:16] % 16'h0300);
+          2'd2: scales[roi][16 * channel +: 16] = -16'(random[31:16] % 16'h0300);
+          2'd3: scales[roi][16 * channel +: 16] = special[random[4:2]];
+        endcase
+      end
+    end
+
+    // EXPECTED TRAFFIC
+    source.clear();
+    memory.clear();
+    sink.clear();
+    counts[1] = 0;
+    for (int roi = 0; roi < ROIS; roi++) begin
+      class_index = roi % 4;
+      a = quarter[roi] == 0 ? 1 : quarter[roi] == 2 ? -1 : 0;
+      b = quarter[roi] == 1 ? 1 : quarter[roi] == 3 ? -1 : 0;
+      for (int k = 0; k < points[roi]; k++) begin
+        u = 16 * template_u[8 * class_index + k] + (7 * k) % 16;
+        v = 16 * template_v[8 * class_index + k] + (11 * k) % 16;
+        x = a * u - b * v + origin_x[roi];
+        y = b * u + a * v + origin_y[roi];
+        if (x < -32768 || x > 32767 || y < -32768 || y > 32767)
+          fail($sformatf("keypoint %0d of ROI %0d is out of range: %0d, %0d", k, roi, x, y));
+        source.add({k == points[roi] - 1, 2'(class_index), 16'(y), 16'(x)});
+        counts[1]++;
+      end
+
+      a = a <<< 20;
+      b = b <<< 20;
+      for (int index = 0; index < QUADS_PER_ROI; index++) begin
+        tile_column = index / 64 % 7;
+        tile_row = index / 448;
+        quad_column = index % 8;
+        quad_row = index / 8 % 8;
+        if (index % 64 == 0) begin
+          for (int corner = 0; corner < 4; corner++) begin
+            position_x[corner] = (origin_x[roi] <<< 16) + (16 * tile_column + 15 * (corner % 2)) * a
+                                 - (16 * tile_row + 15 * (corner / 2)) * b;
+            position_y[corner] = (origin_y[roi] <<< 16) + (16 * tile_column + 15 * (corner % 2)) * b
+                                 + (16 * tile_row + 15 * (corner / 2)) * a;
+          end
+          low_x = position_x[0];
+          high_x = position_x[0];
+          low_y = position_y[0];
+          high_y = position_y[0];
+          for (int corner = 1; corner < 4; corner++) begin
+            low_x = position_x[corner] < low_x ? position_x[corner] : low_x;
+            high_x = position_x[corner] > high_x ? position_x[corner] : high_x;
+            low_y = position_y[corner] < low_y ? position_y[corner] : low_y;
+            high_y = position_y[corner] > high_y ? position_y[corner] : high_y;
+          end
+          low_x = (low_x >>> 20) >>> 2;
+          high_x = ((high_x >>> 20) + 1) >>> 2;
+          low_y = (low_y >>> 20) >>> 2;
+          high_y = ((high_y >>> 20) + 1) >>> 2;
+          memory.add({24'b0, 4'(high_y - low_y + 1), 4'(high_x - low_x + 1), 16'(low_y), 16'(low_x)});
+        end
+
+        for (int k = 0; k < 4; k++) begin
+          x = 16 * tile_column + 2 * quad_column + k % 2;
+          y = 16 * tile_row + 2 * quad_row + k / 2;
+          data[32 * k +: 32] = crop_pixel((origin_x[roi] <<< 16) + x * a - y * b,
+                                          (origin_y[roi] <<< 16) + x * b + y * a, means[roi], scales[roi]);
+        end
+        sink.add({2'b00, index == QUADS_PER_ROI - 1, data});
+      end
+    end
+    counts[2] = ROIS * QUADS_PER_ROI;
+    counts[3] = ROIS * TILES_PER_ROI;
+    counts[5] = ROIS;
+    case_status = STATUS_DONE;
+
+    // TEMPLATES AND FIRST CONSTANTS
+    power_up();
+    host_linger = 4;
+    for (int n = 0; n < 32; n++)
+      write_register(8'(n), {16'(16 * template_v[n] + (11 * (n % 8)) % 16), 16'(16 * template_u[n] + (7 * (n % 8)) % 16)});
+    write_constants(means[0], scales[0]);
+
+    // NEW CONSTANTS FOR EVERY ROI
+    // Each set is committed while the ROI before it is held after its first beat, so it binds at the next ROI.
+    hold_first = 0;
+    hold_last = ROIS - 2;
+    source_enable = 1'b1;
+    for (int roi = 0; roi < ROIS - 1; roi++) begin
+      while (!(holding && held_roi == roi)) begin
+        @(posedge clk_core);
+        check_progress($sformatf("ROI %0d's first beat", roi));
+      end
+      write_constants(means[roi + 1], scales[roi + 1]);
+      releases = roi + 1;
+    end
+    wait_case_done();
+    check_case_done();
+  endtask
+
+  task automatic write_constants(logic [47:0] means, logic [63:0] scales);
+    for (int channel = 0; channel < 4; channel++) begin
+      write_register(ADDR_MEAN + 8'(channel), 32'(means[12 * channel +: 12]));
+      write_register(ADDR_SCALE + 8'(channel), 32'(scales[16 * channel +: 16]));
+    end
+    write_register(ADDR_CONTROL, 32'h1);
+  endtask
+
   // MAIN
   logic started = 1'b0;
 
@@ -1056,6 +1264,7 @@ module ostrich_rwe_tb;
       "protocol":           test_protocol();
       "wrap2048":           test_wrap2048();
       "registers":          test_registers();
+      "rotations":          test_rotations();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
