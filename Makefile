@@ -11,7 +11,7 @@ SHELL := /bin/bash
 RTL_FILES := rtl/rwe_pkg.sv $(filter-out rtl/rwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODEL_FILES := $(sort $(wildcard models/*.v))
 SDC_FILE := constraints/$(DESIGN).sdc
-FLOW_FILES := $(sort $(wildcard flow/*))
+FLOW_FILES := $(sort $(shell find flow -type f ! -name '*.pyc'))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # LIBRARIES
@@ -66,28 +66,29 @@ FLOW = $(MAKE) --no-print-directory -C $(BUILD)/flow -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(NUM_CORES) \
 	TIMING_MODE=repair $(FLOW_TOOLS)
 FLOW_SETTINGS = $(LAYOUT_VERSION) $(FLOW_HOME) TIMING_MODE=repair
+FLOW_INPUTS = $(SDC_FILE) $(FLOW_FILES)
 
 floorplan: synth
 	@mkdir -p $(BUILD)/flow
-	$(call run_stage,$(FLOW_RESULTS)/2_floorplan.sha256,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_FILES),\
+	$(call run_stage,$(FLOW_RESULTS)/2_floorplan.sha256,$(SYNTH_NETLIST) $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW) do-yosys do-1_synth do-floorplan)
 
 place: floorplan
-	$(call run_stage,$(FLOW_RESULTS)/3_place.sha256,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_FILES),\
+	$(call run_stage,$(FLOW_RESULTS)/3_place.sha256,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/3_place.def,\
 	$(FLOW) do-place && $(call WRITE_DEF,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def))
 
 cts: place
-	$(call run_stage,$(FLOW_RESULTS)/4_cts.sha256,$(FLOW_RESULTS)/3_place.odb $(FLOW_FILES),\
+	$(call run_stage,$(FLOW_RESULTS)/4_cts.sha256,$(FLOW_RESULTS)/3_place.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/4_cts.odb,$(FLOW) do-cts)
 
 route: cts
-	$(call run_stage,$(FLOW_RESULTS)/5_route.sha256,$(FLOW_RESULTS)/4_cts.odb $(FLOW_FILES),\
+	$(call run_stage,$(FLOW_RESULTS)/5_route.sha256,$(FLOW_RESULTS)/4_cts.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/5_route.def,\
 	$(FLOW) do-route && $(call WRITE_DEF,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def))
 
 final: route
-	$(call run_stage,$(FLOW_RESULTS)/6_final.sha256,$(FLOW_RESULTS)/5_route.odb $(FLOW_FILES),\
+	$(call run_stage,$(FLOW_RESULTS)/6_final.sha256,$(FLOW_RESULTS)/5_route.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/6_final.gds,$(FLOW) do-finish do-gds)
 
 # HAND-OFF VIEWS
@@ -96,7 +97,7 @@ final: route
 VIEW_CORNERS := slow fast
 
 views: final
-	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_FILES),\
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS) $(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).lef,\
 	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract CORNERS=$(corner) && \
 	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/ && ) \
@@ -160,13 +161,13 @@ model:
 	python3 -m pytest -q tests/model
 
 # EQUIVALENCE
-# The netlist is written from the last database that the CI stage left.
+# The netlist is written from the database of the last stage that CI runs, so
+# it always matches the RTL of the checkout.
 CI_STAGE ?= route
 STAGE_DATABASE := $(FLOW_RESULTS)/$(word 2,$(subst :, ,$(filter $(CI_STAGE):%,\
 	floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final))).odb
 
-equivalence:
-	@test -f $(STAGE_DATABASE) || { echo "equivalence: $(STAGE_DATABASE) is missing; run make $(CI_STAGE)"; exit 1; }
+equivalence: $(CI_STAGE)
 	@mkdir -p $(BUILD)/equivalence
 	$(call WRITE_NETLIST,$(STAGE_DATABASE),$(BUILD)/equivalence/$(DESIGN).v)
 	$(call CHECK_EQUIVALENCE,$(BUILD)/equivalence/$(DESIGN).v,$(BUILD)/equivalence/run)
@@ -176,14 +177,13 @@ FLOORPLAN_CHECK_INPUTS = --config flow/config.mk --floorplan $(FLOW_RESULTS)/2_f
 	--placed $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.tsv
 ROUTED_DEF := $(if $(filter route final,$(CI_STAGE)),$(FLOW_RESULTS)/5_route.def)
 
-floorplan-check:
+floorplan-check: $(CI_STAGE)
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF))
 
 # SIGN-OFF
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
-early:
-	@test -f $(PLACED_DEF) || { echo "early: $(PLACED_DEF) is missing; run make place"; exit 1; }
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 ci:
@@ -200,7 +200,7 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 CHECK_LAYOUT := LAYOUT=$(abspath $(FLOW_RESULTS)/6_final.def) SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef)
 CHECK_MODELS := $(CELL_MODELS) $(MODEL_FILES)
 
-checks: $(CELL_MODELS)
+checks: final $(CELL_MODELS)
 	@mkdir -p $(BUILD)/checks
 	@failed=0; \
 	run_check() { echo "+ $$*"; "$$@" || failed=$$((failed + 1)); }; \
