@@ -130,7 +130,7 @@ foreach net [$block getNets] {
     incr trunk
   }
 }
-puts "Clock tree: $trunk trunk nets on double width and spacing."
+puts "Clock tree: $trunk trunk nets on double spacing."
 
 # PORT BUDGETS AND REPAIR
 # The SDC is read again with the tree in place, so that port delays count

@@ -90,8 +90,7 @@ proc port_buffer { port_name input_net output_net } {
   set buffer [odb::dbInst_create $block $master [string map {[ "" ] ""} $port_name]_buffer]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
-  set box [lindex [$bterm getBPins] 0]
-  set box [$box getBBox]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
 }
