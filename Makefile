@@ -186,14 +186,24 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# CI runs every part, so that one failure does not hide the others, and fails
+# at the end if any failed. The checks of the last stage are left out when the
+# flow does not reach it, rather than running the failing stage again.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) --no-print-directory model
-	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory $(CI_STAGE)
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory floorplan-check
+	@failed=0; \
+	run_part() { $(MAKE) --no-print-directory "$$@" || { echo "ci: $$* failed"; failed=$$((failed + 1)); return 1; }; }; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci || failed=$$((failed + 1)); \
+	run_part model || true; \
+	run_part unit || true; \
+	run_part early || true; \
+	if run_part $(CI_STAGE); then \
+	  run_part equivalence || true; \
+	  run_part floorplan-check || true; \
+	else \
+	  echo "ci: equivalence and floorplan-check not run"; failed=$$((failed + 2)); \
+	fi; \
+	echo "ci: $$failed parts failed"; \
+	[ $$failed -eq 0 ]
 
 # Own checks of the targets that sign-off does not measure, on the final layout
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
