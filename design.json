@@ -38,7 +38,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
