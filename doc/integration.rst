@@ -27,8 +27,8 @@ Resets
 * ``rst_cfg_n`` resets only the register port's host side. It may be pulsed
   alone.
 * Both resets may be asserted at any time. The engine's ready and valid
-  outputs are low within three clock edges and stay low until the logic
-  behind them takes traffic again.
+  outputs are low from the fourth clock edge after the reset falls and stay
+  low until the logic behind them takes traffic again.
 
 Pixel memory
 ------------

@@ -142,7 +142,7 @@ Commit while an ROI's beats are arriving                  Bound at the next ROI'
 Read and write of one bank word in one cycle              Never happens: a slot is filled only when it is not being read
 Register access while ``rst_core_n`` is low               Held: ``cfg_ack`` rises only after the core leaves reset
 Core reset while a read is in flight                      ``cfg_rdata`` is the word held when the core raised its acknowledge
-Register access while ``rst_cfg_n`` is low                Not seen: ``cfg_ack`` is 0 and the request is not registered
+Register access while ``rst_cfg_n`` is low                Not seen once the reset has reached the port (third ``clk_cfg`` edge)
 Register-port reset during an access                      The access is done once or not at all, and ``cfg_ack`` is 0
 Eighth landmark beat without ``landmark_last``            PROTOCOL, and beats are discarded up to the next ``landmark_last``
 STATUS event and a W1C clear of that bit in one cycle     The bit stays set
