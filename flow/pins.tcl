@@ -2,8 +2,9 @@
 # Slots are every other routing track of a layer along one edge, between two
 # coordinates in um. A track is left out where a supply strap on the same
 # layer, or a macro that obstructs the layer at that edge, would stop the
-# wire from the pin into the core.
-proc edge_slots { edge layer_name from to } {
+# wire from the pin into the core, and within any interval of avoid (pairs
+# of database units).
+proc edge_slots { edge layer_name from to { avoid {} } } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -12,7 +13,7 @@ proc edge_slots { edge layer_name from to } {
   set tracks [expr { $vertical ? [$grid getGridX] : [$grid getGridY] }]
   set clearance [expr { [$layer getSpacing] + [$layer getWidth] / 2 }]
 
-  set blocked {}
+  set blocked $avoid
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach wire [$swire getWires] {
@@ -60,6 +61,29 @@ proc edge_slots { edge layer_name from to } {
     }
   }
   return $slots
+}
+
+# SRAM pin channels that open on the north or south core edge, as pairs of x
+# in database units.
+proc channel_gaps { edge } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] && (($edge == "north" && [$box yMax] == [$core yMax])
+                                         || ($edge == "south" && [$box yMin] == [$core yMin])) } {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set gaps {}
+  foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    if { [lindex $right 0] - [lindex $left 1] > [ord::microns_to_dbu 1.0] } {
+      lappend gaps [lindex $left 1] [lindex $right 0]
+    }
+  }
+  return $gaps
 }
 
 proc place_one { edge pin layer_name position } {
@@ -133,14 +157,16 @@ place_edge west $west [concat \
   [edge_slots west M6 $core_bottom $core_top]]
 
 # NORTH EDGE
-# Landmarks, the register port and the interrupt, over the west half, where
-# the solver and the configuration registers sit below the north SRAM row.
+# Landmarks, the register port and the interrupt, over the west half. Their
+# wires run south over the SRAMs to the band. The pin channels stay clear,
+# because the read data pins at their north end already fill the tracks.
 set north [concat landmark_valid landmark_ready landmark_last [bus landmark_class 1 0] \
   [bus landmark_data 31 0] irq clk_cfg rst_cfg_n cfg_req cfg_ack cfg_write [bus cfg_addr 7 0] \
   [bus cfg_wdata 31 0] [bus cfg_rdata 31 0]]
+set channels [channel_gaps north]
 place_edge north $north [concat \
-  [edge_slots north M5 $core_left $center] \
-  [edge_slots north M7 $core_left $center]]
+  [edge_slots north M5 $core_left $center $channels] \
+  [edge_slots north M7 $core_left $center $channels]]
 
 # EAST EDGE
 # Quads out, over the middle four fifths of the edge beside the output queue.
