@@ -93,16 +93,23 @@ final: route
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output.
+# several corners loaded the fast view takes the slow clock-to-output. The
+# models are written from a copy of the final constraints without the port
+# drivers, which name the slow library and would enter every arc.
 VIEW_CORNERS := slow fast
+VIEW_STEM := $(FLOW_RESULTS)/6_views
+
+VIEW_COMMAND = cp $(FLOW_RESULTS)/6_final.odb $(VIEW_STEM).odb && \
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_STEM).spef && \
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_STEM).sdc && \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) && \
+	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/ && ) \
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS_DIR)/ \
+	$(foreach view,gds v sdc spef,&& cp $(FLOW_RESULTS)/6_final.$(view) $(VIEWS_DIR)/$(DESIGN).$(view))
 
 views: final
 	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS),\
-	$(FLOW_SETTINGS) $(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).lef,\
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract CORNERS=$(corner) && \
-	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/ && ) \
-	cp $(addprefix $(FLOW_RESULTS)/6_final.,gds v sdc spef) $(VIEWS_DIR)/ && \
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS_DIR)/)
+	$(FLOW_SETTINGS) $(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).lef,$(VIEW_COMMAND))
 
 # SIMULATION
 # Cell models renamed from RVT to the flavours in use
