@@ -555,8 +555,11 @@ module walker_fetch_tb;
   end
 
   // CREDITS
-  // A credit returns CREDITS edges after its quad's W edge, the loop's full
-  // length, plus a random extra delay, and at most one per cycle.
+  // The loop from a quad's W edge to the spending of its returned credit is
+  // CREDITS edges, plus a random extra delay, and at most one credit returns
+  // per cycle. The bench sees the W output one edge after the W edge, and the
+  // walker's own credit register takes the loop's last edge, so the pulse
+  // leaves the bench CREDITS - 3 edges after it sees the quad.
   longint credit_due [$];
   longint credit_last;
   int     credits_out;
@@ -578,7 +581,7 @@ module walker_fetch_tb;
       end
       if (issue & ~issue_half) begin
         longint due;
-        due = cycle + CREDITS - 2 + longint'($urandom_range(active.credit_extra_max));
+        due = cycle + CREDITS - 3 + longint'($urandom_range(active.credit_extra_max));
         due = (due > credit_last) ? due : credit_last + 1;
         credit_last = due;
         credit_due.push_back(due);
