@@ -34,7 +34,7 @@ VIEWS_DIR := $(BUILD)/views
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final views bench unit model equivalence floorplan-check early ci checks signoff clean
+.PHONY: synth floorplan place cts route final image views bench unit model equivalence floorplan-check early ci checks signoff clean
 
 # STAGES
 # A stage runs again only when the sha256 of its input files and settings
@@ -82,14 +82,27 @@ cts: place
 	$(call run_stage,$(FLOW_RESULTS)/4_cts.sha256,$(FLOW_RESULTS)/3_place.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/4_cts.odb,$(FLOW) do-cts)
 
+# The ECO stage repairs the routed database in place and writes it back as
+# 5_route.odb. The flow's script runner pipes its log, so the stage is judged
+# by the ECO's last report line.
+ECO_LOG := $(BUILD)/flow/logs/asap7/$(DESIGN)/base/5_4_eco.log
+
 route: cts
 	$(call run_stage,$(FLOW_RESULTS)/5_route.sha256,$(FLOW_RESULTS)/4_cts.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/5_route.def,\
-	$(FLOW) do-route && $(call WRITE_DEF,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def))
+	$(FLOW) do-route && $(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	&& grep -q '^ECO: after repair' $(ECO_LOG) \
+	&& $(call WRITE_DEF,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def))
 
 final: route
 	$(call run_stage,$(FLOW_RESULTS)/6_final.sha256,$(FLOW_RESULTS)/5_route.odb $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(FLOW_RESULTS)/6_final.gds,$(FLOW) do-finish do-gds)
+
+# LAYOUT PICTURE
+# Drawn by the viewer offscreen from the newest DEF of the results folder.
+image:
+	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(abspath flow/image.tcl) \
+	  RUN_LOG_NAME_STEM=image OPENROAD_EXE=$(shell command -v openroad)
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with
