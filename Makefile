@@ -100,28 +100,38 @@ final: route
 
 # LAYOUT PICTURE
 # Drawn by the viewer offscreen from the newest DEF of the results folder.
+# A copy 1200 pixels wide is committed as doc/layout.png.
+FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
+
 image:
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(abspath flow/image.tcl) \
 	  RUN_LOG_NAME_STEM=image OPENROAD_EXE=$(shell command -v openroad)
+	newest=$$(ls -t $(FLOW_REPORTS)/*.png | head -n 1); \
+	convert "$$newest" -resize 1200x -strip PNG8:doc/layout.png; \
+	echo "doc/layout.png from $$newest"
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with
 # several corners loaded the fast view takes the slow clock-to-output. The
 # models are written from a copy of the final constraints without the port
-# drivers, which name the slow library and would enter every arc.
-VIEW_CORNERS := slow fast
+# drivers, which name the slow library and would enter every arc. The
+# constraints of every mode go with them as the project's own file.
+# The flow defines the slow and fast corners; the typical one is named here,
+# for the views only, from the kit's TT libraries and the SRAM's one view.
+VIEW_CORNERS := slow typ fast
+VIEW_TYPICAL := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)'
 VIEW_STEM := $(FLOW_RESULTS)/6_views
 
 VIEW_COMMAND = cp $(FLOW_RESULTS)/6_final.odb $(VIEW_STEM).odb && \
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_STEM).spef && \
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_STEM).sdc && \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) && \
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) $(VIEW_TYPICAL) && \
 	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/ && ) \
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS_DIR)/ \
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS_DIR)/ && cp $(SDC_FILE) $(VIEWS_DIR)/$(DESIGN)_modes.sdc \
 	$(foreach view,gds v sdc spef,&& cp $(FLOW_RESULTS)/6_final.$(view) $(VIEWS_DIR)/$(DESIGN).$(view))
 
 views: final
-	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS),\
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS) Makefile,\
 	$(FLOW_SETTINGS) $(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).lef,$(VIEW_COMMAND))
 
 # SIMULATION
