@@ -1,11 +1,11 @@
 Ostrich-RWE design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-worked from the requirements and the plan alone. A second set of cases came
-from a later reading of the plan. Every fault below was fixed in the plan and
-the design, and the last column names the test or run that shows the fix
-holds. Runs of the testbench are named by their ``+test`` value.
+The first table holds the faults that the plan's design review found, and the
+second the cases that a later reading of the plan raised. Every fault below
+was fixed in the plan and the design, and the last column names the test or
+run that shows the fix holds. Runs of the testbench are named by their
+``+test`` value.
 
 First review
 ------------

@@ -73,7 +73,10 @@ Physical
   limit is shared between the levels. The block's figure is taken with each
   SRAM at 2.5 mW.
 * Signals use M1 to M7 only. M8 and M9 carry the block's supplies.
-* Hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, the routed
-  netlist, SPEF and the SDC of each mode, all rebuilt by ``make views``. The
-  SRAM Liberty is typical only, so timing through the macros is derated by 10%
-  and is an estimate.
+* Hand-off views, all rebuilt by ``make views`` into ``build/views``: GDS, LEF
+  abstract, Liberty timing models at SS, TT and FF (each written in a session
+  with only its corner loaded), the routed netlist, its SPEF, the SDC that the
+  final stage wrote (the flow's repair mode), and ``ostrich_rwe_modes.sdc``, the
+  constraints of every mode, which reads ``TIMING_MODE`` (``func``, ``shift``
+  or ``repair``; ``func`` when unset). The SRAM Liberty is typical only, so
+  timing through the macros is derated by 10% and is an estimate.

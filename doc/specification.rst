@@ -145,7 +145,12 @@ selects goes through those copies.
 The ready inputs ``fetch_ready`` and ``quad_ready`` drive their stream's head
 register directly, since a registered ready would repeat a transfer. Their
 budgets (320 ps and 285 ps of input delay) leave about 400 ps for that logic.
-Every other input and every output is registered at the pins.
+The valid inputs ``landmark_valid`` and ``pixel_valid`` likewise form their
+transfer with the registered ready in the cycle they arrive. A landmark
+transfer that starts an ROI also enables the clock gate that binds a committed
+register set, which makes ``landmark_valid`` to that gate's enable the
+longest input path of the routed design. Every other input and every output is
+registered at the pins.
 
 Memories
 --------
@@ -210,8 +215,9 @@ Test
 ----
 
 Flops become SDFH scan flops after the floorplan and are stitched by location
-after the first global placement, in eight chains on ``clk_core`` (about 1,250
-flops each) and one on ``clk_cfg`` (index 8). Chains invert, because SDFH has
+after the first global placement, in eight chains on ``clk_core`` (1,800 or
+1,801 flops each in the routed design) and one on ``clk_cfg`` (index 8, 117
+flops). Chains invert, because SDFH has
 only QN. Synchronizer and reset-synchronizer flops stay out of the chains, so no
 chain ends on a synchronizer stage. A scan shift simulation flushes every chain.
 
