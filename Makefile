@@ -210,6 +210,18 @@ ROUTED_DEF := $(if $(filter route final,$(CI_STAGE)),$(FLOW_RESULTS)/5_route.def
 floorplan-check: $(CI_STAGE)
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) $(if $(ROUTED_DEF),--routed $(ROUTED_DEF))
 
+# ROUTE CHECK
+# The LEF files are the ones that the platform and flow/config.mk give the flow.
+FLOW_LEFS = $(shell $(FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
+ROUTE_CHECK_INPUTS = --def $(FLOW_RESULTS)/5_route.def --lef $(FLOW_LEFS) \
+	--route-drc $(FLOW_REPORTS)/5_route_drc.rpt --eco-drc $(FLOW_REPORTS)/5_4_eco_drc.rpt \
+	--eco-log $(ECO_LOG) --pending signoff/pending
+
+.PHONY: route-check
+route-check: $(CI_STAGE)
+	@$(if $(ROUTED_DEF),,echo "route-check: CI_STAGE=$(CI_STAGE) ends before routing"; exit 1)
+	python3 scripts/check_route.py $(ROUTE_CHECK_INPUTS)
+
 # SIGN-OFF
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
@@ -229,8 +241,9 @@ ci:
 	if run_part $(CI_STAGE); then \
 	  run_part equivalence || true; \
 	  run_part floorplan-check || true; \
+	  run_part route-check || true; \
 	else \
-	  echo "ci: equivalence and floorplan-check not run"; failed=$$((failed + 2)); \
+	  echo "ci: equivalence, floorplan-check and route-check not run"; failed=$$((failed + 3)); \
 	fi; \
 	echo "ci: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
@@ -252,6 +265,7 @@ checks: final $(CELL_MODELS)
 	  --models $(CHECK_MODELS) --work $(BUILD)/checks/reset_xcheck --simulator "$(CHECK_SIMULATOR)"; \
 	run_check python3 scripts/vt_share.py $(FINAL_NETLIST); \
 	run_check python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) --routed $(FLOW_RESULTS)/5_route.def; \
+	run_check python3 scripts/check_route.py $(ROUTE_CHECK_INPUTS); \
 	echo "checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
