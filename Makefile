@@ -269,12 +269,43 @@ checks: final $(CELL_MODELS)
 	echo "checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# CHECK FAULTS
+# Each timing check runs on a copy of the final layout in which the clock pin
+# of one scan flop is taken off its net, the first flop of chain 0 (clk_core)
+# for the clock tree and of chain 8 (clk_cfg) for the shift paths. A check
+# passes here only when it fails and names that pin.
+FAULTS_DIR ?= $(BUILD)/check_faults
+
+.PHONY: check-faults
+check-faults: final
+	@mkdir -p $(FAULTS_DIR)
+	@failed=0; \
+	expect_failure() { \
+	  flop=$$(awk -F'\t' -v chain=$$2 '$$1 == chain && $$2 == 0 {print $$3}' $(FLOW_RESULTS)/scan_chains.tsv); \
+	  layout=$(abspath $(FAULTS_DIR))/$$1.def; log=$(FAULTS_DIR)/$$1.log; \
+	  if ! python3 tests/checks/disconnect_pin.py $(FLOW_RESULTS)/6_final.def $$layout "$$flop" CLK; then \
+	    failed=$$((failed + 1)); \
+	  elif env LAYOUT=$$layout SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	      CSV=$(abspath $(FAULTS_DIR))/$$1.csv $(CHECK_TIMER) scripts/$$1.tcl > $$log 2>&1; then \
+	    echo "FAIL $$1 passed without $$flop/CLK (see $$log)"; failed=$$((failed + 1)); \
+	  elif grep "FAIL:" $$log | grep -F "$$flop/CLK" > /dev/null; then \
+	    echo "PASS $$1 failed on $$flop/CLK"; grep "FAIL:" $$log; \
+	  else \
+	    echo "FAIL $$1 failed without naming $$flop/CLK (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	expect_failure clock_tree 0; \
+	expect_failure scan_timing 8; \
+	echo "check-faults: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Sign-off runs every check on the rebuilt layout, then the own checks, and
 # fails if either fails.
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
 
 clean:
