@@ -2,6 +2,7 @@
 import argparse
 import collections
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -98,6 +99,10 @@ def read_def(path):
     return header, sections
 
 
+def unescape(name):
+    return name.replace("\\", "")
+
+
 def placement(statement):
     for status in ("FIXED", "PLACED", "COVER"):
         if status in statement:
@@ -146,7 +151,10 @@ def eco_slack(path):
         try:
             figures[key] = float(found[0].split()[-1])
         except (IndexError, ValueError):
-            raise InputError(f"{path} has no readable '{key}' line after 'ECO: after repair'")
+            figures[key] = math.nan
+        # An infinite slack means that nothing was timed.
+        if not math.isfinite(figures[key]):
+            raise InputError(f"{path} has no finite '{key}' after 'ECO: after repair'")
     return figures
 
 
@@ -189,7 +197,8 @@ def check_macros(report, components, masters, rows, units, grid, site_width):
     step = round(grid * units)
     boxes = {}
     problems = []
-    for name, component in macros.items():
+    for name, component in sorted(macros.items()):
+        name = unescape(name)
         status, x, y, orient = component["place"] or ("UNPLACED", 0, 0, "N")
         width, height = (round(size * units) for size in masters[component["master"]]["size"])
         if orient not in MACRO_ORIENTS:
@@ -232,7 +241,7 @@ def check_supplies(report, components, masters, statements):
             pins += 1
             net = explicit.get((name, pin), wildcard.get(pin))
             if net != SUPPLY_NETS[use]:
-                unconnected.append(f"{name.replace(chr(92), '')}/{pin} on {net or 'no net'}")
+                unconnected.append(f"{unescape(name)}/{pin} on {net or 'no net'}")
     report.check("supply pins", pins > 0 and not unconnected,
                  f"{len(unconnected)} of {pins} supply pins off their net" +
                  (f", such as {', '.join(unconnected[:3])}" if unconnected else ""))
