@@ -189,6 +189,7 @@ bench: $(CELL_MODELS)
 
 model:
 	python3 -m pytest -q tests/model
+	CHECK_SIMULATOR="$(CHECK_SIMULATOR)" python3 -m pytest -q tests/checks
 
 # EQUIVALENCE
 # The netlist is written from the database of the last stage that CI runs, so
