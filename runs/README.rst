@@ -1,0 +1,65 @@
+Runs
+====
+
+Each record below covers a run that decided something. The stage table gives
+the figures of the newest full run, full-pass-1, made from commit ea18f79 with
+``make final NUM_CORES=8`` and followed by the whole sign-off and the own
+checks. Its figures come from the flow's stage metrics and logs of that run.
+
+Records
+-------
+
+========================= ==========================================================
+Record                    Decision
+========================= ==========================================================
+``lane-count.rst``        four gather lanes, from the synthesis counts at 2 and 4
+``first-layout.rst``      north pins kept off the SRAM pin channels (M5 markers)
+``full-pass.rst``         the first full pass: layout to GDS and the whole sign-off
+========================= ==========================================================
+
+``signoff.csv`` holds the figures of the last recorded sign-off run (written by
+``signoff run --record``), and ``clock_tree.csv`` the insertion delay and skew
+of every ``clk_core`` flop and SRAM clock pin at each corner (written by
+``scripts/clock_tree.tcl`` in ``make checks``).
+
+Stage table, full-pass-1
+------------------------
+
+Setup and hold are at SS for setup and at the worst of SS and FF for hold,
+with 5% OCV, the SRAMs' 10% derate and 21 ps (setup) and 8 ps (hold)
+uncertainty. Up to and including placement the clocks are ideal. Area is the
+standard cells' and the macros' (4,494.3 um2), without fill.
+
+============================ ========= ========== ========= ============= ========== ========== ========
+Stage                        WNS (ps)  TNS (ps)   Hold (ps) GR overflow   DRC        Area (um2) Cells
+============================ ========= ========== ========= ============= ========== ========== ========
+Synthesis (estimate)         +3        0          n/a       n/a           n/a        17,382     86,678
+Floorplan, with scan flops   +15.9     0          -15.7     n/a           n/a        17,469     87,768
+Global placement             -43.0     -1,209     -18.8     n/a           n/a        19,154     98,005
+Detailed placement           -38.5     -3,379     -15.4     n/a           0 (place)  19,156     98,017
+Clock tree and repair        -18.5     -227       +5.4      n/a           0 (place)  19,326     98,775
+Global route and repair      -6.4      -6.4       +5.0      51 tracks     n/a        20,444     109,867
+Detailed route               +3.05     0          +3.15     n/a           0          n/a        n/a
+ECO (SLVT swap, hold)        +3.05     0          +6.36     n/a           0          n/a        n/a
+Final                        +3.05     0          +6.47     n/a           0          20,566     106,801
+============================ ========= ========== ========= ============= ========== ========== ========
+
+Notes:
+
+* The clock tree row gives the slack after the post-tree repair (the flow's
+  own report for that stage was written before it). Cells up to global route
+  count every instance but fill; the final count is that of the routed
+  netlist without taps, fill and decaps.
+* Detailed placement misses the placed target of -36 ps by 2.5 ps. Its
+  failing endpoints, grouped by register, are the lanes' B1 rows (-38.5 ps),
+  B2 differences (-28.8), three solver registers (-22.6 to -13.0), the
+  lanes' R-stage weight product (-8.9) and the solver product (-0.6). The
+  routed design meets timing. A trial that registered the taps twice, each
+  copy feeding half of the Booth digits, was judged at detailed placement:
+  -37.9 ps for 1,672 more cells (88,350 after synthesis), with the same B1
+  path still worst behind the placer's inverter chain. It was not taken, and
+  the placed miss is listed as open.
+* Global routing ended with 51 overflowing tracks on 50 gcell edges (4 on the
+  worst horizontal edge). Detailed routing started from there and ended with no
+  marker, but the rule of judging a run at global route asks for zero
+  overflow first. This is open.
