@@ -64,7 +64,7 @@ Software
 Physical
 --------
 
-* The outline is a 1.6:1 rectangle, fixed at RTL freeze. Pins: pixel input and
+* The die is 227.232 x 143.640 um (1.6:1), fixed at RTL freeze. Pins: pixel input and
   fetch requests on the west edge, quads on the east edge, landmarks, the
   register port and ``irq`` on the north edge, ``clk_core`` at the center of the
   south edge with the test pins.

@@ -169,8 +169,16 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle sized as (cell area with scan + macro area)
-/ 0.60. The estimate is 12,000 um2 of cells and 4,494 um2 of macros, a core of
-about 210 x 131 um. The outline is fixed at RTL freeze.
+/ 0.60. The plan's estimate was 12,000 um2 of cells and 4,494 um2 of macros, a
+core of about 210 x 131 um.
+
+The RTL is frozen as it stands in commit ea18f79, the source of run
+full-pass-1. Its measured cell area at the floorplan is 12,979.4 um2, plus
+1,058.4 um2 for the scan flops and 4,494.3 um2 for the sixteen SRAMs. At 60% this gives a core of 222.912 x
+139.320 um (59.7% start utilization, rounded up to whole rows and sites) and,
+with a 2.16 um margin, a die of 227.232 x 143.640 um. This outline is fixed
+and held as a sign-off goal. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 * The SRAMs sit in two rows of eight along the north and south edges of the west
   half, flush with the core edge. Each row forms four facing pairs (one

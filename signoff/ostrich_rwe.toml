@@ -169,6 +169,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are inserted after the floorplan and stitched after global placement; the RTL's scan outputs are tied low"
 
+# OUTLINE
+# Fixed at RTL freeze: the die is 227.232 x 143.640 um and the core 222.912 x
+# 139.320 um (1.6:1, 59.7% start utilization). Both areas are held, which with
+# the ratio that the floorplan check holds fixes both sides.
+[[goal]]
+figure = "die_area_um2"
+min = 32639
+max = 32640
+
+[[goal]]
+figure = "core_area_um2"
+min = 31056
+max = 31057
+
 # RESULTS
 [files]
 synth = "build/synth/ostrich_rwe.v"
