@@ -1,0 +1,152 @@
+# Ostrich-RWE
+
+Ostrich-RWE is the keypoint-guided ROI warp engine of the vision SoC's NPU.
+For each region of interest it takes up to eight keypoints, fits a similarity
+transform against one of four class templates, and writes a 112x112 crop of
+the camera frame as a normalized INT8 tensor. Source pixels arrive as 4x4
+blocks from NPU local memory and are held in a window buffer of sixteen SRAMs.
+Four gather lanes interpolate bilinearly and normalize each channel, so a crop
+takes 3,136 cycles in steady state.
+
+The block is one flat hard macro, `ostrich_rwe`, in ASAP7 at 1.40 GHz (SS,
+0.63 V, 100 C), with a 200 MHz register port and a 100 MHz scan shift mode.
+
+![Routed layout](doc/layout.png)
+
+The routed and filled layout of run full-pass-1 (flow from commit ea18f79), drawn by
+`make image`: SRAMs in two rows along the north and south edges of the west
+half, the lanes in the east half.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | the plan: targets, clocks and resets, data flow, pipeline, floorplan, clock tree, power, test |
+| `doc/interface.rst` | ports, register map, transfer rules and the outcome of every collision |
+| `doc/arithmetic.rst` | the bit-exact definition of every computation |
+| `doc/units.rst` | unit contracts and pipeline edges |
+| `doc/integration.rst` | what the SoC must provide, and the hand-off views |
+| `doc/design_review.rst` | review faults, their fixes and the run that covers each |
+| `flow/README.rst` | the layout flow: stages, hooks, floorplan and clock tree |
+| `tools/README.rst` | which tool runs each step, and their versions |
+| `runs/` | run records, the stage table and the sign-off figures |
+
+## Status
+
+The RTL is frozen (see the specification, Floorplan). The figures below come
+from run full-pass-1: the flow from commit ea18f79 through GDS, the whole
+sign-off and the own checks (records in `runs/`).
+
+| Item | State |
+|---|---|
+| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed (full-pass-1) |
+| Testbench, twelve runs | closed: all pass in the RTL, the synthesized and the routed netlist |
+| Coverage | closed: 99.70% of lines, 98.98% of branches |
+| Mutants | bars met (26 of 30, 17 of 20); seven survivors are being answered with better tests |
+| Own checks (clock tree, shift timing, scan shift, reset X, SLVT share, floorplan, routed design) | closed: all pass on full-pass-1, and each is seen to fail on a bad input (`tests/checks`, `make check-faults`) |
+| Placed timing within -36 ps | open: -38.5 ps at detailed placement (lanes' B1 rows); listed in `signoff/pending` |
+| Static IR drop | closed at sign-off (0.93%); the flow's own analysis with its source model reads 3.59%, which is listed as a weakness |
+| Locked size figure | open: the locked limits give 170,000 planned cells against the specification's 85,000; listed in `signoff/pending` |
+| Global route | detailed routing started from 51 tracks over the adjusted capacity (free tracks remained) and ended clean |
+| DRC | closed on the 69 of 345 windows that sign-off sampled; other windows not run |
+| LVS | metal and vias traced to the cells' pins only: the kit has no LVS deck |
+
+## Targets and results
+
+| Target | Limit | full-pass-1 |
+|---|---|---|
+| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +7.3 ps |
+| Hold, SS/TT/FF | >= 0 | +6.6 ps (FF) |
+| Shift mode setup and hold | >= 0 | +68.2 ps, +6.6 ps |
+| Shift paths with `scan_en` free (own check) | >= 0, every scan flop clocked | +210.9 ps setup, +9.3 ps hold, 14,519 clocked |
+| Placed WNS, SS, ideal clocks | >= -36 ps | -38.5 ps (missed) |
+| Clock insertion delay, SS | <= 380 ps | 250.6 ps |
+| Clock skew, flops and SRAM clock pins | <= 60 ps | 43.7 ps (SS), 30.0 (TT), 26.1 (FF) |
+| SLVT share | <= 25% | 0.04% |
+| Start utilization, outline ratio | 60%, 1.6:1 | 59.7%, 1.600 (die 227.232 x 143.640 um) |
+| Static IR drop per rail | <= 3% | 0.80% VDD, 0.93% VSS |
+| Routing layers | M1 to M7 | M2 to M7 |
+| Router DRC, opens, shorts | 0 | 0 |
+| Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4) |
+| Walker-to-output latency | <= 11 cycles | 9 cycles, 12 credits and queue entries |
+| Cells | about 85,000 placed | 86,662 synthesized, 98,017 placed, 106,801 routed |
+| Power, workload at TT | (recorded) | 232.2 mW |
+| Line and branch coverage | >= 90% | 99.70%, 98.98% |
+
+## Known weaknesses
+
+These were found while running and testing the checks, and are not fixed:
+
+* `scripts/check_floorplan.py` stops with a traceback, not a FAIL line, on a
+  layout without rows or with macros that do not form two rows. It reads the
+  kit's LEF paths and a fixed row height of its own rather than the flow's.
+* `scripts/scan_shift.py` traces chains through buffers and inverters only,
+  and its structure trace follows the scan input alone, so a flop that is out
+  of shift is caught by the simulation and not by the trace. Its testbench
+  drives `clk_cfg` from the `clk_core` clock, and the nine-chain shape is
+  written into it.
+* `scripts/reset_xcheck.py` asserts and releases both resets together, never
+  one alone. Its port list is written into it.
+* `scripts/clock_tree.tcl` writes `build/checks/clock_tree.csv` unless told
+  otherwise, and takes a missing SRAM arrival as zero (the SRAM pin count
+  then fails the check).
+* `scripts/scan_timing.tcl` judges the scan input pins only.
+* `scripts/check_route.py` reads supply connections from the DEF's records,
+  not from geometry, and takes the core as the bounding box of the rows.
+* Synthesis warns that in a four-state simulation from power-up the clock
+  gates of the pending register set see an unknown enable until the register
+  port's first access. The four-state reset check and the gate-level runs of
+  sign-off both pass.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls with an empty home
+folder after installing the Python test runner. It runs:
+
+* `signoff run --only lock,design,bench` (the testbench, twelve runs),
+* the reference model's tests and the own checks' fault tests (`make model`),
+* the unit testbenches (`make unit`),
+* the layout flow at full size through detailed routing and the ECO stage,
+* `signoff run --early` on the placed design (`make early`),
+* equivalence of the routed netlist against the RTL (`make equivalence`),
+* the floorplan and scan check (`make floorplan-check`) and the routed-design
+  check (`make route-check`: router DRC, slack against `signoff/pending`,
+  macro legality, supply connections).
+
+`make signoff` rebuilds every result from a clean checkout to GDS and the
+hand-off views, runs the whole `signoff run signoff/ostrich_rwe.toml`, then the
+own checks (`make checks`) and their fault runs on the final layout (`make
+check-faults`). Stages rerun only when the content of their inputs changes.
+`build/` may be a link to a cache folder. `NUM_CORES` sets the thread count
+(the figures here come from runs at 8).
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
+`views`, `image`, `bench`, `unit`, `model`, `early`.
+
+## Tools
+
+The project needs:
+
+* `signoff` 1.6d, the sign-off command (`signoff/ostrich_rwe.toml`),
+* the team's synthesis, layout, simulation and equivalence tools, named with
+  their versions in `tools/README.rst`, which is the only place the project
+  calls them,
+* OpenROAD-flow-scripts at `/opt/orfs/flow` with its ASAP7 platform, OpenROAD
+  (for the layout picture) and KLayout (GDS merge),
+* Python 3 with pytest, Verilator (run by sign-off), and ImageMagick's
+  `convert` (picture copy).
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | the RTL, one module per file; `models/` holds the SRAM macro's simulation model |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `tb/` | the top-level testbench and its models |
+| `tests/` | model tests, unit testbenches, check fault tests and the generated cases |
+| `constraints/` | the SDC of every mode |
+| `flow/` | layout settings and hook scripts |
+| `scripts/` | the own checks |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `tools/` | the make include and scripts that call the team's tools |
+| `runs/` | run records |
