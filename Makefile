@@ -235,7 +235,7 @@ early: place
 ci:
 	@failed=0; \
 	run_part() { $(MAKE) --no-print-directory "$$@" || { echo "ci: $$* failed"; failed=$$((failed + 1)); return 1; }; }; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci || failed=$$((failed + 1)); \
 	run_part model || true; \
 	run_part unit || true; \
 	run_part early || true; \

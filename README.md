@@ -103,7 +103,8 @@ These were found while running and testing the checks, and are not fixed:
 The test command is `make ci`, which `.ci/run` calls with an empty home
 folder after installing the Python test runner. It runs:
 
-* `signoff run --only lock,design,bench` (the testbench, twelve runs),
+* `signoff run --only lock,design,bench,mutants` (the testbench, twelve runs,
+  and the mutants drawn from the RTL),
 * the reference model's tests and the own checks' fault tests (`make model`),
 * the unit testbenches (`make unit`),
 * the layout flow at full size through detailed routing and the ECO stage,
