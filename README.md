@@ -13,9 +13,9 @@ The block is one flat hard macro, `ostrich_rwe`, in ASAP7 at 1.40 GHz (SS,
 
 ![Routed layout](doc/layout.png)
 
-The routed and filled layout of run full-pass-1 (flow from commit ea18f79), drawn by
-`make image`: SRAMs in two rows along the north and south edges of the west
-half, the lanes in the east half.
+The routed and filled layout of run full-pass-1 (flow from commit ea18f79),
+drawn by `make image`: SRAMs in two rows along the north and south edges of
+the west half, the lanes in the east half.
 
 ## Documents
 
@@ -69,7 +69,7 @@ sign-off and the own checks (records in `runs/`).
 | Router DRC, opens, shorts | 0 | 0 |
 | Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4) |
 | Walker-to-output latency | <= 11 cycles | 9 cycles, 12 credits and queue entries |
-| Cells | about 85,000 placed | 86,662 synthesized, 98,017 placed, 106,801 routed |
+| Cells | about 85,000 placed | 86,662 synthesized (as sign-off counts them), 98,017 placed, 106,801 routed |
 | Power, workload at TT | (recorded) | 232.2 mW |
 | Line and branch coverage | >= 90% | 99.70%, 98.98% |
 
@@ -93,6 +93,11 @@ These were found while running and testing the checks, and are not fixed:
 * `scripts/scan_timing.tcl` judges the scan input pins only.
 * `scripts/check_route.py` reads supply connections from the DEF's records,
   not from geometry, and takes the core as the bounding box of the rows.
+* The flow's own static drop analysis, with its default activity and its own
+  model of the supply sources, reads 3.57% on VDD and 3.59% on VSS, over the
+  3% limit. Sign-off, fed on the 21 M9 pin shapes of each rail at the
+  workload's activity, reads 0.80% and 0.93%. How the SoC feeds the M9 straps
+  decides which is nearer.
 * Synthesis warns that in a four-state simulation from power-up the clock
   gates of the pending register set see an unknown enable until the register
   port's first access. The four-state reset check and the gate-level runs of
