@@ -32,8 +32,23 @@ TEMPLATES_FLAGGED = FACE + PLATE + FACE_FRONT + POINT
 
 MEANS_A = (2048, 1980, 2110, 2048)
 SCALES_A = (16, 18, -15, 22)
-MEANS_B = (1800, 2300, 2048, 2000)
-SCALES_B = (-20, 14, 24, 12)
+
+# Each set below gives two channels a scale under one and two a large scale,
+# so that over the cases every Booth digit of the scale meets differences that
+# do not saturate. The means sit near the pixels' median, where the large
+# scales still leave unsaturated outputs.
+MEANS_BACKPRESSURE = (2040, 2056, 2032, 2064)
+SCALES_BACKPRESSURE = (-599, 137, -3239, 137)
+MEANS_FLAGGED = (2052, 2044, 2060, 2036)
+SCALES_FLAGGED = (-137, 11444, -38, 11444)
+MEANS_WRAP = (2046, 2050, 2042, 2054)
+SCALES_WRAP = (11444, 43, -26581, 43)
+MEANS_PROTOCOL = (2058, 2038, 2048, 2030)
+SCALES_PROTOCOL = (-102, -9388, 131, -9388)
+MEANS_RESET = (2034, 2062, 2054, 2044)
+SCALES_RESET = (-26581, -102, 19239, -75)
+MEANS_B = (2050, 2034, 2040, 2058)
+SCALES_B = (-189, -26581, 43, -26581)
 
 
 # ROI GENERATION
@@ -97,38 +112,38 @@ def build_cases():
     case.roi(3, 6, 0.95, -8, (1480, 930))
     cases.append(case)
 
-    case = Case("backpressure", 102, TEMPLATES_A, MEANS_A, SCALES_A)
+    case = Case("backpressure", 102, TEMPLATES_A, MEANS_BACKPRESSURE, SCALES_BACKPRESSURE)
     case.roi(0, 7, 0.9, 33, (960, 540))
     case.roi(1, 5, 0.6, -15, (220, 700))
     cases.append(case)
 
-    case = Case("flagged", 103, TEMPLATES_FLAGGED, MEANS_A, SCALES_A)
+    case = Case("flagged", 103, TEMPLATES_FLAGGED, MEANS_FLAGGED, SCALES_FLAGGED)
     case.roi(1, 6, 1.3, 10, (700, 500), model.FLAG_SCALE)
     case.roi(0, 8, 2.6, 30, (1000, 600), model.FLAG_SCALE)
     case.roi(2, 1, 0.8, 0, (1300, 200), model.FLAG_DEGENERATE)
     case.roi(3, 5, 0.8, 0, (400, 900), model.FLAG_DEGENERATE)
     cases.append(case)
 
-    case = Case("wrap2048", 104, TEMPLATES_A, MEANS_A, SCALES_A)
+    case = Case("wrap2048", 104, TEMPLATES_A, MEANS_WRAP, SCALES_WRAP)
     case.roi(0, 8, 0.9, 5, (2012, 600))
     case.roi(2, 6, 0.8, -20, (2004, 2000))
     case.roi(1, 8, 0.95, 0, (-2000, -1990))
     cases.append(case)
 
     # eight beats without last, then three more up to the one with last
-    case = Case("protocol", 105, TEMPLATES_A, MEANS_A, SCALES_A)
+    case = Case("protocol", 105, TEMPLATES_A, MEANS_PROTOCOL, SCALES_PROTOCOL)
     beats = keypoints(case.rng, TEMPLATES_A, 0, 8, 0.75, 18, (800, 450), 0.35)
     extra = [(case.rng.randint(-30000, 30000), case.rng.randint(-30000, 30000), False, k % 4) for k in range(1, 4)]
     case.add(beats, 0, 0, extra)
     case.roi(1, 5, 0.8, -12, (1100, 520))
     cases.append(case)
 
-    core_a = Case("core_reset_a", 106, TEMPLATES_A, MEANS_A, SCALES_A)
+    core_a = Case("core_reset_a", 106, TEMPLATES_A, MEANS_RESET, SCALES_RESET)
     core_a.roi(0, 8, 0.8, 15, (640, 400))
     core_a.roi(1, 6, 0.9, -25, (1400, 650))
     cases.append(core_a)
 
-    case = Case("core_reset_b", 107, TEMPLATES_A, MEANS_A, SCALES_A, setup=False)
+    case = Case("core_reset_b", 107, TEMPLATES_A, MEANS_RESET, SCALES_RESET, setup=False)
     case.roi(2, 7, 0.75, 35, (900, 300))
     case.roi(3, 8, 0.65, -5, (300, 980))
     case.previous = core_a
