@@ -15,6 +15,7 @@ Record                    Decision
 ``lane-count.rst``        four gather lanes, from the synthesis counts at 2 and 4
 ``first-layout.rst``      north pins kept off the SRAM pin channels (M5 markers)
 ``full-pass.rst``         the first full pass: layout to GDS and the whole sign-off
+``mutants.rst``           new case data for two survivors, and why five change no output
 ========================= ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run (written by

@@ -88,5 +88,5 @@ What was left out or estimated
   feed of the M9 straps decides which is nearer, and this is open.
 * The placed design missed its -36 ps target by 2.5 ps (see the stage table).
 * Seven mutants survived: walker survivors 6, 21 and 109, lane survivors 16,
-  30 and 106, and solver survivor 108. They are being answered with better
-  tests.
+  30 and 106, and solver survivor 108. New case data catches 16 and 30, and
+  the other five change no output (see the mutant record).
