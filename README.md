@@ -119,6 +119,10 @@ folder after installing the Python test runner. It runs:
   check (`make route-check`: router DRC, slack against `signoff/pending`,
   macro legality, supply connections).
 
+From a clean checkout with an empty home folder, `.ci/run` took 29.5 minutes
+at `NUM_CORES=4` (commit 5c076a9), the mutants included, and passed every
+part.
+
 `make signoff` rebuilds every result from a clean checkout to GDS and the
 hand-off views, runs the whole `signoff run signoff/ostrich_rwe.toml`, then the
 own checks (`make checks`) and their fault runs on the final layout (`make
