@@ -1,6 +1,10 @@
 include = "signoff/ostrich_rwe.limits.toml"
 design = "design.json"
 
+# The timing audit of the func mode runs single-threaded for close to an hour
+# on this design, and a busy machine pushed it past the default time-out.
+patience = 5
+
 # MODES
 [[mode]]
 name = "func"
