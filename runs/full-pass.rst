@@ -90,3 +90,29 @@ What was left out or estimated
 * Seven mutants survived: walker survivors 6, 21 and 109, lane survivors 16,
   30 and 106, and solver survivor 108. New case data catches 16 and 30, and
   the other five change no output (see the mutant record).
+
+Sign-off again after the new case data
+--------------------------------------
+
+New case data for the mutant survivors (see the mutant record) changed the
+testbench's inputs but not the design, the constraints or the layout. We ran
+the whole sign-off again from commit 871440b with ``-j 6 --record``, while a
+CI run at four threads shared the machine. 24 checks passed, among them the
+bench, coverage (99.70% and 98.98%), gate-level runs, mutants (28 of 30 and
+17 of 20), slack with the same figures as above, and the two new outline
+goals. The four checks that rest on the single-threaded timing audit of the
+``func`` mode at SS (clocks, sdc, constrained, exceptions) stopped with an
+error, because the audit had not finished after 60 minutes. In full-pass-1 it
+took about 57 minutes on a machine that ran nothing else.
+
+::
+
+   ERROR sdc          0 of 1 items passed, 4932 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   SIGNOFF FAIL ostrich_rwe (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+We raised ``patience`` to 5 in the sign-off configuration and ran those four
+checks again on their own (``--only clocks,sdc,constrained,exceptions -j 4
+--record``). That run had not finished when this work was handed in (its audit
+had run for over an hour), so its result is not in. The same four checks
+passed in full-pass-1 on the same layout and constraints.

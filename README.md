@@ -39,10 +39,10 @@ sign-off and the own checks (records in `runs/`).
 
 | Item | State |
 |---|---|
-| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed (full-pass-1) |
+| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed (full-pass-1). After the new case data (commit 871440b), 24 checks passed and the four checks of the `func` timing audit stopped at their 60-minute time-out on a shared machine; their rerun with more patience had not finished at hand-in, so the newest commit has no whole PASS of its own (`runs/full-pass.rst`) |
 | Testbench, twelve runs | closed: all pass in the RTL, the synthesized and the routed netlist |
 | Coverage | closed: 99.70% of lines, 98.98% of branches |
-| Mutants | bars met (26 of 30, 17 of 20); seven survivors are being answered with better tests |
+| Mutants | closed: 28 of 30 and 17 of 20 after new case data caught two survivors; the other five change no output, which was worked out from the RTL but not proved (`runs/mutants.rst`) |
 | Own checks (clock tree, shift timing, scan shift, reset X, SLVT share, floorplan, routed design) | closed: all pass on full-pass-1, and each is seen to fail on a bad input (`tests/checks`, `make check-faults`) |
 | Placed timing within -36 ps | open: -38.5 ps at detailed placement (lanes' B1 rows); listed in `signoff/pending` |
 | Static IR drop | closed at sign-off (0.93%); the flow's own analysis with its source model reads 3.59%, which is listed as a weakness |
