@@ -15,13 +15,15 @@ First review
 == ========================================================================= ======== ========================================================================== =====================================================
 1  A core reset alone during a crop leaves up to 98 requested blocks in      high     ``rst_core_n`` resets the whole ``clk_core`` interface domain, and the     bench ``core_reset`` (models reset with the engine,
    flight. They return after the reset and fill the next ROI's tiles,                 memory's return path, landmark source and tensor buffer are reset in the   first crop after it checked, access in the first
-   shifted by 68 blocks from then on. A landmark reset after beat 3 turns              same event (interface note, Resets; integration notes)                    cycle after)
+   shifted by 68 blocks from then on. A landmark reset after beat 3 turns             same event (interface note, Resets; integration notes)                     cycle after)
    beats 4 to 8 into a new five-point ROI.
 2  The solver's clock gate opens only on an accepted beat, so a reset        high     Users of ``clock_gate`` OR the domain reset into the enable of every gate  four-state reset simulation (no control output
    after beat 3 leaves the beat count and partial moments alive, and                  that clocks control state                                                  unknown after reset), gate-level runs from all ones,
    status and ``irq`` behind the register gate stay unknown                                                                                                      bench ``core_reset``
 3  B1 summed four 12x17 products per channel in one stage: 48 rows, nine     high     B1 reduces to four rows, B2 finishes the reduction, the final add and the  placed timing at SS with the worst lane paths quoted
-   full-adder levels, about 780 ps against 714                                        rounding. No lane stage needs more than about seven full-adder levels      (runs/), SLVT share script on the final netlist
+   full-adder levels, about 780 ps against 714                                        rounding. No lane stage needs more than about seven full-adder levels.     (runs/), SLVT share script on the final netlist,
+                                                                                      Each tap enters B1 as I - 2048, Booth-coded in six digits, so that B1      unit bench ``lanes_tb`` (samples and weights at
+                                                                                      reduces 25 rows in five levels                                             their extremes) and every bench run
 4  The credit loop is 12 cycles at 9 stages against 12 credits, so one       high     Credit count and queue depth both equal the walker-to-output depth plus 3  bench ``workload`` (``crop_cycles``), bench
    spare stage gives 12 quads every 13 cycles (3,397 cycles a crop)                   (``rwe_pkg::CREDITS``)                                                     ``backpressure`` (every quad checked once)
 5  With ``quad_ready`` registered at the pin, a quad taken at edge t is      medium   ``fetch_ready`` and ``quad_ready`` drive their stream's head register      bench ``backpressure`` (random ``quad_ready`` and
@@ -56,13 +58,13 @@ Second review
 13 Templates and constants sit behind clock gates that the reset forces      high     Gates of unreset storage (templates, constants, read data) take no reset   bench ``core_reset`` (configuration not reloaded after
    open, so a core reset writes the last write-data word into every point,            term, and that storage survives ``rst_core_n``                             the reset, second case's crops checked)
    making every later ROI degenerate
-14 Reset assertion reaches control flops and gate enables asynchronously,   medium   Each synchronizer output passes two plain flops, so the reset asserts and   reset synchronizer unit test, sign-off timing of the
+14 Reset assertion reaches control flops and gate enables asynchronously,    medium   Each synchronizer output passes two plain flops, so the reset asserts and  reset synchronizer unit test, sign-off timing of the
    so one edge resets some flops and not others, and a closing ICG latch              releases on a clock edge and is timed                                      reset nets
    can pass a short pulse
-15 Keypoints up to 2047.9 are legal, so a crop can cross x = 2048, where     medium   Positions carry one more integer bit (Q13.20) from the solver's             bench ``wrap2048``, model tests
+15 Keypoints up to 2047.9 are legal, so a crop can cross x = 2048, where     medium   Positions carry one more integer bit (Q13.20) from the solver's            bench ``wrap2048``, model tests
    Q12.20 wraps to -2048 and the whole tile is fetched from the wrong side            translation through walker, corners and footprint, sign-extended into
                                                                                       the 16-bit block origin
-16 When a register write takes effect is undefined, and back-to-back ROIs    medium   Writes go to a pending set. A commit binds the whole set at the next ROI's  bench ``config_change``
+16 When a register write takes effect is undefined, and back-to-back ROIs    medium   Writes go to a pending set. A commit binds the whole set at the next ROI's bench ``config_change``
    leave no safe moment to change a channel's mean and scale                          first keypoint: its fit uses the new templates and its quads the new
                                                                                       constants
 == ========================================================================= ======== ========================================================================== =====================================================

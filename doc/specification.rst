@@ -94,8 +94,8 @@ the current crop. A crop then takes 3,136 cycles in steady state at four lanes,
 and the goal allows 64 more.
 
 A quad's taps lie inside the 4x4 window that starts at floor(center) - 1 on each
-axis while |a| + |b| <= 2, which every fit of scale one or less meets
-(|a| + |b| <= sqrt(2)). A flagged fit (scale above one) is clamped to 8x8
+axis while ``|a| + |b| <= 2``, which every fit of scale one or less meets
+(``|a| + |b| <= sqrt(2)``). A flagged fit (scale above one) is clamped to 8x8
 blocks around the tile's center, so a flagged tile costs at most 64 fill
 cycles.
 
@@ -105,11 +105,11 @@ Pipeline
 ===== ===== ======================================================= =====================
 Edge  Stage Content                                                 Placed
 ===== ===== ======================================================= =====================
-0     W     walker registers: pixel positions and window origin    center of the SRAM field
+0     W     walker registers: pixel positions and window origin     center of the SRAM field
 1     A     bank read addresses, tap selects and weights            pin channels, lanes
 2     M     SRAM samples its read address                           SRAM
 3     R     read data registers, 16 x 48 bits                       pin channels
-4     X     crossbar output registered at each lane                 lanes
+4     X     taps Booth-coded and registered at each lane, weights   lanes
 5     B1    four weighted products per channel reduced to four rows lanes
 6     B2    reduced to two rows, final add and rounding             lanes
 7     N1    product with the channel scale                          lanes
@@ -135,11 +135,17 @@ Timing budget
 At SS in LVT a full-adder level costs about 59 ps. With 714 ps, 21 ps of
 uncertainty, 5% derate and a flop's clock-to-output and setup, about 7
 full-adder levels fit in one stage, so no lane stage needs more and SLVT is
-only margin. B1 therefore reduces the 48 partial-product rows of each channel
-to four rows only, and B2 finishes. The walker's add-and-reload and the moment
-accumulators are single-cycle loops by architecture, each one adder of at most
-40 bits and a 2:1 mux, with the loop register driving only the loop and a few
-copy registers. The walker's fanout to sixteen address generators and the tap
+only margin. Each tap enters B1 as the signed value I - 2048 (its top bit
+inverted), coded at edge 4 in six radix-4 Booth digits; since the four
+weights sum to 2^16, the offset is the constant 2^27. B1 then reduces 24
+rows of weight multiples and one constant row (the mean, the rounding term,
+the rows' sign offsets and the counted negation carries of the top digits)
+to four rows, in five full-adder levels, and B2 finishes. The first design
+coded the weights instead, in nine digits with 37 rows and six levels, and
+missed the placed target (run record "B1 recoding"). The walker's
+add-and-reload and the moment accumulators are single-cycle loops by
+architecture, each one adder of at most 40 bits and a 2:1 mux, with the loop
+register driving only the loop and a few copy registers. The walker's fanout to sixteen address generators and the tap
 selects goes through those copies.
 
 The ready inputs ``fetch_ready`` and ``quad_ready`` drive their stream's head
@@ -172,13 +178,19 @@ The outline is a 1.6:1 rectangle sized as (cell area with scan + macro area)
 / 0.60. The plan's estimate was 12,000 um2 of cells and 4,494 um2 of macros, a
 core of about 210 x 131 um.
 
-The RTL is frozen as it stands in commit ea18f79, the source of run
-full-pass-1. Its measured cell area at the floorplan is 12,979.4 um2, plus
-1,058.4 um2 for the scan flops and 4,494.3 um2 for the sixteen SRAMs. At 60% this gives a core of 222.912 x
-139.320 um (59.7% start utilization, rounded up to whole rows and sites) and,
-with a 2.16 um margin, a die of 227.232 x 143.640 um. This outline is fixed
-and held as a sign-off goal. A later RTL change needs a reason from a report,
+The RTL was frozen as it stood in commit ea18f79, the source of run
+full-pass-1. Its measured cell area at the floorplan was 12,979.4 um2, plus
+1,058.4 um2 for the scan flops and 4,494.3 um2 for the sixteen SRAMs. At 60%
+this gave a core of 222.912 x 139.320 um (59.7% start utilization, rounded up
+to whole rows and sites) and, with a 2.16 um margin, a die of 227.232 x
+143.640 um. This outline is fixed and held as a sign-off goal, and the
+floorplan takes it as given. A later RTL change needs a reason from a report,
 a review or a failing test.
+
+One change followed, for a report: full-pass-1 missed the placed timing
+target in the lanes' B1 stage, and B1 was recoded (Timing budget). The
+netlist's cell area at the floorplan fell to 12,674.2 um2, plus 1,091.1 um2 of
+scan, which fills the fixed core to 58.8% at the start.
 
 * The SRAMs sit in two rows of eight along the north and south edges of the west
   half, flush with the core edge. Each row forms four facing pairs (one

@@ -159,9 +159,11 @@ Crossbar and lanes
     combinational from stage R.
 
 ``gather_lane`` (x ``LANES``)
-    Registers its taps at edge 4 (stage X), carries the weights from the W
-    outputs, interpolates in B1 and B2 (edges 5 and 6) and normalizes in N1 and
-    N2 (edges 7 and 8). ``pixel`` is the N2 register: channel c at bits
+    Carries the weights from the W outputs, forms the four 2-D weights in
+    stage R and registers them at edge 4 (stage X) beside its taps, which it
+    registers Booth-coded: each tap as I - 2048 in six radix-4 digits. It
+    interpolates in B1 and B2 (edges 5 and 6) and normalizes in N1 and N2
+    (edges 7 and 8). ``pixel`` is the N2 register: channel c at bits
     8c+7:8c. Quads of an ROI are normalized with the constants that the walker
     showed at that ROI's first quad, and earlier quads still in the lane with
     their own. The mean is loaded at edge 4 and the scale at edge 6 of the first

@@ -15,7 +15,9 @@ module gather_lane
 );
 
   localparam int TAPS = 4;
-  localparam int DIGITS = 9;                  // radix-4 digits of a weight up to 2^16
+  localparam int DIGITS = 6;                  // radix-4 digits of a tap offset to a signed 12-bit value
+  localparam int TAP_WEIGHT_BITS = 17;        // a 2-D weight is at most 2^16
+  localparam int ROW_BITS = TAP_WEIGHT_BITS + 2;  // a chosen multiple of a weight (18 bits) and its inverted sign
   localparam int SCALE_DIGITS = 8;            // radix-4 digits of the Q8.8 scale
   localparam int B1_BITS = 29;               // (I - mean) * 2^16 plus rounding, signed
   localparam int DIFFERENCE_BITS = B1_BITS - 16;
@@ -49,19 +51,22 @@ module gather_lane
   localparam int N1_LEVELS = levels_to(N1_ROWS, 2);
 
   // TREE CONSTANTS
-  // A Booth row holds its sign bit inverted, which adds 2^13 at the row's weight.
-  // The constants take those offsets back out and add the rounding terms.
-  function automatic longint sign_offsets(int rows);
+  // A Booth row holds its sign bit inverted, which adds 2^(width - 1) at the
+  // row's weight. The constants take those offsets back out and add the
+  // rounding terms. A tap enters B1 as the signed value I - 2048, so the B1
+  // constant also adds 2048 * 2^16 back, since the four weights sum to 2^16.
+  function automatic longint sign_offsets(int rows, int sign_bit);
     longint total;
     total = 0;
     for (int row = 0; row < rows; row++) begin
-      total += longint'(1) << (13 + 2 * row);
+      total += longint'(1) << (sign_bit + 2 * row);
     end
     return total;
   endfunction
 
-  localparam logic [B1_BITS-1:0] B1_CONSTANT = B1_BITS'((longint'(1) << 15) - TAPS * sign_offsets(DIGITS - 1));
-  localparam logic [N1_BITS-1:0] N1_CONSTANT = N1_BITS'(longint'(128) - sign_offsets(SCALE_DIGITS));
+  localparam logic [B1_BITS-1:0] B1_CONSTANT = B1_BITS'((longint'(2048) << 16) + (longint'(1) << 15) - TAPS * sign_offsets(DIGITS, ROW_BITS - 1));
+  localparam logic [N1_BITS-1:0] N1_CONSTANT = N1_BITS'(longint'(128) - sign_offsets(SCALE_DIGITS, 13));
+  localparam int COUNT_BIT = 2 * DIGITS - 2;  // the top digits' negation carries, counted
 
   // LIVE BITS
   // The trees are run once on masks of the bits that can be non-zero, and the
@@ -92,17 +97,13 @@ module gather_lane
     masks = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
-        if (digit == DIGITS - 1) begin
-          masks[TAPS * digit + tap] = B1_BITS'(12'hfff) << (2 * digit);
-        end else begin
-          masks[TAPS * digit + tap] = B1_BITS'(14'h3fff) << (2 * digit);
-        end
+        masks[TAPS * digit + tap] = B1_BITS'({ROW_BITS{1'b1}}) << (2 * digit);
         if (digit > 0) begin
           masks[TAPS * digit + tap] |= B1_BITS'(1) << (2 * digit - 2);
         end
       end
     end
-    masks[B1_ROWS-1] = {{DIFFERENCE_BITS{1'b1}}, B1_CONSTANT[15:0]};
+    masks[B1_ROWS-1] = {{DIFFERENCE_BITS{1'b1}}, B1_CONSTANT[15:0]} | (B1_BITS'(3'b111) << COUNT_BIT);
     return masks;
   endfunction
 
@@ -337,32 +338,30 @@ module gather_lane
     w11_r <= fx_m * fy_m;
   end
 
-  // X: 2-D WEIGHTS, THEIR DIGITS AND THE TAPS
-  // The top digit of a weight is 0 or 1, because no weight exceeds 2^16.
-  logic [16:0]         w00;
-  logic [15:0]         w10;
-  logic [15:0]         w01;
-  logic [17:0]         weight_bits [TAPS];
-  logic [TAP_BITS-1:0] tap_x [TAPS];
-  logic [DIGITS-1:0]   weight_one [TAPS];
-  logic [DIGITS-2:0]   weight_two [TAPS];
-  logic [DIGITS-2:0]   weight_negative [TAPS];
+  // X: 2-D WEIGHTS AND THE TAPS' DIGITS
+  // Each tap enters as I - 2048, a signed 12-bit value (its top bit inverted),
+  // Booth-coded in six radix-4 digits before the X register.
+  logic [TAP_WEIGHT_BITS-1:0] weight [TAPS];
+  logic [TAP_WEIGHT_BITS-1:0] tap_weight [TAPS];
+  logic [DIGITS-1:0]      tap_one [TAPS][CHANNELS];
+  logic [DIGITS-1:0]      tap_two [TAPS][CHANNELS];
+  logic [DIGITS-1:0]      tap_negative [TAPS][CHANNELS];
 
-  assign w00 = 17'h10000 - {1'b0, fx_r, 8'h00} - {1'b0, fy_r, 8'h00} + {1'b0, w11_r};
-  assign w10 = {fx_r, 8'h00} - w11_r;
-  assign w01 = {fy_r, 8'h00} - w11_r;
-  assign weight_bits[0] = {w00, 1'b0};
-  assign weight_bits[1] = {1'b0, w10, 1'b0};
-  assign weight_bits[2] = {1'b0, w01, 1'b0};
-  assign weight_bits[3] = {1'b0, w11_r, 1'b0};
+  assign weight[0] = 17'h10000 - {1'b0, fx_r, 8'h00} - {1'b0, fy_r, 8'h00} + {1'b0, w11_r};
+  assign weight[1] = {1'b0, {fx_r, 8'h00} - w11_r};
+  assign weight[2] = {1'b0, {fy_r, 8'h00} - w11_r};
+  assign weight[3] = {1'b0, w11_r};
 
   always_ff @(posedge clock_x) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      tap_x[tap] <= taps[tap];
-      for (int digit = 0; digit < DIGITS - 1; digit++) begin
-        {weight_negative[tap][digit], weight_two[tap][digit], weight_one[tap][digit]} <= booth(weight_bits[tap][2 * digit +: 3]);
+      tap_weight[tap] <= weight[tap];
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        logic [PIXEL_BITS:0] signed_bits;   // I - 2048 with a zero below its least significant bit
+        signed_bits = {~taps[tap][PIXEL_BITS * channel + PIXEL_BITS - 1], taps[tap][PIXEL_BITS * channel +: PIXEL_BITS - 1], 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          {tap_negative[tap][channel][digit], tap_two[tap][channel][digit], tap_one[tap][channel][digit]} <= booth(signed_bits[2 * digit +: 3]);
+        end
       end
-      weight_one[tap][DIGITS-1] <= weight_bits[tap][17] | weight_bits[tap][16];
     end
   end
 
@@ -376,39 +375,32 @@ module gather_lane
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
 
     // B1 PARTIAL PRODUCTS
-    // Row 4*digit + tap is that digit of the tap's weight times the tap, at 4^digit.
-    // The negation carry of each row sits in the free low bits of the next one.
+    // Row 4*digit + tap is that digit of the tap times the tap's weight, at 4^digit.
+    // The negation carry of each row sits in the free low bits of the next one,
+    // and those of the top digits are counted into the constant row.
     logic [B1_ROWS-1:0][B1_BITS-1:0] partial_b1;
+    logic [2:0]                      top_carries;
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-      logic [PIXEL_BITS-1:0] value;
-
-      assign value = tap_x[tap][PIXEL_BITS * channel +: PIXEL_BITS];
-
       for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-        logic [PIXEL_BITS:0] chosen;
-        logic [PIXEL_BITS:0] flipped;
-        logic [B1_BITS-1:0]  carry_in;
+        logic [TAP_WEIGHT_BITS:0] chosen;
+        logic [TAP_WEIGHT_BITS:0] flipped;
+        logic [B1_BITS-1:0]   carry_in;
 
         if (digit == 0) begin : g_lowest
           assign carry_in = '0;
         end else begin : g_carry
-          assign carry_in = B1_BITS'(weight_negative[tap][digit-1]) << (2 * digit - 2);
+          assign carry_in = B1_BITS'(tap_negative[tap][channel][digit-1]) << (2 * digit - 2);
         end
 
-        if (digit == DIGITS - 1) begin : g_top
-          assign chosen = {(PIXEL_BITS + 1){weight_one[tap][digit]}} & {1'b0, value};
-          assign flipped = chosen;
-          assign partial_b1[TAPS * digit + tap] = (B1_BITS'(flipped) << (2 * digit)) | carry_in;
-        end else begin : g_signed
-          assign chosen = ({(PIXEL_BITS + 1){weight_one[tap][digit]}} & {1'b0, value}) | ({(PIXEL_BITS + 1){weight_two[tap][digit]}} & {value, 1'b0});
-          assign flipped = chosen ^ {(PIXEL_BITS + 1){weight_negative[tap][digit]}};
-          assign partial_b1[TAPS * digit + tap] = (B1_BITS'({~weight_negative[tap][digit], flipped}) << (2 * digit)) | carry_in;
-        end
+        assign chosen = ({(TAP_WEIGHT_BITS + 1){tap_one[tap][channel][digit]}} & {1'b0, tap_weight[tap]}) | ({(TAP_WEIGHT_BITS + 1){tap_two[tap][channel][digit]}} & {tap_weight[tap], 1'b0});
+        assign flipped = chosen ^ {(TAP_WEIGHT_BITS + 1){tap_negative[tap][channel][digit]}};
+        assign partial_b1[TAPS * digit + tap] = (B1_BITS'({~tap_negative[tap][channel][digit], flipped}) << (2 * digit)) | carry_in;
       end
     end
 
-    assign partial_b1[B1_ROWS-1] = {mean_term[channel], B1_CONSTANT[15:0]};
+    assign top_carries = 3'(tap_negative[0][channel][DIGITS-1]) + 3'(tap_negative[1][channel][DIGITS-1]) + 3'(tap_negative[2][channel][DIGITS-1]) + 3'(tap_negative[3][channel][DIGITS-1]);
+    assign partial_b1[B1_ROWS-1] = {mean_term[channel], B1_CONSTANT[15:0]} | (B1_BITS'(top_carries) << COUNT_BIT);
 
     // B1 REDUCTION
     for (genvar level = 0; level <= B1_LEVELS; level++) begin : g_b1
