@@ -42,6 +42,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export OUTLINE_UTILIZATION = 0.60
 export OUTLINE_RATIO = 1.6
 export CORE_MARGIN = 2.16
+# The outline was fixed at RTL freeze (specification, Floorplan): the core is
+# 222.912 x 139.320 um. A later RTL change keeps it, and the floorplan then
+# reports the start utilization that the netlist gives in it.
+export OUTLINE_CORE = 222.912 139.320
 
 # Synchronizer stages stay plain flops, out of the scan chains.
 export SCAN_EXCLUDE = u_core_reset[./]* u_cfg_reset[./]* u_cfg_port[./]u_ack_sync[./]* u_config[./]u_req_sync[./]*

@@ -23,13 +23,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 # side is rounded to the nearest step. The height is 8k + 4 rows, so that the
 # SRAM pins lie on M4 tracks both in the south row and in the flipped north
 # row. The width is a multiple of 0.432 um, which holds whole sites and M5
-# tracks. The flow then builds the rows from DIE_AREA and CORE_AREA.
-set core_target [expr { ($cell_area + $scan_area + $macro_area) / $::env(OUTLINE_UTILIZATION) }]
+# tracks. The flow then builds the rows from DIE_AREA and CORE_AREA. Once the
+# outline is fixed (OUTLINE_CORE, width and height), it is taken as given.
 set row_height 0.27
 set width_step 0.432
-set rows [expr { 8 * round((sqrt($core_target / $::env(OUTLINE_RATIO)) / $row_height - 4) / 8.0) + 4 }]
-set core_height [expr { $rows * $row_height }]
-set core_width [expr { round($core_height * $::env(OUTLINE_RATIO) / $width_step) * $width_step }]
+if { [info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) != "" } {
+  lassign $::env(OUTLINE_CORE) core_width core_height
+} else {
+  set core_target [expr { ($cell_area + $scan_area + $macro_area) / $::env(OUTLINE_UTILIZATION) }]
+  set rows [expr { 8 * round((sqrt($core_target / $::env(OUTLINE_RATIO)) / $row_height - 4) / 8.0) + 4 }]
+  set core_height [expr { $rows * $row_height }]
+  set core_width [expr { round($core_height * $::env(OUTLINE_RATIO) / $width_step) * $width_step }]
+}
 
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]
