@@ -1,8 +1,8 @@
 Full pass: full-pass-1
 ======================
 
-We took the design from RTL to a routed, filled layout with a GDS and ran the
-whole sign-off on it in both modes (``func`` and ``shift``) at SS, TT and FF.
+The design was taken from RTL to a routed, filled layout with a GDS, and the
+whole sign-off was run on it in both modes (``func`` and ``shift``) at SS, TT and FF.
 The flow ran from commit ea18f79 with ``make final NUM_CORES=8`` (about 25
 minutes from synthesis to GDS), and the sign-off with ``signoff run
 signoff/ostrich_rwe.toml -j 6 --record`` (76 minutes). The own checks ran with
@@ -95,8 +95,8 @@ Sign-off again after the new case data
 --------------------------------------
 
 New case data for the mutant survivors (see the mutant record) changed the
-testbench's inputs but not the design, the constraints or the layout. We ran
-the whole sign-off again from commit 871440b with ``-j 6 --record``, while a
+testbench's inputs but not the design, the constraints or the layout. The
+whole sign-off ran again from commit 871440b with ``-j 6 --record``, while a
 CI run at four threads shared the machine. 24 checks passed, among them the
 bench, coverage (99.70% and 98.98%), gate-level runs, mutants (28 of 30 and
 17 of 20), slack with the same figures as above, and the two new outline
@@ -111,8 +111,8 @@ took about 57 minutes on a machine that ran nothing else.
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
    SIGNOFF FAIL ostrich_rwe (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
 
-We raised ``patience`` to 5 in the sign-off configuration and ran those four
-checks again on their own (``--only clocks,sdc,constrained,exceptions -j 4
+``patience`` was raised to 5 in the sign-off configuration and those four
+checks ran again on their own (``--only clocks,sdc,constrained,exceptions -j 4
 --record``). That run had not finished when this work was handed in (its audit
 had run for over an hour), so its result is not in. The same four checks
 passed in full-pass-1 on the same layout and constraints.

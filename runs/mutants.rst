@@ -2,7 +2,7 @@ Mutant survivors
 ================
 
 The mutant check of full-pass-1 met both bars (26 of 30 over all modules, 17
-of 20 in control logic) but left seven survivors. We answered each one, with
+of 20 in control logic) but left seven survivors. Each one was answered, with
 the design and the layout unchanged.
 
 Caught by new test data
