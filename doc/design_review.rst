@@ -53,8 +53,8 @@ Second review
 #  Failing case                                                              Severity Fix                                                                        Covered by
 == ========================================================================= ======== ========================================================================== =====================================================
 12 No sign-off mode times the scan paths of gated registers: ``func`` holds  medium   The project's own timing run on the final extracted layout, ``scan_en``    own script ``scan_timing.tcl`` in ``make checks``
-   ``scan_en`` at 0 and ``shift`` passes no clock through the gates, so a             free at SS and FF, failing on any unclocked scan flop or shift-path        (full-pass-1: 14,519 flops
-   shift hold miss between two gated lane flops is never reported                     violation                                                                  clocked, worst shift hold 9.3 ps)
+   ``scan_en`` at 0 and ``shift`` passes no clock through the gates, so a             free at SS and FF, failing on any unclocked scan flop or shift-path        (full-pass-2: 14,967 flops
+   shift hold miss between two gated lane flops is never reported                     violation                                                                  clocked, worst shift hold 8.2 ps)
 13 Templates and constants sit behind clock gates that the reset forces      high     Gates of unreset storage (templates, constants, read data) take no reset   bench ``core_reset`` (configuration not reloaded after
    open, so a core reset writes the last write-data word into every point,            term, and that storage survives ``rst_core_n``                             the reset, second case's crops checked)
    making every later ROI degenerate

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each record below covers a run that decided something. The stage table gives
-the figures of the newest full run, full-pass-1, made from commit ea18f79 with
-``make final NUM_CORES=8`` and followed by the whole sign-off and the own
-checks. Its figures come from the flow's stage metrics and logs of that run.
+Each record below covers a run that decided something. The first stage table
+gives the figures of the newest full run, full-pass-2, made from commit
+5e26f10 with ``make final NUM_CORES=8`` and followed by the whole sign-off
+and the own checks; the second keeps those of full-pass-1 (commit ea18f79),
+before the B1 recoding. Their figures come from the flow's stage metrics and
+logs of each run.
 
 Records
 -------
@@ -15,13 +17,57 @@ Record                    Decision
 ``lane-count.rst``        four gather lanes, from the synthesis counts at 2 and 4
 ``first-layout.rst``      north pins kept off the SRAM pin channels (M5 markers)
 ``full-pass.rst``         the first full pass: layout to GDS and the whole sign-off
-``mutants.rst``           new case data for two survivors, and why five change no output
+``mutants.rst``           new case data for two survivors, and why the others change no output
+``b1-recoding.rst``       taps Booth-coded as signed values in B1, after the placed miss
+``full-pass-2.rst``       the recoded lanes to GDS on the fixed outline, and the whole sign-off
 ========================= ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run (written by
 ``signoff run --record``), and ``clock_tree.csv`` the insertion delay and skew
 of every ``clk_core`` flop and SRAM clock pin at each corner (written by
 ``scripts/clock_tree.tcl`` in ``make checks``).
+
+Stage table, full-pass-2
+------------------------
+
+As for full-pass-1 below: setup at SS, hold at the worst of SS and FF, 5%
+OCV, the SRAMs' 10% derate, 21 ps (setup) and 8 ps (hold) uncertainty, ideal
+clocks up to and including placement, area of the standard cells and the
+macros (4,494.3 um2) without fill.
+
+============================ ========= ========== ========= ============= ========== ========== ========
+Stage                        WNS (ps)  TNS (ps)   Hold (ps) GR overflow   DRC        Area (um2) Cells
+============================ ========= ========== ========= ============= ========== ========== ========
+Synthesis (estimate)         +5        0          n/a       n/a           n/a        17,077     81,937
+Floorplan, with scan flops   +43.7     0          -20.1     n/a           n/a        17,227     83,274
+Global placement             -130.1    -247.4     -19.1     n/a           n/a        18,820     92,808
+Placement repair (resizing)  -8.6      -15.2      -15.1     n/a           n/a        18,821     92,823
+Detailed placement           -6.5      -6.5       -15.3     n/a           0 (place)  18,821     92,823
+Clock tree and repair        -21.7     -21.7      +5.2      n/a           0 (place)  19,703     101,651
+Global route and repair      -7.9      -7.9       +5.1      35 tracks     n/a        19,856     102,985
+Detailed route               +2.71     0          +0.98     n/a           0          n/a        n/a
+ECO (hold, resizing)         +2.90     0          +7.23     n/a           0          n/a        n/a
+Final                        +3.32     0          +8.02     n/a           0          19,975     99,871
+============================ ========= ========== ========= ============= ========== ========== ========
+
+Notes:
+
+* Placed WNS meets the -36 ps target with 29.5 ps to spare. The worst
+  placed endpoint is the solver's ``point_u_minus_v`` register; the lanes' B1
+  rows read +2.4 ps and B2 +9.7 ps (run record "B1 recoding").
+* Global placement reads -130.1 ps before the placer's own repair; the
+  repair row is the database after it. Full-pass-1 had no such row.
+* The clock tree row is the database after the post-tree repair, read with
+  the placement parasitics; its worst path is ``landmark_valid`` to the
+  binding clock gate's enable, as in full-pass-1. The final row is the flow's
+  own final report; the cell count there is the routed netlist without taps,
+  fill and decaps (``scripts/vt_share.py``), and the earlier counts are every
+  instance but fill.
+* The ECO needed no SLVT swap: the routed netlist is all LVT.
+* Global routing ended with 35 tracks over the adjusted capacity on 35 gcell
+  edges, 31 of them on M6. Every such edge still had free tracks, and the
+  tightest gcell was at 95% of what detailed routing can fill. Detailed
+  routing ended with no marker.
 
 Stage table, full-pass-1
 ------------------------
@@ -59,7 +105,7 @@ Notes:
   copy feeding half of the Booth digits, was judged at detailed placement:
   -37.9 ps for 1,672 more cells (88,350 after synthesis), with the same B1
   path still worst behind the placer's inverter chain. It was not taken, and
-  the placed miss is listed as open.
+  the placed miss stayed open until the B1 recoding (full-pass-2).
 * Global routing ended with 51 tracks over the adjusted capacity on 50 gcell
   edges, 39 of them on M6 (4 on the worst horizontal edge). The router
   reported that every such edge still had free tracks and that no part of the

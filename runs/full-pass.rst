@@ -116,3 +116,7 @@ checks ran again on their own (``--only clocks,sdc,constrained,exceptions -j 4
 --record``). That run had not finished when this work was handed in (its audit
 had run for over an hour), so its result is not in. The same four checks
 passed in full-pass-1 on the same layout and constraints.
+
+The design changed after this record (run record "B1 recoding"), and the
+next whole sign-off, with ``patience = 5``, is that of full-pass-2 (its own
+record), which passed.

@@ -22,3 +22,9 @@ after synthesis, 98,017 after placement with scan flops and repair, and
 fill and decaps not counted). Two lanes would give about 71% of that. Four
 lanes are the nearer choice, and they also halve the crop time (3,136 against
 6,272 cycles per 112x112 crop in steady state).
+
+After the B1 recoding (run record "B1 recoding"), four lanes synthesize to
+81,937 cells (14,979 registers, 17,077.3 um2 with the SRAMs), and run
+full-pass-2 placed 92,823 and routed 99,871 (taps, fill and decaps not
+counted). Two lanes were not synthesized again; four lanes stay the nearer
+choice to 85,000 placed cells.

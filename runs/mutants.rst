@@ -59,3 +59,29 @@ five is proved.
   reload the walker's and lanes' constants from the next-fit registers, which
   change only when a fit is taken, and the fetch unit is never idle enough to
   take one during tile 0.
+
+After the B1 recoding
+---------------------
+
+The recoded RTL gave sign-off a new draw of mutants in run full-pass-2 (the
+whole sign-off from commit 5e26f10): 27 of 30 over all modules, with one set
+aside by rule (a clock gate's test enable, scan mode only), and 17 of 20 in
+control logic, with one proved equivalent (96, a reset value of the walker's
+``quad_column``). Both bars are met (85% and 70%). Six survived:
+
+* 6, 106, 108 and 109 are the same changes as above, with the same numbers.
+* 23 is the change numbered 21 above (``~next_used`` stuck at 1 in the ROI
+  load).
+* 3 is new: in lane 0, the Booth coder's negative flag
+  ``bits[2] & ~(bits[1] & bits[0])`` becomes ``bits[2]``. It differs only for
+  the code 111, a digit of zero, which it marks negative. The row then holds
+  the inverted zero multiple with its sign bit clear, 2^18 - 1 at the row's
+  weight, and its negation carry adds 1 at the same weight, in the next row's
+  free low bits or, for the top digit, in the counted carries of the constant
+  row. The sum is 2^18 at that weight, which is what the row holds unmutated
+  (the zero multiple with its inverted sign bit set). Every B1 sum, and so
+  every output, is unchanged; only the coded tap register differs, which
+  shift mode alone shows. This was worked out by hand and not proved by a tool.
+
+By the reasoning above, which is not proved, none of the six changes an
+output, so no test was added for them and the bench is unchanged.
