@@ -13,7 +13,7 @@ The block is one flat hard macro, `ostrich_rwe`, in ASAP7 at 1.40 GHz (SS,
 
 ![Routed layout](doc/layout.png)
 
-The routed and filled layout of run full-pass-1 (flow from commit ea18f79),
+The routed and filled layout of run full-pass-2 (flow from commit 5e26f10),
 drawn by `make image`: SRAMs in two rows along the north and south edges of
 the west half, the lanes in the east half.
 
@@ -33,44 +33,47 @@ the west half, the lanes in the east half.
 
 ## Status
 
-The RTL is frozen (see the specification, Floorplan). The figures below come
-from run full-pass-1: the flow from commit ea18f79 through GDS, the whole
-sign-off and the own checks (records in `runs/`).
+The RTL was frozen at commit ea18f79 and changed once after, for the placed
+timing miss of run full-pass-1: the lanes' B1 stage was recoded (see the
+specification, Floorplan and Timing budget, and `runs/b1-recoding.rst`). The
+outline stayed fixed. The figures below come from run full-pass-2: the flow
+from commit 5e26f10 through GDS, the whole sign-off and the own checks
+(records in `runs/`). Later commits change only documents and records.
 
 | Item | State |
 |---|---|
-| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed (full-pass-1). After the new case data (commit 871440b), 24 checks passed and the four checks of the `func` timing audit stopped at their 60-minute time-out on a shared machine; their rerun with more patience had not finished at hand-in, so the newest commit has no whole PASS of its own (`runs/full-pass.rst`) |
+| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed (full-pass-2, `runs/full-pass-2.rst`) |
 | Testbench, twelve runs | closed: all pass in the RTL, the synthesized and the routed netlist |
 | Coverage | closed: 99.70% of lines, 98.98% of branches |
-| Mutants | closed: 28 of 30 and 17 of 20 after new case data caught two survivors; the other five change no output, which was worked out from the RTL but not proved (`runs/mutants.rst`) |
-| Own checks (clock tree, shift timing, scan shift, reset X, SLVT share, floorplan, routed design) | closed: all pass on full-pass-1, and each is seen to fail on a bad input (`tests/checks`, `make check-faults`) |
-| Placed timing within -36 ps | open: -38.5 ps at detailed placement (lanes' B1 rows); listed in `signoff/pending` |
-| Static IR drop | closed at sign-off (0.93%); the flow's own analysis with its source model reads 3.59%, which is listed as a weakness |
+| Mutants | closed: 27 of 30 (one set aside) and 17 of 20 (one proved equivalent) in full-pass-2's draw; the six survivors change no output, which was worked out from the RTL but not proved (`runs/mutants.rst`) |
+| Own checks (clock tree, shift timing, scan shift, reset X, SLVT share, floorplan, routed design) | closed: all pass on full-pass-2, and each is seen to fail on a bad input (`tests/checks`, `make check-faults`) |
+| Placed timing within -36 ps | closed: -6.5 ps at detailed placement (solver), after the B1 recoding; full-pass-1 read -38.5 ps |
+| Static IR drop | closed at sign-off (1.01%); the flow's own analysis with its source model reads 2.48% |
 | Locked size figure | open: the locked limits give 170,000 planned cells against the specification's 85,000; listed in `signoff/pending` |
-| Global route | detailed routing started from 51 tracks over the adjusted capacity (free tracks remained) and ended clean |
+| Global route | detailed routing started from 35 tracks over the adjusted capacity (free tracks remained) and ended clean |
 | DRC | closed on the 69 of 345 windows that sign-off sampled; other windows not run |
 | LVS | metal and vias traced to the cells' pins only: the kit has no LVS deck |
 
 ## Targets and results
 
-| Target | Limit | full-pass-1 |
+| Target | Limit | full-pass-2 |
 |---|---|---|
-| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +7.3 ps |
-| Hold, SS/TT/FF | >= 0 | +6.6 ps (FF) |
-| Shift mode setup and hold | >= 0 | +68.2 ps, +6.6 ps |
-| Shift paths with `scan_en` free (own check) | >= 0, every scan flop clocked | +210.9 ps setup, +9.3 ps hold, 14,519 clocked |
-| Placed WNS, SS, ideal clocks | >= -36 ps | -38.5 ps (missed) |
-| Clock insertion delay, SS | <= 380 ps | 250.6 ps |
-| Clock skew, flops and SRAM clock pins | <= 60 ps | 43.7 ps (SS), 30.0 (TT), 26.1 (FF) |
-| SLVT share | <= 25% | 0.04% |
-| Start utilization, outline ratio | 60%, 1.6:1 | 59.7%, 1.600 (die 227.232 x 143.640 um) |
-| Static IR drop per rail | <= 3% | 0.80% VDD, 0.93% VSS |
+| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +6.2 ps |
+| Hold, SS/TT/FF | >= 0 | +7.3 ps (FF) |
+| Shift mode setup and hold | >= 0 | +102.3 ps, +7.3 ps |
+| Shift paths with `scan_en` free (own check) | >= 0, every scan flop clocked | +199.6 ps setup, +8.2 ps hold, 14,967 clocked |
+| Placed WNS, SS, ideal clocks | >= -36 ps | -6.5 ps |
+| Clock insertion delay, SS | <= 380 ps | 254.6 ps |
+| Clock skew, flops and SRAM clock pins | <= 60 ps | 50.6 ps (SS), 36.2 (TT), 31.1 (FF) |
+| SLVT share | <= 25% | 0.00% |
+| Start utilization, outline ratio | 60%, 1.6:1 | 58.8% in the core fixed at 59.7% (RTL freeze), 1.600 (die 227.232 x 143.640 um) |
+| Static IR drop per rail | <= 3% | 0.81% VDD, 1.01% VSS |
 | Routing layers | M1 to M7 | M2 to M7 |
 | Router DRC, opens, shorts | 0 | 0 |
 | Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4) |
 | Walker-to-output latency | <= 11 cycles | 9 cycles, 12 credits and queue entries |
-| Cells | about 85,000 placed | 86,662 synthesized (as sign-off counts them), 98,017 placed, 106,801 routed |
-| Power, workload at TT | (recorded) | 232.2 mW |
+| Cells | about 85,000 placed | 81,921 synthesized (as sign-off counts them), 92,823 placed, 99,871 routed |
+| Power, workload at TT | (recorded) | 228.9 mW |
 | Line and branch coverage | >= 90% | 99.70%, 98.98% |
 
 ## Known weaknesses
@@ -94,10 +97,16 @@ These were found while running and testing the checks, and are not fixed:
 * `scripts/check_route.py` reads supply connections from the DEF's records,
   not from geometry, and takes the core as the bounding box of the rows.
 * The flow's own static drop analysis, with its default activity and its own
-  model of the supply sources, reads 3.57% on VDD and 3.59% on VSS, over the
-  3% limit. Sign-off, fed on the 21 M9 pin shapes of each rail at the
-  workload's activity, reads 0.80% and 0.93%. How the SoC feeds the M9 straps
-  decides which is nearer.
+  model of the supply sources, reads 2.41% on VDD and 2.48% on VSS in
+  full-pass-2 (3.57% and 3.59%, over the 3% limit, in full-pass-1). Sign-off,
+  fed on the 21 M9 pin shapes of each rail at the workload's activity, reads
+  0.81% and 1.01%. How the SoC feeds the M9 straps decides which is nearer,
+  and the margin left under 3% depends on it.
+* Sign-off's comparison of the routed netlist with the RTL leaves 187 of
+  47,506 compare points (the lanes' R-stage weight product) to random runs;
+  the project's own `make equivalence` proves the routed netlist equal.
+* The clock skew at SS, 50.6 ps, is nearer its 60 ps limit than in
+  full-pass-1 (43.7 ps).
 * Synthesis warns that in a four-state simulation from power-up the clock
   gates of the pending register set see an unknown enable until the register
   port's first access. The four-state reset check and the gate-level runs of
