@@ -38,7 +38,9 @@ timing miss of run full-pass-1: the lanes' B1 stage was recoded (see the
 specification, Floorplan and Timing budget, and `runs/b1-recoding.rst`). The
 outline stayed fixed. The figures below come from run full-pass-2: the flow
 from commit 5e26f10 through GDS, the whole sign-off and the own checks
-(records in `runs/`). Later commits change only documents and records.
+(records in `runs/`). Later commits change documents, records, the pending
+list and the CI's tool check, and none of the design, constraints, flow
+scripts or sign-off configuration.
 
 | Item | State |
 |---|---|
