@@ -130,9 +130,10 @@ folder after installing the Python test runner. It runs:
   check (`make route-check`: router DRC, slack against `signoff/pending`,
   macro legality, supply connections).
 
-From a clean checkout with an empty home folder, `.ci/run` took 29.5 minutes
-at `NUM_CORES=4` (commit 5c076a9), the mutants included, and passed every
-part.
+From a clean checkout with an empty home folder, `.ci/run` took 25.7 minutes
+at `NUM_CORES=4` (commit 64c2a80), the mutants included, and passed every
+part. Its routed design read the same ECO slack as full-pass-2 at 8 threads
+(+2.90 ps setup, +7.23 ps hold).
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the
 hand-off views, runs the whole `signoff run signoff/ostrich_rwe.toml`, then the
