@@ -68,7 +68,7 @@ scripts or sign-off configuration.
 | Clock insertion delay, SS | <= 380 ps | 254.6 ps |
 | Clock skew, flops and SRAM clock pins | <= 60 ps | 50.6 ps (SS), 36.2 (TT), 31.1 (FF) |
 | SLVT share | <= 25% | 0.00% |
-| Start utilization, outline ratio | 60%, 1.6:1 | 58.8% in the core fixed at 59.7% (RTL freeze), 1.600 (die 227.232 x 143.640 um) |
+| Start utilization, outline ratio | 60%, 1.6:1 | 58.8% by the floorplan's own sum (59.0% by the floorplan check) in the core fixed at RTL freeze for 59.7%, 1.600 (die 227.232 x 143.640 um) |
 | Static IR drop per rail | <= 3% | 0.81% VDD, 1.01% VSS |
 | Routing layers | M1 to M7 | M2 to M7 |
 | Router DRC, opens, shorts | 0 | 0 |
