@@ -104,8 +104,32 @@ What was left out or estimated
 * Six mutants survived: 3, 6 and 23 of all modules, 106, 108 and 109 of the
   control logic. None changes an output of the block, by reading of the RTL
   and without a proof (the mutant record).
-* While the sign-off ran, ``make check-faults`` ran the final stage again,
-  because a wording change in the flow notes changed the stage's input hash.
-  It rewrote ``6_final.def`` and ``6_final.gds`` after the sign-off had
+* While the first sign-off ran, ``make check-faults`` ran the final stage
+  again, because a wording change in the flow notes changed the stage's input
+  hash. It rewrote ``6_final.def`` and ``6_final.gds`` after the sign-off had
   exported its own copy of the layout (and cut its DRC windows). The rewritten
-  DEF equals the sign-off's copy line for line but for its first comment line.
+  DEF equals the sign-off's copy line for line but for its first comment line,
+  and the second run below read the rewritten files undisturbed.
+
+Second sign-off run
+-------------------
+
+The whole sign-off ran again on the same layout from commit 4be4495, whose
+design, constraints, flow scripts and sign-off configuration equal those of
+5e26f10, with nothing else running on the machine (``-j 6 --record``, 64
+minutes). Every stage of ``make final`` reported its inputs unchanged before
+it started.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 3798 s
+   figures: bench_crop_cycles=3136 bench_lanes=4 synth_cells=81921 die_area_um2=32640
+     core_area_um2=31056 cell_area_um2=15345 wire_length_um=6.3761e+05 power_mw=228.88
+     period_ns=0.714 setup_slack_ns=0.006235 hold_slack_ns=0.007275 ...
+   SIGNOFF PASS ostrich_rwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 16 recorded figures equal those of the first run, so ``signoff.csv`` is
+unchanged. The mutant draw was the same, but this run set mutant 106 aside by
+rule and drew another in its place, which the bench caught. The control score
+was therefore 18 of 20 here against 17 of 20 in the first run. The other
+survivors were the same.

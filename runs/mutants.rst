@@ -85,3 +85,7 @@ control logic, with one proved equivalent (96, a reset value of the walker's
 
 By the reasoning above, which is not proved, none of the six changes an
 output, so no test was added for them and the bench is unchanged.
+
+The second whole sign-off on the same layout (commit 4be4495) drew the same
+mutants but set 106 aside by rule and drew another control mutant, which the
+bench caught: 27 of 30 and 18 of 20.

@@ -44,10 +44,10 @@ scripts or sign-off configuration.
 
 | Item | State |
 |---|---|
-| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed (full-pass-2, `runs/full-pass-2.rst`) |
+| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed, in two whole runs on the full-pass-2 layout, the second from commit 4be4495 with the same figures (`runs/full-pass-2.rst`) |
 | Testbench, twelve runs | closed: all pass in the RTL, the synthesized and the routed netlist |
 | Coverage | closed: 99.70% of lines, 98.98% of branches |
-| Mutants | closed: 27 of 30 (one set aside) and 17 of 20 (one proved equivalent) in full-pass-2's draw; the six survivors change no output, which was worked out from the RTL but not proved (`runs/mutants.rst`) |
+| Mutants | closed: 27 of 30 (one set aside) and 17 of 20 (one proved equivalent) in full-pass-2's draw, 18 of 20 in the second run, which set survivor 106 aside by rule; the survivors change no output, which was worked out from the RTL but not proved (`runs/mutants.rst`) |
 | Own checks (clock tree, shift timing, scan shift, reset X, SLVT share, floorplan, routed design) | closed: all pass on full-pass-2, and each is seen to fail on a bad input (`tests/checks`, `make check-faults`) |
 | Placed timing within -36 ps | closed: -6.5 ps at detailed placement (solver), after the B1 recoding; full-pass-1 read -38.5 ps |
 | Static IR drop | closed at sign-off (1.01%); the flow's own analysis with its source model reads 2.48% |
