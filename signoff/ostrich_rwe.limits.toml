@@ -94,3 +94,9 @@ load_ff = 5
 figure = "crop_overhead_cycles"
 value = "bench_crop_cycles - 12544 / bench_lanes"
 max = 64
+
+# OUTLINE
+# Fixed at RTL freeze: a 1.6:1 die of 227.232 x 143.640 um.
+[[goal]]
+figure = "die_area_um2"
+max = 32640
