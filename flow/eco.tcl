@@ -47,7 +47,12 @@ foreach inst [$block getInsts] {
 set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 remove_fillers
 global_route -start_incremental
+
+# The setup repair keeps 20 ps in hand. Without it the repair stops at zero,
+# and the gate enable from landmark_valid ended the ECO at +2.9 ps.
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup
+unset ::env(SETUP_SLACK_MARGIN)
 repair_timing_helper -hold
 
 # Cells that kept their master and place are locked while the new and resized
