@@ -1,82 +1,272 @@
 Ostrich-RWE integration notes
 =============================
 
-These notes are for the chip integration team. They cover what the engine
-needs from its neighbours and what the hand-off views contain. The pins and
-registers themselves are described in *Ostrich-RWE interface*.
+Ostrich-RWE is delivered to chip integration as one hard macro,
+``ostrich_rwe``, in ASAP7 at 1.40 GHz (SS, 0.63 V, 100 C). It has its own
+clock tree, power mesh and scan chains. Its ports, registers and the outcome
+of every collision are specified in *Ostrich-RWE interface*. These notes add
+what the SoC must provide around the block and what the hand-off views hold.
+
+Figures measured on a layout come from one run, named in the heading of the
+table or column that holds them. Today that run is full-pass-2 (run record
+"Full pass: full-pass-2"), and a later run will replace its figures.
+
+Outline and layers
+------------------
+
+======================== ===========================================================
+Item                     Value
+======================== ===========================================================
+Die                      227.232 x 143.640 um (1.6:1), fixed at RTL freeze
+Core                     222.912 x 139.320 um, 2.16 um inside the die on every side
+Signal and clock wires   M2 to M7, with M1 for cell pins and rails only
+Supply pins              M9 straps of VDD and VSS
+Obstruction              M1 to M9 over the whole die
+======================== ===========================================================
+
+The LEF abstract obstructs every metal layer over the whole die, so no wire of
+the SoC crosses the block. Signals reach it only at the edge pins and the
+supplies only at the M9 straps.
 
 Clocks
 ------
 
-* ``clk_core`` must come from the same source as the ISP's 350 MHz pixel clock
-  (four times its rate). No port of the block is on a divided clock.
-* ``clk_cfg`` is asynchronous to ``clk_core`` and serves only the register
-  port.
-* The block's clock tree has at most 380 ps of insertion delay and 60 ps of
-  skew at every ``clk_core`` flop and SRAM clock pin, so that it matches the ISP
-  and tensor-buffer neighbours. The measured figures are in the README and
-  ``runs/``.
+========== =========================== ====== ================== ======================================
+Pin        Place, full-pass-2          Layer  Period, func/shift Source
+========== =========================== ====== ================== ======================================
+clk_core   south edge, x = 113.552 um  M7     714 ps / 10 ns     the source of the ISP's 350 MHz pixel
+                                                                 clock, at four times its rate
+clk_cfg    north edge, x = 45.228 um   M5     5 ns / 10 ns       any, asynchronous to clk_core
+========== =========================== ====== ================== ======================================
+
+Pin positions are measured along the edge from the die's south-west corner.
+No port of the block is on a divided clock, and no clock leaves it.
+``clk_cfg`` serves the register port and scan chain 8 only.
+
+The ISP and the tensor buffer balance their own trees to the ``clk_core``
+insertion delay below. The specification caps it at 380 ps, with at most
+60 ps of skew, at every ``clk_core`` flop and SRAM clock pin.
+
+======================================== ================== ================== ==================
+Figure, full-pass-2                      SS                 TT                 FF
+======================================== ================== ================== ==================
+clk_core, earliest flop (14,856 pins)    204.1 ps           149.3 ps           119.0 ps
+clk_core, latest flop                    254.6 ps           185.5 ps           150.1 ps
+clk_core, skew                           50.6 ps            36.2 ps            31.1 ps
+clk_core, SRAM clock pins (32)           225.7 to 246.8 ps  164.9 to 182.9 ps  130.8 to 147.1 ps
+clk_core, mean arrival at registers      223.6 ps           165.0 ps           132.3 ps
+clk_core, port registers from the mean   15.6 ps            12.9 ps            11.1 ps
+clk_cfg, mean arrival at registers       88.1 ps            64.6 ps            51.5 ps
+======================================== ================== ================== ==================
+
+The first four rows come from the project's clock tree check. It times the
+extracted final layout from the ``clk_core`` pin with the BUFx4 driver of
+the constraints and takes the OCV derates off, since the limits apply to the
+tree as built. The last three rows are sign-off's. Every port budget counts
+from the mean arrival, and no ``clk_core`` port register (1,029 of them)
+lies further from it than the row of port registers gives.
 
 Resets
 ------
 
-* ``rst_core_n`` must reset the pixel memory's return path, the landmark source
-  and the tensor buffer in the same event. Requests, blocks, beats and quads
-  carry no tag, so a neighbour that keeps traffic across the engine's reset
-  would pair stale blocks with new requests.
-* ``rst_cfg_n`` resets only the register port's host side. It may be pulsed
-  alone.
-* Both resets may be asserted at any time. The engine's ready and valid
-  outputs are low from the fourth clock edge after the reset falls and stay
-  low until the logic behind them takes traffic again.
+=========== ========== ========== ============================================ ==========================================
+Port        Place      Domain     Alone, it resets                             The SoC must
+=========== ========== ========== ============================================ ==========================================
+rst_core_n  south, M5  clk_core   solver, fetch unit, slot state, walker,      reset the pixel memory's return path, the
+                                  lanes' valid bits, output queue, status,     landmark source and the tensor buffer in
+                                  interrupt enable, commit flag and counters   the same event
+rst_cfg_n   north, M5  clk_cfg    the register port's clk_cfg side             take an access in flight as done once
+                                                                               or not at all
+=========== ========== ========== ============================================ ==========================================
 
-Pixel memory
-------------
+* Both resets are active low. Each asserts asynchronously into a synchronizer
+  on its own clock and reaches the logic through clocked stages, so that
+  clock must run while the reset is low. The edges at which each reset takes
+  effect and ends are given in *Ostrich-RWE interface*, section Resets.
+* A core reset loses every beat, request, block and quad in flight. Blocks
+  and beats carry no tag, so a neighbor that kept its traffic would pair
+  stale blocks with new requests. Templates and constants, pending and
+  active, keep their values. A register access waits until the core leaves
+  reset.
+* A register-port reset abandons an access in flight and leaves ``cfg_ack``
+  at 0. The core goes on cropping, and a core access that had already
+  started completes inside it.
+* While the logic behind a port is in reset, that port's valid and ready
+  outputs are 0, so no transfer takes place.
 
-* Requests must be served in order. Each request's ``width * height`` blocks
-  return in row-major order.
-* Blocks outside the frame are the memory's to supply (replicated edge,
-  zero, or any fill the SoC chooses). The engine never asks which.
-* ``pixel_ready`` may stay low while the slot that the next block belongs to
-  is being read. The memory must hold the block at the port.
+Ports
+-----
 
-Tensor buffer
--------------
+============== ================================================================== ========= ========== ==========
+Group          Ports                                                              Clock     In         Out
+============== ================================================================== ========= ========== ==========
+Landmarks      ``landmark_valid``, ``landmark_ready``, ``landmark_data[31:0]``,   clk_core  360 ps     360 ps
+               ``landmark_last``, ``landmark_class[1:0]``
+Fetch          ``fetch_valid``, ``fetch_ready``, ``fetch_data[63:0]``             clk_core  320 ps     320 ps
+Pixel blocks   ``pixel_valid``, ``pixel_ready``, ``pixel_data[1023:0]``           clk_core  320 ps     320 ps
+Quads          ``quad_valid``, ``quad_ready``, ``quad_data[127:0]``,              clk_core  285 ps     285 ps
+               ``quad_last``, ``quad_flags[1:0]``
+Interrupt      ``irq``                                                            clk_core             285 ps
+Register port  ``cfg_req``, ``cfg_ack``, ``cfg_write``, ``cfg_addr[7:0]``,        clk_cfg   2.5 ns     2.5 ns
+               ``cfg_wdata[31:0]``, ``cfg_rdata[31:0]``
+Core scan      ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                   clk_core  285 ps     285 ps
+Chain 8 scan   ``scan_in[8]``, ``scan_out[8]``                                    clk_cfg   2.5 ns     2.5 ns
+============== ================================================================== ========= ========== ==========
 
-* The walker register to the tensor output register takes 9 cycles without
-  backpressure (10 at two lanes), inside the 11 at which the tensor buffer
-  reserves its write slots.
-* ``quad_ready`` may be low for any time. The engine queues up to 12 quads and
-  never drops one.
+The budgets above are for ``func`` mode. They are the delay outside the block,
+counted from the mean clock arrival at its registers, and every minimum delay
+is 0. Every input is driven by a BUFx4 (LVT) and every output sees 5 fF. In
+``shift`` every port has 2.5 ns in and out at 10 ns. The reset pins are
+bounded inside the block by a 714 ps maximum delay to their first
+synchronizer stage.
 
-Software
+Every functional output comes from a flop, except ``fetch_data[63:40]``,
+which are tied to 0. Most functional inputs are registered at the pins, and
+the others act in the cycle they arrive:
+
+* ``fetch_ready`` and ``quad_ready`` drive their stream's head register.
+* ``landmark_valid``, ``landmark_last`` and ``pixel_valid`` form their
+  transfer with the registered ready.
+
+In full-pass-2 the worst of these paths, ``landmark_valid`` to the clock gate
+that binds a committed register set, had 6.2 ps of setup slack at SS.
+
+================= ====== ======== ======= ===============================================
+Pins, full-pass-2 Edge   Layers   Pins    Span along the edge (um)
+================= ====== ======== ======= ===============================================
+Landmarks         north  M5, M7   37      2.51 to 43.98
+``irq``           north  M7       1       44.62
+``clk_cfg``       north  M5       1       45.23
+``rst_cfg_n``     north  M5       1       46.00
+Register port     north  M5, M7   75      46.48 to 113.36
+Pixel blocks      west   M4, M6   1,026   2.26 to 141.39, handshake at 74.89 and 74.99
+Fetch             west   M4, M6   66      68.94 to 74.83
+Quads             east   M4, M6   133     16.52 to 126.83
+``rst_core_n``    south  M5       1       110.80
+``clk_core``      south  M7       1       113.55
+``scan_en``       south  M5       1       116.65
+Chain 8 scan      south  M5       2       107.63 and 119.63
+Core scan         south  M5       16      4.91 to 222.25, chain k in the k-th eighth
+================= ====== ======== ======= ===============================================
+
+The 1,361 signal pins follow the data flow. On the west edge M4 is used only
+between the two SRAM rows, whose obstructions cover M1 to M4 at the edge.
+The north pins lie over the west half.
+
+Supplies
 --------
 
-* Templates and constants have no reset. After power-up, software writes all
-  32 template points and the four means and scales, then writes CONTROL.COMMIT.
-  The set binds at the first keypoint of the next ROI.
-* A new set may be written at any time, including during a crop. It takes effect
-  at the first ROI whose first keypoint arrives after the commit.
-* STATUS.DONE rises when an ROI's last quad is taken. SCALE and DEGENERATE
-  report flagged fits, and PROTOCOL a landmark stream whose ROI ran past eight
-  beats.
+======== ====== ======= ========== ========== =========================================
+Net      Layer  Straps  Width (um) Pitch (um) Strap centers, full-pass-2
+======== ====== ======= ========== ========== =========================================
+VDD      M9     21      1.6        10.8       x = 8.76 to 224.76 um, y = 2.151 to 141.489 um
+VSS      M9     21      1.6        10.8       x = 6.16 to 222.16 um, y = 2.151 to 141.489 um
+======== ====== ======= ========== ========== =========================================
 
-Physical
---------
+The straps run north to south over the whole core and are the block's only
+supply pins. Below them the block's own mesh continues on M8 at 5.4 um.
 
-* The die is 227.232 x 143.640 um (1.6:1), fixed at RTL freeze. Pins: pixel input and
-  fetch requests on the west edge, quads on the east edge, landmarks, the
-  register port and ``irq`` on the north edge, ``clk_core`` at the center of the
-  south edge with the test pins.
-* Power pins are the M9 straps of the block's mesh. The block's own static IR
-  drop is reported in ``runs/``. The SoC's drop and the block's add, so the 3%
-  limit is shared between the levels. The block's figure is taken with each
-  SRAM at 2.5 mW.
-* Signals use M1 to M7 only. M8 and M9 carry the block's supplies.
-* Hand-off views, all rebuilt by ``make views`` into ``build/views``: GDS, LEF
-  abstract, Liberty timing models at SS, TT and FF (each written in a session
-  with only its corner loaded), the routed netlist, its SPEF, the SDC that the
-  final stage wrote (the flow's repair mode), and ``ostrich_rwe_modes.sdc``, the
-  constraints of every mode, which reads ``TIMING_MODE`` (``func``, ``shift``
-  or ``repair``; ``func`` when unset). The SRAM Liberty is typical only, so
-  timing through the macros is derated by 10% and is an estimate.
+The static IR drop was taken with the M9 straps as the only feed:
+
+================================ ============================== ================== ================ ================
+Reading, full-pass-2             Feed                           Power              VDD              VSS
+================================ ============================== ================== ================ ================
+Sign-off                         every M9 strap held at the     228.9 mW, TT,      0.81% (5.69 mV)  1.01% (7.09 mV)
+                                 supply along its whole length  workload
+Flow's own analysis              its own model of the sources   290 mW, SS,        2.41% (15.2 mV)  2.48% (15.6 mV)
+                                 on the M9 mesh                 default activity
+================================ ============================== ================== ================ ================
+
+Sign-off adds the specification's 2.5 mW for each SRAM to its Liberty power.
+The flow's analysis sets each SRAM to 2.5 mW in place of its Liberty power.
+The block's drop and the SoC's add, so the specification's 3% is shared
+between the two levels. A feed that lands on every strap along its length
+keeps the block near the sign-off reading. A sparser feed moves it toward the
+flow's reading, which leaves the SoC about 0.5% of the supply.
+
+The workload's power at TT in full-pass-2 was 228.9 mW, of which the SRAMs
+took 163.1 mW and leakage 2.2 mW. It is an estimate, because the SRAMs have
+only a typical view.
+
+Scan chains
+-----------
+
+========= ==================================== ========= ================================
+Chain     Ports                                Clock     Flops, full-pass-2
+========= ==================================== ========= ================================
+0 to 7    ``scan_in[k]``, ``scan_out[k]``      clk_core  1,856 each, 1,857 in chains 3 and 7
+8         ``scan_in[8]``, ``scan_out[8]``      clk_cfg   117
+========= ==================================== ========= ================================
+
+* In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. In
+  operation ``scan_en`` must be held at 0.
+* Every stage inverts, because the kit's scan flop has only QN. A chain of
+  odd length (3, 7 and 8 in full-pass-2) therefore delivers the complement of
+  each bit at its ``scan_out``.
+* Synchronizer and reset synchronizer flops are on no chain.
+* The layout flow writes the chain order to ``scan_chains.tsv`` in its results
+  folder, one row per flop from ``scan_in`` on (*Layout flow*, section Scan).
+
+Register port and neighbors
+---------------------------
+
+The register port is a four-phase request/acknowledge handshake on
+``clk_cfg``. Its protocol, its timing in ``clk_cfg`` cycles, the register map
+and the outcome of every collision are specified in *Ostrich-RWE interface*,
+sections Register port, Register map and Collisions.
+
+* Templates and constants have no reset. After power-up, software must write
+  all 32 template points and the four means and scales and then commit them
+  before the first ROI (*Ostrich-RWE interface*, section Register map).
+* The pixel memory must serve requests in order and return each request's
+  blocks in row-major order. Blocks outside the frame are its to supply. It
+  holds a block at the port while ``pixel_ready`` is low (*Ostrich-RWE
+  interface*, section Fetch requests and pixel blocks, and the fetch word in
+  *Ostrich-RWE arithmetic*).
+* The tensor buffer may hold ``quad_ready`` low for any time. The walker
+  register to the tensor output register takes 9 cycles without
+  backpressure, within the 11 at which the tensor buffer reserves its write
+  slots (*Ostrich-RWE specification*, section Pipeline).
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final layout into one folder named
+after the design.
+
+================ ==========================================================================
+View             Content
+================ ==========================================================================
+GDS              the routed and filled layout, merged with the cells' GDS, each SRAM an empty cell
+LEF abstract     outline, signal pins, M9 supply pins and the obstruction of M1 to M9
+Liberty SS       timing model at SS, written in a session with only that corner loaded
+Liberty TT       the same at TT
+Liberty FF       the same at FF
+Netlist          the routed netlist, with the scan chains stitched
+SPEF             parasitics of the final extraction (the kit has one set of RC rules)
+SDC, ``func``    the ``func`` constraints as the timer wrote them out, standing alone
+SDC, ``shift``   the ``shift`` constraints, written the same way
+================ ==========================================================================
+
+The SRAMs' single typical view serves every corner of the timing models.
+
+.. note:: Read-back results of the views are to be entered here from the next
+   ``make views`` run.
+
+Caveats
+-------
+
+* The SRAMs have only a typical timing view. Every path through them is
+  timed with a 10% derate and is an estimate, in sign-off and in the timing
+  models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
+* DRC was sampled. In full-pass-2 sign-off ran the deck on 69 of the die's
+  345 windows, drawn at random, and the other windows were not run. It did
+  not judge 124,026 markers in 15 rules that stock blocks also break.
+* The kit's register file has no layout, so each SRAM is an empty cell named
+  ``fakeregfile_128x64`` in the GDS. DRC and LVS saw no SRAM geometry, and
+  the SoC must place the real macro's layout there.
+* The kit has no device-level LVS. Sign-off traced the GDS's metal and vias to
+  the cells' pins and extracted no device. The SRAMs were taken as black boxes
+  with their LEF pins.
+* The two IR-drop readings above differ by a factor of about 2.5. Which one
+  applies depends on how the SoC feeds the M9 straps.
