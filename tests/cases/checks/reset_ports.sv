@@ -54,18 +54,22 @@ module ostrich_rwe (
   end
 
   // REGISTER PORT
+  // The acknowledge waits for the core, as the register port does.
   always_ff @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= cfg_req;
+      cfg_ack <= cfg_req & rst_core_n;
     end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    cfg_rdata <= cfg_addr == 8'h3f ? 32'h52574501 : '0;
   end
 
   // DATA
   assign fetch_data = '0;
   assign quad_data = '0;
-  assign cfg_rdata = '0;
   assign scan_out = scan_in;
 
 endmodule
