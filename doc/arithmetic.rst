@@ -181,6 +181,16 @@ For each channel, with tap values ``T00 = T[0][0]``, ``T10 = T[1][0]``,
 The four weights are 17-bit values whose sum is exactly 65536, so ``I`` is 0 to
 4095.
 
+The lanes compute ``I - m`` (Normalization below) in one sum. Because the
+weights sum to ``2^16``, each tap can enter as the signed value ``T - 2048``
+(its top bit inverted), at the cost of a constant ``2^27``::
+
+    I - m = floor((W00*(T00 - 2048) + W10*(T10 - 2048) + W01*(T01 - 2048)
+                   + W11*(T11 - 2048) + 2^27 + 2^15 - m*2^16) / 2^16)
+
+This is the same integer as ``I`` above minus ``m``, since ``m*2^16`` is a
+multiple of the divisor. ``I - m`` is a 13-bit signed value.
+
 Normalization
 -------------
 

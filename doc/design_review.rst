@@ -17,9 +17,10 @@ First review
    flight. They return after the reset and fill the next ROI's tiles,                 memory's return path, landmark source and tensor buffer are reset in the   first crop after it checked, access in the first
    shifted by 68 blocks from then on. A landmark reset after beat 3 turns             same event (interface note, Resets; integration notes)                     cycle after)
    beats 4 to 8 into a new five-point ROI.
-2  The solver's clock gate opens only on an accepted beat, so a reset        high     Users of ``clock_gate`` OR the domain reset into the enable of every gate  four-state reset simulation (no control output
-   after beat 3 leaves the beat count and partial moments alive, and                  that clocks control state                                                  unknown after reset), gate-level runs from all ones,
-   status and ``irq`` behind the register gate stay unknown                                                                                                      bench ``core_reset``
+2  The solver's clock gate opens only on an accepted beat, so a reset after  high     Every flop that takes the domain reset is on the ungated clock, and gates  four-state reset simulation (no control output
+   beat 3 leaves the beat count and partial moments alive, and status and             clock only datapath registers and unreset storage, so a reset reaches the  unknown after reset), gate-level runs from all ones,
+   ``irq`` behind the register gate stay unknown                                      beat count, status and ``irq``. The moment sums restart at each ROI's      bench ``core_reset``
+                                                                                      first beat
 3  B1 summed four 12x17 products per channel in one stage: 48 rows, nine     high     B1 reduces to four rows, B2 finishes the reduction, the final add and the  placed timing at SS with the worst lane paths quoted
    full-adder levels, about 780 ps against 714                                        rounding. No lane stage needs more than about seven full-adder levels.     (runs/), SLVT share script on the final netlist,
                                                                                       Each tap enters B1 as I - 2048, Booth-coded in six digits, so that B1      unit bench ``lanes_tb`` (samples and weights at
@@ -35,8 +36,10 @@ First review
    range about 51 million cycles, and a slot holds only 64 blocks                     around the tile's center
 8  ``rst_core_n`` clears the core's read-data hold register while the        medium   The crossing's data flops take no reset. A read that overlaps a core       bench ``read_in_core_reset``, crossings check on the
    clk_cfg side samples it, so a read returns a mixed word                            reset returns the value held when the core raised its acknowledge          final netlist
-9  Lanes, queue, solver and registers put about 8,800 um2 in the 13,755 um2  medium   The solver and configuration registers move into the band between the      per-region utilization from the floorplan check at
-   east half, 64% at start                                                            SRAM rows, with their pins on the north edge over the west half            placement
+9  Lanes, queue, solver and registers put about 8,800 um2 in the 13,755 um2  medium   The solver moves into the band between the SRAM rows, with the north pins  per-region utilization from the floorplan check at
+   east half, 64% at start                                                            over the west half. Placement is unguided and puts the configuration       placement
+                                                                                      registers at the north of the east half, which full-pass-2 placed at 54.3%
+                                                                                      (band 56.1%)
 10 A synchronous reset on all 10,000 flops adds about 7,000 cells and a      medium   Only control state takes the reset                                         first synthesis cell count (runs/), gate-level runs
    gate in front of every datapath register                                                                                                                      from random starts
 11 With ``scan_en`` held at 1 in the flow's shift constraints, about 5,000   medium   The flow repairs with ``scan_en`` free, and sign-off's modes hold it by    sign-off hold in ``shift`` at FF

@@ -47,8 +47,9 @@ scan_in            in     9                scan chain inputs
 scan_out           out    9                scan chain outputs
 ================== ====== ======= ======== ===================================================
 
-Every output comes from a flop. Every valid and ready output resets to 0, so no
-port takes a transfer while its logic is in reset.
+Every functional output comes from a flop, except ``fetch_data[63:40]``, which
+are tied to 0. Every valid and ready output resets to 0, so no port takes a
+transfer while its logic is in reset.
 
 Landmarks
 ---------
@@ -69,11 +70,11 @@ Fetch requests and pixel blocks
 
 Each tile gives exactly one request, in tile order, and the memory must return
 the request's ``width * height`` blocks in row-major order and in request
-order. The engine issues at most three tile requests ahead of the tile being
-read. ``pixel_ready`` is low while the slot that the next block belongs to is
-still being read, so blocks may wait at the port. Blocks outside the frame are
-the memory's to supply. Every bit of a returned block is stored except the upper
-four bits of each 16-bit field.
+order. At most three tiles are requested and not yet read out, counting the
+tile being read or next to be read. ``pixel_ready`` is low while the slot that
+the next block belongs to is still being read, so blocks may wait at the port.
+Blocks outside the frame are the memory's to supply. Every bit of a returned
+block is stored except the upper four bits of each 16-bit field.
 
 Quads
 -----

@@ -56,10 +56,11 @@ domain and then passes two plain flops, so the synchronous reset both asserts
 and releases on a clock edge. Only control state takes the reset: valid bits,
 pointers, counters, slot and solver state, status, and the port valid and
 ready flops. ASAP7 scan flops have no asynchronous reset, and a reset on the
-datapath would add a gate in front of about 7,000 flops. The ``clock_gate``
-wrapper's users OR the domain reset into the enable of gates that clock
-control state. Gates that clock only unreset storage (templates, constants,
-read data) take their load enable alone, so a reset never writes them.
+datapath would add a gate in front of about 7,000 flops. Every flop that
+takes the reset is on its domain's ungated clock, so a reset reaches all
+control state whatever the clock gates do. The gates clock only datapath
+registers and unreset storage (templates, constants, read data) and take
+their load enable alone, so a reset never writes them.
 
 ``rst_core_n`` resets the whole ``clk_core`` interface domain. The pixel
 memory's return path, the landmark source and the tensor buffer are reset in
@@ -68,18 +69,19 @@ the same event, because returned blocks and beats carry no tag.
 Data flow
 ---------
 
-The landmark solver accumulates exact integer moments at one beat per cycle
-and then solves the fit sequentially with a normalized 24-bit reciprocal. It
-solves ROI n+1 while ROI n is warped. The fetch unit takes the fit, walks the
-ROI's 49 tiles, and requests each tile's footprint (its bounding box in 4x4
-blocks, at most 8x8) up to three tiles ahead of the tile being read. The
-window buffer fills tile k into slot k mod 2 of the sixteen banks. Bank
-(i, j) holds the pixels with x mod 4 = i and y mod 4 = j, so the sixteen taps
-of a quad read each bank at most once. The walker steps the four pixel
-positions of each quad in Q13.20 and issues one quad per cycle while it holds a
-credit. Sixteen address generators turn the quad's 4x4 window into bank
-addresses. The crossbar steers the read words to the lanes, which interpolate
-and normalize, and the output queue presents the quads on the tensor port.
+The landmark solver accumulates exact integer moments at one beat per cycle and
+then solves the fit sequentially with the reciprocal of a normalized 24-bit
+mantissa. It solves ROI n+1 while ROI n is warped. The fetch unit takes the
+fit, walks the ROI's 49 tiles, and requests each tile's footprint (its bounding
+box in 4x4 blocks, at most 8x8). At most three tiles are requested and not yet
+read out, counting the tile being read or next to be read. The window buffer
+fills tile k into slot k mod 2 of the sixteen banks. Bank (i, j) holds the
+pixels with x mod 4 = i and y mod 4 = j, so the sixteen taps of a quad read
+each bank at most once. The walker steps the four pixel positions of each quad
+in Q13.20 and issues one quad per cycle while it holds a credit. Sixteen
+address generators turn the quad's 4x4 window into bank addresses. The crossbar
+steers the read words to the lanes, which interpolate and normalize, and the
+output queue presents the quads on the tensor port.
 
 Throughput
 ----------
@@ -110,9 +112,9 @@ Edge  Stage Content                                                 Placed
 2     M     SRAM samples its read address                           SRAM
 3     R     read data registers, 16 x 48 bits                       pin channels
 4     X     taps Booth-coded and registered at each lane, weights   lanes
-5     B1    four weighted products per channel reduced to four rows lanes
-6     B2    reduced to two rows, final add and rounding             lanes
-7     N1    product with the channel scale                          lanes
+5     B1    weighted taps and the mean term reduced to four rows    lanes
+6     B2    four rows added and rounded, giving I - mean            lanes
+7     N1    product with the channel scale, reduced to two rows     lanes
 8     N2    rounding and saturation                                 lanes
 9     O     tensor output register (queue head)                     east edge
 ===== ===== ======================================================= =====================
@@ -197,14 +199,19 @@ scan, which fills the fixed core to 58.8% at the start.
   mirrored), so that each pair's pins face a shared vertical channel of about
   8 um, which holds the bank's address, write data and read data registers
   and the hold buffers in front of the pins. A row is 8 x 8.36 + 4 x 8 = 99 um
-  long, inside the west half's 105 um.
-* The band between the rows (about 64 um) holds the pixel input register and
+  long (100.1 um as placed, after each macro is moved onto its M5 track
+  phase), inside the west half's 111.5 um.
+* The band between the rows (about 72 um) holds the pixel input register and
   the fetch unit at the west edge, then the walker, address generators and
-  crossbar toward the center. The landmark solver and configuration registers
-  take the band's north part.
+  crossbar toward the center. The landmark solver takes the band's north
+  part. The plan put the configuration registers there too, but placement is
+  unguided and puts them at the north of the east half, beside the lanes
+  that read their constants (*Layout flow*, section Placement).
 * The lanes fill the east half, and the output queue lies along the east edge.
-  With the solver and registers in the band, both halves start at 50 to 56% of
-  their free area, against about 64% in the east half had they gone there.
+  With the solver and registers in the band, the plan started both halves at
+  50 to 56% of their free area, against about 64% in the east half had they
+  gone there. In full-pass-2 the band placed at 56.1% and the east half at
+  54.3%.
 * Pins follow the data flow. About 1,100 west pins (pixel and fetch) go on M4
   and M6, the quad pins on the east edge, the landmark, register port and
   interrupt pins on the north edge over the west half on M5 and M7, and
@@ -215,21 +222,24 @@ scan, which fills the fixed core to 58.8% at the start.
 Clock tree
 ----------
 
-From the south-center pin the farthest sink is about 240 um away. The tree is a
-buffered trunk on M6 and M7 with a double-width, double-spacing rule, LVT clock
-buffers, and the 32 SRAM clock pins (25 fF each) hung on the register tree with
-their own leaf buffers. The budget at SS is about 150 ps of trunk, 100 ps of
-branch and 80 ps of leaf, against the 380 ps cap. Clock gates (ICGx1, test
-enable on ``scan_en``) sit at the solver, the configuration registers, the
-fetch unit and each lane's stage groups, each placed beside its registers.
+From the south-center pin the farthest sink is about 240 um away. The tree is
+built from LVT clock buffers and routes on M4 to M7. Its trunk nets, which
+drive only clock buffers, take a double-spacing rule. The kit's width tables
+allow no double width, so the width stays at the minimum. The 32 SRAM clock
+pins (25 fF each) hang on the register tree with their own leaf buffers. The
+budget at SS is about 150 ps of trunk, 100 ps of branch and 80 ps of leaf,
+against the 380 ps cap. Clock gates (ICGx1, test enable on ``scan_en``) sit at
+the solver, the configuration registers, the fetch unit and each lane's stage
+groups, each placed beside its registers.
 
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps and an M8/M9 mesh whose M9 straps are the
-block's power pins. M5 straps over the SRAMs reach their M4 supply stripes.
-Static IR drop must stay within 3% per rail at the workload's power, with each
-SRAM taken at 2.5 mW on top of its Liberty power (40 mW for the sixteen).
+M1 and M2 rails, M5 and M6 straps, M7 straps that tie M6 to the mesh, and an
+M8/M9 mesh whose M9 straps are the block's power pins. M5 straps over the SRAMs
+reach their M4 supply stripes. Static IR drop must stay within 3% per rail at
+the workload's power, with each SRAM taken at 2.5 mW on top of its Liberty
+power (40 mW for the sixteen).
 
 Test
 ----

@@ -5,7 +5,7 @@ The engine is built from the units below, one module per file in ``rtl/``. The
 top level ``ostrich_rwe`` only connects them. Edges are counted from the walker
 register (edge 0, stage W) as in the pipeline table of the specification. All
 control state named here takes the synchronous domain reset (``reset``, active
-high). Datapath registers take none.
+high) on the domain's ungated clock. Datapath registers take none.
 
 Sizes come from ``rwe_pkg``: ``LANES`` (4, or 2), ``TAP_BITS`` = 48 (four 12-bit
 channels, channel c at bits 12c+11:12c), ``POSITION_BITS`` = 33 (Q13.20),
@@ -16,8 +16,9 @@ Wrappers
 --------
 
 ``reset_sync``
-    Two flops with asynchronous clear (kit cell ``DFFASRHQNx1``) release the raw
-    active-low reset on the domain clock. Two more plain flops follow, so the
+    Two kit flops (``DFFASRHQNx1``) release the raw active-low reset on the
+    domain clock. Only the first takes it, on its asynchronous clear, and the
+    second samples the first. Two more plain flops follow, so the
     active-high ``reset`` output both asserts and releases on a clock edge and
     every path from it is timed. ``reset`` rises on the third edge after the raw
     reset falls and falls on the fourth edge after it rises.
@@ -27,10 +28,10 @@ Wrappers
 
 ``clock_gate``
     Kit cell ``ICGx1`` with ``SE`` on ``scan_en``. Ports ``clk``, ``enable``,
-    ``test_enable``, ``gated_clk``. A gate that clocks control state is given
-    ``enable | reset`` by its user, so that the state behind it is reset. A gate
-    that clocks only storage without reset (templates, constants, read data) is
-    given its load enable alone, so that a reset never writes it.
+    ``test_enable``, ``gated_clk``. Gates clock only datapath registers and
+    storage without reset (templates, constants, read data), and each is given
+    its load enable alone, so that a reset never writes that storage. No flop
+    that takes the reset sits behind a gate.
 
 ``sram_2p_128x64``
     One ``fakeregfile_128x64``. Ports ``clk``, ``write_enable``,
@@ -45,11 +46,11 @@ Register port
 
 ``cfg_port`` (``clk_cfg``)
     Registers ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at the
-    pins. For a new request (registered ``cfg_req`` high, ``cfg_ack`` low and
-    the synchronized ``xfer_ack`` low) it captures ``xfer_write``,
-    ``xfer_addr`` and ``xfer_wdata`` (flops without reset) and raises
-    ``xfer_req``. When the synchronized ``xfer_ack`` is seen high it captures
-    ``xfer_rdata`` into ``cfg_rdata``, raises ``cfg_ack`` and drops
+    pins. For a new request (registered ``cfg_req`` high, and ``cfg_ack``,
+    ``xfer_req`` and the synchronized ``xfer_ack`` low) it captures
+    ``xfer_write``, ``xfer_addr`` and ``xfer_wdata`` (flops without reset) and
+    raises ``xfer_req``. When the synchronized ``xfer_ack`` is seen high it
+    captures ``xfer_rdata`` into ``cfg_rdata``, raises ``cfg_ack`` and drops
     ``xfer_req``. ``cfg_ack`` falls once the registered ``cfg_req`` is low and
     the synchronized ``xfer_ack`` is low again. ``cfg_rdata`` has no reset.
 
@@ -71,16 +72,19 @@ Landmark solver
 ---------------
 
 ``landmark_solver``
-    Registers the landmark inputs at the pins and drives ``landmark_ready`` from
-    a flop. It accumulates the moments of the arithmetic note, solves the fit
-    sequentially and then raises ``fit_valid`` with ``fit`` (whose
-    ``constants`` field is ``constants`` as it stands when the result is
-    loaded). ``fit`` holds until the edge with ``fit_take`` high, after which
-    ``fit_valid`` is low. Beats of the next ROI may be accumulated while a
-    result waits, but a second result waits until the first is taken.
-    ``event_fit`` pulses when a fit is loaded, with ``event_scale`` and
-    ``event_degenerate`` giving its flags. ``event_protocol`` pulses when an
-    eighth beat arrives without ``landmark_last``.
+    Registers ``landmark_data`` at the pins and ``landmark_class`` on an ROI's
+    first beat, and drives ``landmark_ready`` from a flop. ``landmark_valid``
+    and ``landmark_last`` act in the cycle they arrive, with the registered
+    ``landmark_ready``, on the beat count and the framing state. It accumulates
+    the moments of the arithmetic note, solves the fit sequentially and then
+    raises ``fit_valid`` with ``fit`` (whose ``constants`` field is
+    ``constants`` as it stands when the result is loaded). ``fit`` holds until
+    the edge with ``fit_take`` high, after which ``fit_valid`` is low. Beats of
+    the next ROI may be accumulated while a result waits, but a second result
+    waits until the first is taken. ``event_fit`` pulses when a fit is loaded,
+    with ``event_scale`` and ``event_degenerate`` giving its flags.
+    ``event_protocol`` pulses when an eighth beat arrives without
+    ``landmark_last``.
 
 Fetch
 -----
@@ -103,16 +107,17 @@ Window buffer
 -------------
 
 ``window_buffer``
-    Registers ``pixel_valid`` and the 768 read bits of ``pixel_data`` at the
-    pins and drives ``pixel_ready`` from a flop. Tile k of the engine's life is
-    filled into slot k mod 2, once ``fill_valid`` shows its footprint and that
-    slot is not full. Block (r, s) of the footprint goes to address
-    ``{slot, r, s}`` of all sixteen banks at once, bank ``px + 4*py`` taking
-    pixel ``(px, py)``. After the last block the slot's ``slot_full`` bit is
-    set and ``fill_pop`` pulses. ``slot_release`` (one pulse per tile) clears
-    it. ``read_enable`` and ``read_address`` come from the A registers of the
-    address generators and go straight to the macros, and ``read_data`` is the
-    macros' output.
+    Registers the 768 read bits of ``pixel_data`` at the pins and drives
+    ``pixel_ready`` from a flop. ``pixel_valid`` forms the transfer with the
+    registered ``pixel_ready`` in the cycle it arrives and steps the fill
+    position. Tile k of the engine's life is filled into slot k mod 2, once
+    ``fill_valid`` shows its footprint and that slot is not full. Block (r, s)
+    of the footprint goes to address ``{slot, r, s}`` of all sixteen banks at
+    once, bank ``px + 4*py`` taking pixel ``(px, py)``. After the last block
+    the slot's ``slot_full`` bit is set and ``fill_pop`` pulses.
+    ``slot_release`` (one pulse per tile) clears it. ``read_enable`` and
+    ``read_address`` come from the A registers of the address generators and go
+    straight to the macros, and ``read_data`` is the macros' output.
 
 Walker
 ------
@@ -159,16 +164,23 @@ Crossbar and lanes
     combinational from stage R.
 
 ``gather_lane`` (x ``LANES``)
-    Carries the weights from the W outputs, forms the four 2-D weights in
-    stage R and registers them at edge 4 (stage X) beside its taps, which it
-    registers Booth-coded: each tap as I - 2048 in six radix-4 digits. It
-    interpolates in B1 and B2 (edges 5 and 6) and normalizes in N1 and N2
-    (edges 7 and 8). ``pixel`` is the N2 register: channel c at bits
-    8c+7:8c. Quads of an ROI are normalized with the constants that the walker
-    showed at that ROI's first quad, and earlier quads still in the lane with
-    their own. The mean is loaded at edge 4 and the scale at edge 6 of the first
-    quad, which relies on the walker's constants holding for six cycles after
-    it, as they do for the 3,136 quads of an ROI. Clock gates open each stage group only for valid data.
+    Carries the weights from the W outputs and registers their product ``fx *
+    fy`` at edge 3. It forms the four 2-D weights from stage R and registers
+    them at edge 4 (stage X) beside its taps, which it registers Booth-coded:
+    each tap as I - 2048 in six radix-4 digits. B1 (edge 5) reduces the 24 rows
+    of weight multiples and one constant row per channel to four rows. The
+    constant row holds the mean term, the rounding term, 2^27, the rows' sign
+    offsets and the counted negation carries of the top digits, so B2 (edge 6)
+    holds ``I - m`` (arithmetic note, Interpolation). N1 (edge 7) reduces the
+    product with the scale, Booth-coded in eight digits, and the rounding term
+    to two rows. N2 (edge 8) adds them, divides by 256 and saturates. ``pixel``
+    is the N2 register: channel c at bits 8c+7:8c. Quads of an ROI are
+    normalized with the constants that the walker showed at that ROI's first
+    quad, and earlier quads still in the lane with their own. The mean is
+    loaded at edge 4 and the scale at edge 6 of the first quad, which relies on
+    the walker's constants holding for six cycles after it, as they do for the
+    3,136 quads of an ROI. Clock gates open each stage group only for valid
+    data.
 
 Output
 ------
