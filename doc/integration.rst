@@ -115,8 +115,9 @@ Chain 8 scan   ``scan_in[8]``, ``scan_out[8]``                                  
 
 The budgets above are for ``func`` mode. They are the delay outside the block,
 counted from the mean clock arrival at its registers, and every minimum delay
-is 0. Every input is driven by a BUFx4 (LVT) and every output sees 5 fF. In
-``shift`` every port has 2.5 ns in and out at 10 ns. The reset pins are
+is 0. The constraints take every input as driven by a BUFx4 (LVT) and every
+output as loaded with 5 fF. In ``shift`` every port has 2.5 ns in and out at
+10 ns. The reset pins are
 bounded inside the block by a 714 ps maximum delay to their first
 synchronizer stage.
 
