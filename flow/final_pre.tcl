@@ -1,6 +1,8 @@
 # SRAM POWER
-# The SRAM Liberty carries next to no power, so the drop analysis takes each
-# macro at the specification's 2.5 mW instead.
+# The drop analysis takes each macro at the specification's added 2.5 mW
+# alone. Its Liberty power at the workload (about 7.7 mW a macro in sign-off's
+# power run) is left out, so this reading is lower than the specification's
+# rule, which sign-off applies.
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
     set_pdnsim_inst_power -inst [$inst getName] -power 0.0025
