@@ -125,8 +125,9 @@ proc run_corners {script corners seconds} {
   return $rows
 }
 
-# Names of the nets at these pins whose driver has no parasitics, because a
-# SPEF of another layout would otherwise pass with wire delays of zero.
+# Names of the nets at these pins whose driver, a cell pin or an input port,
+# has no parasitics, because a SPEF of another layout would otherwise pass
+# with wire delays of zero.
 proc unannotated_nets {pins} {
   with_output_to_variable report {report_parasitic_annotation -report_unannotated}
   set missing {}
@@ -140,7 +141,9 @@ proc unannotated_nets {pins} {
   }
   set names {}
   dict for {name net} $nets {
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set drivers [concat [get_pins -of_objects $net -filter "direction == output"] \
+      [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    foreach driver $drivers {
       if {[dict exists $missing [get_full_name $driver]]} {
         lappend names $name
       }
