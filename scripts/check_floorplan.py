@@ -17,6 +17,10 @@ PIN_SIDES = [
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
+class InputError(Exception):
+    pass
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -30,44 +34,69 @@ class Report:
 
 
 # INPUTS
+def text_lines(path):
+    try:
+        with open(path) as handle:
+            yield from handle
+    except UnicodeDecodeError:
+        raise InputError(f"{path} is not a text file") from None
+
+
 def read_config(path):
     settings = {}
     for line in open(path):
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    settings["file"] = path
     return settings
 
 
+def setting(settings, name, default):
+    value = settings.get(name, default)
+    try:
+        return float(value)
+    except ValueError:
+        raise InputError(f"{name} is {value!r} in {settings['file']}, not a number") from None
+
+
 def read_lef_sizes(paths):
+    """Class and size of every macro, and the size of every site."""
     masters = {}
+    sites = {}
     for path in paths:
-        name = None
-        for line in open(path):
+        name, block = None, None
+        for number, line in enumerate(text_lines(path), 1):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-                masters[name] = {"class": "", "width": 0.0, "height": 0.0}
-            elif name and words[:1] == ["CLASS"]:
-                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[:1] == ["SIZE"]:
-                masters[name]["width"] = float(words[1])
-                masters[name]["height"] = float(words[3])
-    return masters
+                name, block = words[1], masters.setdefault(words[1], {"class": "", "width": 0.0, "height": 0.0})
+            elif len(words) == 2 and words[0] == "SITE":
+                name, block = words[1], sites.setdefault(words[1], {"class": "", "width": 0.0, "height": 0.0})
+            elif words == ["END", name]:
+                name, block = None, None
+            elif block is not None and words[:1] == ["CLASS"]:
+                block["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif block is not None and words[:1] == ["SIZE"]:
+                try:
+                    block["width"], block["height"] = float(words[1]), float(words[3])
+                except (IndexError, ValueError):
+                    raise InputError(f"cannot read the size at {path}:{number}: {line.strip()}") from None
+    return masters, sites
 
 
 def def_sections(path):
-    sections = defaultdict(list)
+    sections = {}
     header = []
     current = None
     statement = []
-    for line in open(path):
+    for line in text_lines(path):
         words = line.split()
         if not words:
             continue
         if current is None:
             if words[0] in ("PINS", "COMPONENTS", "NETS"):
                 current = words[0]
+                sections[current] = []
             else:
                 header.append(line)
             continue
@@ -78,6 +107,8 @@ def def_sections(path):
         if statement[-1] == ";":
             sections[current].append(statement)
             statement = []
+    if current is not None:
+        raise InputError(f"the {current} section of {path} has no END")
     return header, sections
 
 
@@ -86,9 +117,14 @@ def unescape(name):
 
 
 class Layout:
-    def __init__(self, path):
+    def __init__(self, path, masters, sites, needs):
+        self.path = path
         header, sections = def_sections(path)
+        missing = [name for name in needs if name != "ROW" and name not in sections]
+        if missing:
+            raise InputError(f"{path} has no {' or '.join(missing)} section")
         self.units = 1000.0
+        self.die = None
         self.rows = []
         for line in header:
             words = line.split()
@@ -96,17 +132,25 @@ class Layout:
                 self.units = float(words[3])
             elif words[:1] == ["DIEAREA"]:
                 numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(numbers) < 4:
+                    raise InputError(f"cannot read the die area of {path}: {line.strip()}")
                 self.die = [value / self.units for value in numbers[:4]]
             elif words[:1] == ["ROW"]:
-                x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
-                self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+                self.rows.append(self.row(words, sites))
+        if self.die is None:
+            raise InputError(f"{path} has no DIEAREA")
+        if not self.rows and "ROW" in needs:
+            raise InputError(f"{path} has no ROW statements, so the core is unknown")
+
         self.components = {}
-        for statement in sections["COMPONENTS"]:
+        for statement in sections.get("COMPONENTS", []):
             name, master = unescape(statement[1]), statement[2]
+            if master not in masters and "COMPONENTS" in needs:
+                raise InputError(f"{path} places {name} of {master}, which no LEF file defines")
             place = self.placement(statement) or (None, None, None)
             self.components[name] = {"master": master, "x": place[0], "y": place[1], "orient": place[2]}
         self.pins = {}
-        for statement in sections["PINS"]:
+        for statement in sections.get("PINS", []):
             if "SPECIAL" in statement:
                 continue
             place = self.placement(statement)
@@ -115,7 +159,7 @@ class Layout:
                                                  "y": place[1] if place else None}
         self.nets = {}
         self.net_layers = defaultdict(set)
-        for statement in sections["NETS"]:
+        for statement in sections.get("NETS", []):
             name = unescape(statement[1])
             connections = []
             for index, word in enumerate(statement):
@@ -127,17 +171,39 @@ class Layout:
                     self.net_layers[name].add(statement[index + 1])
             self.nets[name] = connections
 
+    # ROW name site x y orient DO columns BY rows STEP dx dy ;
+    def row(self, words, sites):
+        try:
+            site, x, y = words[2], float(words[3]), float(words[4])
+            columns, rows = (int(words[7]), int(words[9])) if words[6:7] == ["DO"] else (1, 1)
+            step_x, step_y = (float(words[11]), float(words[12])) if words[10:11] == ["STEP"] else (0.0, 0.0)
+        except (IndexError, ValueError):
+            raise InputError(f"cannot read the row in {self.path}: {' '.join(words)}") from None
+        if site not in sites:
+            raise InputError(f"{self.path} has rows of site {site}, which no LEF file defines")
+        if sites[site]["width"] <= 0 or sites[site]["height"] <= 0:
+            raise InputError(f"site {site} has no size in the LEF files")
+        left, bottom = x / self.units, y / self.units
+        return (left, bottom, left + (columns - 1) * step_x / self.units + sites[site]["width"],
+                bottom + (rows - 1) * step_y / self.units + sites[site]["height"])
+
     def placement(self, statement):
         for keyword in ("PLACED", "FIXED", "COVER"):
             if keyword in statement:
                 index = statement.index(keyword)
-                return (float(statement[index + 2]) / self.units, float(statement[index + 3]) / self.units,
-                        statement[index + 5])
+                try:
+                    return (float(statement[index + 2]) / self.units, float(statement[index + 3]) / self.units,
+                            statement[index + 5])
+                except (IndexError, ValueError):
+                    raise InputError(f"cannot read the placement in {self.path}: {' '.join(statement)}") from None
         return None
+
+    def unplaced(self):
+        return [name for name, component in self.components.items() if component["x"] is None]
 
     def core(self):
         return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
-                max(row[2] for row in self.rows), max(row[1] for row in self.rows) + 0.27)
+                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
 
 
 def box(component, masters):
@@ -167,13 +233,13 @@ def is_physical(master_name, master):
 def check_outline(report, layout, masters, settings):
     core_left, core_bottom, core_right, core_top = layout.core()
     width, height = core_right - core_left, core_top - core_bottom
-    ratio = float(settings.get("OUTLINE_RATIO", "1.6"))
+    ratio = setting(settings, "OUTLINE_RATIO", "1.6")
     report.check("outline", abs(width / height - ratio) <= 0.01 * ratio,
                  f"core {width:.3f} x {height:.3f} um, ratio {width / height:.3f} against {ratio}")
     macros = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                  for c in layout.components.values() if masters[c["master"]]["class"].startswith("BLOCK"))
     utilization = (cell_area(layout, masters) + macros) / (width * height)
-    target = float(settings.get("OUTLINE_UTILIZATION", "0.60"))
+    target = setting(settings, "OUTLINE_UTILIZATION", "0.60")
     report.check("start utilization", abs(utilization - target) <= 0.02,
                  f"{100 * utilization:.1f}% of the core against {100 * target:.0f}%")
 
@@ -193,6 +259,7 @@ def check_macros(report, layout, masters, settings):
     problems = []
     for row_name, row in (("south", south), ("north", north)):
         if len(row) != 8:
+            problems.append(f"the {row_name} row has {len(row)} SRAMs, not 8")
             continue
         if abs(row[0]["x"] - core_left) > 0.06:
             problems.append(f"{row_name} row starts {row[0]['x'] - core_left:.3f} um from the west core edge")
@@ -217,8 +284,8 @@ def check_macros(report, layout, masters, settings):
 
 
 def check_keepouts(report, layout, masters, settings):
-    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
-    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    halo_x = setting(settings, "MACRO_ROWS_HALO_X", "0")
+    halo_y = setting(settings, "MACRO_ROWS_HALO_Y", "0")
     macro_boxes = [box(c, masters) for c in layout.components.values()
                    if masters[c["master"]]["class"].startswith("BLOCK")]
     keepouts = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in macro_boxes]
@@ -268,10 +335,14 @@ def report_regions(report, layout, masters):
     core_left, core_bottom, core_right, core_top = layout.core()
     middle = (core_left + core_right) / 2
     macro_boxes = [box(c, masters) for c in layout.components.values() if c["master"] == SRAM]
-    south_top = max(b[3] for b in macro_boxes if b[1] < (core_bottom + core_top) / 2)
-    north_bottom = min(b[1] for b in macro_boxes if b[1] > (core_bottom + core_top) / 2)
-    regions = {"band": (core_left, south_top, middle, north_bottom),
-               "east half": (middle, core_bottom, core_right, core_top)}
+    south_tops = [b[3] for b in macro_boxes if b[1] < (core_bottom + core_top) / 2]
+    north_bottoms = [b[1] for b in macro_boxes if b[1] > (core_bottom + core_top) / 2]
+    regions = {}
+    if south_tops and north_bottoms and max(south_tops) < min(north_bottoms):
+        regions["band"] = (core_left, max(south_tops), middle, min(north_bottoms))
+    else:
+        report.check("utilization of the band", False, "no band, since the SRAMs do not form a south and a north row")
+    regions["east half"] = (middle, core_bottom, core_right, core_top)
     for region_name, (x0, y0, x1, y1) in regions.items():
         area = 0.0
         for component in layout.components.values():
@@ -285,16 +356,23 @@ def report_regions(report, layout, masters):
 
 
 # SCAN
-def check_chains(report, layout, chain_file, settings):
+def read_chains(path):
     chains = defaultdict(list)
     clocks = {}
-    with open(chain_file) as lines:
-        next(lines)
-        for line in lines:
-            chain, position, instance, clock = line.rstrip("\n").split("\t")
-            chains[int(chain)].append(instance)
-            clocks[int(chain)] = clock
-    lengths = [len(chains[index]) for index in range(8)]
+    with open(path) as lines:
+        if next(lines, "").split() != ["chain", "position", "instance", "clock"]:
+            raise InputError(f"{path} does not begin with the header chain, position, instance, clock")
+        for number, line in enumerate(lines, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[0].isdigit():
+                raise InputError(f"cannot read the chain entry at {path}:{number}: {line.strip()}")
+            chains[int(fields[0])].append(fields[2])
+            clocks[int(fields[0])] = fields[3]
+    return chains, clocks
+
+
+def check_chains(report, layout, chains, clocks, settings):
+    lengths = [len(chains.get(index, [])) for index in range(8)]
     mean = sum(lengths) / 8
     report.check("scan chains", sorted(chains) == list(range(9)) and min(lengths) > 0 and
                  max(abs(length - mean) for length in lengths) <= 0.05 * mean and len(chains[8]) > 0 and
@@ -326,7 +404,7 @@ def check_chains(report, layout, chain_file, settings):
             if any(("PIN", port) in layout.nets.get(item, []) for item in front):
                 return True
             front = [pin_net.get((component, "Y")) for item in front for component, pin in layout.nets.get(item, [])
-                     if pin == "A" and layout.components[component]["master"].startswith("BUF")]
+                     if pin == "A" and layout.components.get(component, {}).get("master", "").startswith("BUF")]
         return False
 
     def from_port(net, port):
@@ -341,6 +419,8 @@ def check_chains(report, layout, chain_file, settings):
 
     broken = []
     for index, chain in chains.items():
+        if not chain:
+            continue
         if not from_port(pin_net.get((chain[0], "SI")), f"scan_in[{index}]"):
             broken.append(f"chain {index} does not start at scan_in[{index}]")
         for previous, current in zip(chain, chain[1:]):
@@ -378,6 +458,20 @@ def main():
     arguments = parser.parse_args()
 
     report = Report()
+    try:
+        run_checks(report, arguments)
+    except InputError as error:
+        report.check("inputs", False, str(error))
+    except OSError as error:
+        report.check("inputs", False, f"cannot read {error.filename}: {error.strerror}")
+    # Any other fault in reading the layout ends in a FAIL line too, never a pass.
+    except (ArithmeticError, LookupError, TypeError, ValueError) as error:
+        report.check("inputs", False, f"the check stopped on {type(error).__name__} {error}")
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
+    return 1 if report.failed else 0
+
+
+def run_checks(report, arguments):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = arguments.lef or [os.path.join(flow_home, "platforms/asap7/lef", name) for name in
                              ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", SRAM + ".lef")]
@@ -385,24 +479,25 @@ def main():
         ([arguments.routed] if arguments.routed else [])
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
-        report.check("inputs", False, "missing " + ", ".join(missing))
-        return 1
+        raise InputError("missing " + ", ".join(missing))
 
     settings = read_config(arguments.config)
-    masters = read_lef_sizes(lefs)
-    floorplan = Layout(arguments.floorplan)
-    placed = Layout(arguments.placed)
-    routed = Layout(arguments.routed) if arguments.routed else None
+    masters, sites = read_lef_sizes(lefs)
+    floorplan = Layout(arguments.floorplan, masters, sites, ("ROW", "COMPONENTS"))
+    placed = Layout(arguments.placed, masters, sites, ("ROW", "COMPONENTS", "PINS", "NETS"))
+    unplaced = placed.unplaced()
+    if unplaced:
+        raise InputError(f"{arguments.placed} leaves {len(unplaced)} components unplaced, such as {unplaced[0]}")
+    routed = Layout(arguments.routed, masters, sites, ("NETS",)) if arguments.routed else None
+    chains, clocks = read_chains(arguments.chains)
 
     check_outline(report, floorplan, masters, settings)
     check_macros(report, placed, masters, settings)
     check_keepouts(report, placed, masters, settings)
     check_pins(report, placed)
     report_regions(report, placed, masters)
-    check_chains(report, placed, arguments.chains, settings)
+    check_chains(report, placed, chains, clocks, settings)
     check_layers(report, settings, routed)
-    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
-    return 1 if report.failed else 0
 
 
 if __name__ == "__main__":

@@ -141,3 +141,80 @@ def test_missing_input_fails(run_check, placed):
                                "--chains", placed / "chains.tsv", "--lef", placed / "cells.lef")
     assert status != 0
     assert "FAIL inputs: missing" in output
+
+
+def test_row_height_from_site(run_check, placed):
+    edit(placed / "cells.lef", "SIZE 0.054 BY 0.270 ;\nEND asap7sc7p5t", "SIZE 0.054 BY 0.540 ;\nEND asap7sc7p5t")
+    status, output = check_floorplan(run_check, placed)
+    assert status != 0
+    assert "core 199.800 x 125.010 um" in output
+
+
+def test_layout_without_rows_fails(run_check, placed):
+    text = "".join(line for line in (placed / "placed.def").read_text().splitlines(keepends=True)
+                   if not line.startswith("ROW "))
+    (placed / "placed.def").write_text(text)
+    status, output = check_floorplan(run_check, placed)
+    assert status != 0
+    assert f"FAIL inputs: {placed / 'placed.def'} has no ROW statements, so the core is unknown" in output
+    assert output.endswith("FAILED: 1 checks failed\n")
+
+
+def test_macros_in_one_row_fail(run_check, placed):
+    north = f" {MARGIN + CORE_HEIGHT - SRAM_HEIGHT} ) "
+    text = (placed / "placed.def").read_text()
+    assert text.count(north) == 8
+    (placed / "placed.def").write_text(text.replace(north, f" {MARGIN} ) "))
+    status, output = check_floorplan(run_check, placed)
+    assert status != 0
+    assert "FAIL SRAM rows: 16 flush with the south core edge, 0 with the north" in output
+    assert "FAIL SRAM pairs: the south row has 16 SRAMs, not 8; the north row has 0 SRAMs, not 8" in output
+    assert "FAIL utilization of the band: no band, since the SRAMs do not form a south and a north row" in output
+    assert output.endswith("FAILED: 3 checks failed\n")
+
+
+@pytest.mark.parametrize("name, old, new, expected", [
+    ("placed.def", "ROW ROW_0 asap7sc7p5t", "ROW ROW_0 coresite", "has rows of site coresite, which no LEF file"),
+    ("placed.def", "ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 3700", "ROW ROW_0 asap7sc7p5t 2160 FS DO 3700",
+     "FAIL inputs: cannot read the row in"),
+    ("placed.def", "PINS 21 ;", "", "has no PINS section"),
+    ("placed.def", "END NETS\n", "", "the NETS section of"),
+    ("placed.def", "- c0_first SDFHx1_ASAP7_75t_L", "- c0_first SDFHx9_ASAP7_75t_L",
+     "places c0_first of SDFHx9_ASAP7_75t_L, which no LEF file defines"),
+    ("placed.def", "- c0_first SDFHx1_ASAP7_75t_L + PLACED ( 150000 60210 ) N ;", "- c0_first SDFHx1_ASAP7_75t_L ;",
+     "leaves 1 components unplaced, such as c0_first"),
+    ("placed.def", "DIEAREA", "DIE", "has no DIEAREA"),
+    ("chains.tsv", "0\t0\tc0_first\tclk_core", "0 0 c0_first clk_core", "FAIL inputs: cannot read the chain entry at"),
+    ("chains.tsv", "chain\tposition", "position", "does not begin with the header chain, position, instance, clock"),
+    ("floorplan.mk", "MACRO_ROWS_HALO_X = 0.54", "MACRO_ROWS_HALO_X = $(HALO)", "MACRO_ROWS_HALO_X is '$(HALO)'"),
+    ("cells.lef", "SIZE 8.360 BY 33.600", "SIZE 8.360 33.600", "FAIL inputs: cannot read the size at"),
+])
+def test_malformed_input_fails(run_check, placed, name, old, new, expected):
+    edit(placed / name, old, new)
+    status, output = check_floorplan(run_check, placed)
+    assert status != 0
+    assert expected in output
+    assert "Traceback" not in output
+    assert output.endswith("FAILED: 1 checks failed\n")
+
+
+def test_missing_chain_fails(run_check, placed):
+    edit(placed / "chains.tsv", "3\t0\tc3_first\tclk_core\n3\t1\tc3_second\tclk_core\n", "")
+    status, output = check_floorplan(run_check, placed)
+    assert status != 0
+    assert "FAIL scan chains: 8 chains, clk_core lengths 0 to 2" in output
+
+
+def test_routed_layout_without_nets_fails(run_check, placed):
+    text = (placed / "placed.def").read_text()
+    (placed / "routed_without_nets.def").write_text(text.split("NETS ")[0] + "END DESIGN\n")
+    status, output = check_floorplan(run_check, placed, "--routed", placed / "routed_without_nets.def")
+    assert status != 0
+    assert f"FAIL inputs: {placed / 'routed_without_nets.def'} has no NETS section" in output
+
+
+def test_binary_layout_fails(run_check, placed):
+    (placed / "placed.def").write_bytes(bytes(range(128, 256)))
+    status, output = check_floorplan(run_check, placed)
+    assert status != 0
+    assert f"FAIL inputs: {placed / 'placed.def'} is not a text file" in output
