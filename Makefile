@@ -260,6 +260,7 @@ checks: final $(CELL_MODELS)
 	run_check() { echo "+ $$*"; "$$@" || failed=$$((failed + 1)); }; \
 	run_check env $(CHECK_LAYOUT) CSV=$(abspath $(BUILD)/checks/clock_tree.csv) $(CHECK_TIMER) scripts/clock_tree.tcl; \
 	run_check env $(CHECK_LAYOUT) $(CHECK_TIMER) scripts/scan_timing.tcl; \
+	run_check env $(CHECK_LAYOUT) $(CHECK_TIMER) scripts/scan_enable.tcl; \
 	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(FLOW_RESULTS)/scan_chains.tsv \
 	  --models $(CHECK_MODELS) --work $(BUILD)/checks/scan_shift --simulator "$(CHECK_SIMULATOR)"; \
 	run_check python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) \
@@ -271,10 +272,11 @@ checks: final $(CELL_MODELS)
 	[ $$failed -eq 0 ]
 
 # CHECK FAULTS
-# Each timing check runs on a copy of the final layout in which the clock pin
-# of one scan flop is taken off its net, the first flop of chain 0 (clk_core)
-# for the clock tree and of chain 8 (clk_cfg) for the shift paths. A check
-# passes here only when it fails and names that pin.
+# Each timing check runs on a copy of the final layout in which one pin of the
+# first flop of a chain is taken off its net: the clock pin in chain 0
+# (clk_core) for the clock tree and in chain 8 (clk_cfg) for the shift paths,
+# and the scan enable pin in chain 0 for the scan_en tree. A check passes here
+# only when it fails and names that pin.
 FAULTS_DIR ?= $(BUILD)/check_faults
 
 .PHONY: check-faults
@@ -284,19 +286,20 @@ check-faults: final
 	expect_failure() { \
 	  flop=$$(awk -F'\t' -v chain=$$2 '$$1 == chain && $$2 == 0 {print $$3}' $(FLOW_RESULTS)/scan_chains.tsv); \
 	  layout=$(abspath $(FAULTS_DIR))/$$1.def; log=$(FAULTS_DIR)/$$1.log; \
-	  if ! python3 tests/checks/disconnect_pin.py $(FLOW_RESULTS)/6_final.def $$layout "$$flop" CLK; then \
+	  if ! python3 tests/checks/disconnect_pin.py $(FLOW_RESULTS)/6_final.def $$layout "$$flop" $$3; then \
 	    failed=$$((failed + 1)); \
 	  elif env LAYOUT=$$layout SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
 	      CSV=$(abspath $(FAULTS_DIR))/$$1.csv $(CHECK_TIMER) scripts/$$1.tcl > $$log 2>&1; then \
-	    echo "FAIL $$1 passed without $$flop/CLK (see $$log)"; failed=$$((failed + 1)); \
-	  elif grep "FAIL:" $$log | grep -F "$$flop/CLK" > /dev/null; then \
-	    echo "PASS $$1 failed on $$flop/CLK"; grep "FAIL:" $$log; \
+	    echo "FAIL $$1 passed without $$flop/$$3 (see $$log)"; failed=$$((failed + 1)); \
+	  elif grep "FAIL:" $$log | grep -F "$$flop/$$3" > /dev/null; then \
+	    echo "PASS $$1 failed on $$flop/$$3"; grep "FAIL:" $$log; \
 	  else \
-	    echo "FAIL $$1 failed without naming $$flop/CLK (see $$log)"; failed=$$((failed + 1)); \
+	    echo "FAIL $$1 failed without naming $$flop/$$3 (see $$log)"; failed=$$((failed + 1)); \
 	  fi; \
 	}; \
-	expect_failure clock_tree 0; \
-	expect_failure scan_timing 8; \
+	expect_failure clock_tree 0 CLK; \
+	expect_failure scan_timing 8 CLK; \
+	expect_failure scan_enable 0 SE; \
 	echo "check-faults: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
