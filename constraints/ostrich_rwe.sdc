@@ -133,8 +133,10 @@ set_output_delay -max $cfg_scan_budget {*}$cfg_outside [get_ports {scan_out[8]}]
 set_output_delay -min 0 {*}$cfg_outside [get_ports {scan_out[8]}]
 
 # In repair, scan_en reaches every scan mux at the functional clock. It is
-# static for many cycles before a shift starts, and its setup is timed in
-# shift mode at 10 ns.
+# static for many cycles before a shift starts, so its setup is no functional
+# path. Both sign-off modes hold it by case analysis, and its setup, hold and
+# slew at every SE pin are timed by the own scan_en check on the routed layout,
+# at the shift clocks with scan_en free.
 if {$timing_mode eq "repair"} {
   set_false_path -setup -from [get_ports scan_en]
 }
