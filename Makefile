@@ -304,10 +304,12 @@ check-faults: final
 	[ $$failed -eq 0 ]
 
 # Sign-off runs every check on the rebuilt layout, then the own checks, and
-# fails if either fails.
+# fails if either fails. SIGNOFF_FLAGS passes --record or --release on.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
