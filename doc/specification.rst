@@ -147,8 +147,8 @@ coded the weights instead, in nine digits with 37 rows and six levels, and
 missed the placed target (run record "B1 recoding"). The walker's
 add-and-reload and the moment accumulators are single-cycle loops by
 architecture, each one adder of at most 40 bits and a 2:1 mux, with the loop
-register driving only the loop and a few copy registers. The walker's fanout to sixteen address generators and the tap
-selects goes through those copies.
+register driving only the loop and a few copy registers. The walker's fanout
+to sixteen address generators and the tap selects goes through those copies.
 
 The ready inputs ``fetch_ready`` and ``quad_ready`` drive their stream's head
 register directly, since a registered ready would repeat a transfer. Their
@@ -157,8 +157,10 @@ The valid inputs ``landmark_valid`` and ``pixel_valid`` likewise form their
 transfer with the registered ready in the cycle they arrive. A landmark
 transfer that starts an ROI also enables the clock gate that binds a committed
 register set, which makes ``landmark_valid`` to that gate's enable the
-longest input path of the routed design. Every other input and every output is
-registered at the pins.
+longest input path of the routed design. ``landmark_last`` acts in the same
+cycle. Every other functional input and every functional output is registered
+at the pins, except ``fetch_data[63:40]``, which is tied to 0. The scan ports
+reach the chains unregistered.
 
 Memories
 --------
@@ -245,11 +247,26 @@ Test
 ----
 
 Flops become SDFH scan flops after the floorplan and are stitched by location
-after the first global placement, in eight chains on ``clk_core`` (1,800 or
-1,801 flops each in the routed design) and one on ``clk_cfg`` (index 8, 117
-flops). Chains invert, because SDFH has
-only QN. Synchronizer and reset-synchronizer flops stay out of the chains, so no
-chain ends on a synchronizer stage. A scan shift simulation flushes every chain.
+after the first global placement, in eight chains on ``clk_core`` (1,856 or
+1,857 flops each) and one on ``clk_cfg`` (index 8, 117 flops), 14,967 flops in
+all. Chains invert, because SDFH has only QN. Synchronizer and
+reset-synchronizer flops stay out of the chains, so no chain ends on a
+synchronizer stage. A scan shift simulation flushes every chain.
+
+Both sign-off modes hold ``scan_en`` by case analysis (0 in ``func``, 1 in
+``shift``), so no path from it is timed there, and the flow's repair sets its
+setup false. An own check times the ``scan_en`` tree on the routed, extracted
+layout at SS and FF, with the shift clocks (10 ns), 5% OCV and the case
+analysis taken off. ``scan_en`` is launched from both clocks with the 2.5 ns
+test budget, and the crossed launch and capture pairs are false, so every SE
+pin is held to its own clock. The check follows the buffer tree from the port
+and fails when the SE pin of a scan flop or clock gate is not a load of the
+tree or sees ``scan_en`` inverted, when a load has negative or no setup or
+hold slack, when a pin of the tree exceeds its Liberty slew limit, or when a
+net of the tree has no parasitics. The tester must therefore switch
+``scan_en`` at the shift rate, and a launch-on-shift at the functional clock
+is not supported, since the longest branch of the tree takes about 1.1 ns at
+SS.
 
 Vt
 --
