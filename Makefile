@@ -100,15 +100,17 @@ final: route
 
 # LAYOUT PICTURE
 # Drawn by the viewer offscreen from the newest DEF of the results folder.
-# A copy 1200 pixels wide is committed as doc/layout.png.
+# The README shows a copy 600 pixels wide (doc/layout.png), and a copy 1200
+# pixels wide is kept for detail (doc/layout_large.png).
 FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
 
 image:
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(abspath flow/image.tcl) \
 	  RUN_LOG_NAME_STEM=image OPENROAD_EXE=$(shell command -v openroad)
 	newest=$$(ls -t $(FLOW_REPORTS)/*.png | head -n 1); \
-	convert "$$newest" -resize 1200x -strip PNG8:doc/layout.png; \
-	echo "doc/layout.png from $$newest"
+	convert "$$newest" -resize 600x -strip PNG8:doc/layout.png; \
+	convert "$$newest" -resize 1200x -strip PNG8:doc/layout_large.png; \
+	echo "doc/layout.png and doc/layout_large.png from $$newest"
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with
