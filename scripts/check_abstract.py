@@ -1,0 +1,377 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import PIN_SIDES
+
+ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SUPPLY_LAYER = "M9"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+TOLERANCE = 0.001  # um
+
+
+class InputError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        self.failed += not passed
+
+    def info(self, name, detail):
+        print(f"INFO {name}: {detail}")
+
+
+def listed(problems, limit=5):
+    text = "; ".join(problems[:limit])
+    return text + (f" and {len(problems) - limit} more" if len(problems) > limit else "")
+
+
+# ABSTRACT
+def lef_tokens(path):
+    try:
+        with open(path) as handle:
+            for line in handle:
+                yield from line.split("#", 1)[0].split()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"cannot read {path}: {error}") from None
+
+
+class Tokens:
+    def __init__(self, words, path):
+        self.words = words
+        self.index = 0
+        self.path = path
+
+    def next(self):
+        if self.index >= len(self.words):
+            raise InputError(f"{self.path} ends inside a statement")
+        word = self.words[self.index]
+        self.index += 1
+        return word
+
+    def statement(self):
+        words = []
+        while True:
+            word = self.next()
+            if word == ";":
+                return words
+            words.append(word.rstrip(";"))
+            if word.endswith(";"):
+                return words
+
+    def numbers(self, words, count):
+        try:
+            return [float(word) for word in words[:count]]
+        except ValueError:
+            raise InputError(f"{self.path}: expected {count} numbers in {' '.join(words)}") from None
+
+
+def read_shapes(tokens, end):
+    """LAYER and RECT statements up to END, as (layer, rectangle) pairs."""
+    shapes = []
+    layer = None
+    while True:
+        word = tokens.next()
+        if word == end:
+            return shapes
+        rest = tokens.statement()
+        if word == "LAYER":
+            layer = rest[0]
+        elif word == "RECT":
+            if rest and rest[0] == "MASK":
+                rest = rest[2:]
+            x1, y1, x2, y2 = tokens.numbers(rest, 4)
+            shapes.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+        elif word == "POLYGON":
+            raise InputError(f"{tokens.path}: polygons are not read")
+
+
+def read_pin(tokens, name):
+    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "antenna": False}
+    while True:
+        word = tokens.next()
+        if word == "END":
+            closing = tokens.next()
+            if closing != name:
+                raise InputError(f"{tokens.path}: PIN {name} ends as {closing}")
+            return pin
+        if word == "PORT":
+            pin["shapes"] += read_shapes(tokens, "END")
+            continue
+        rest = tokens.statement()
+        if word == "DIRECTION":
+            pin["direction"] = rest[0]
+        elif word == "USE":
+            pin["use"] = rest[0]
+        elif word.startswith("ANTENNA"):
+            pin["antenna"] = True
+
+
+def read_abstract(path):
+    tokens = Tokens(list(lef_tokens(path)), path)
+    macros = {}
+    while tokens.index < len(tokens.words):
+        word = tokens.next()
+        if word != "MACRO":
+            continue
+        name = tokens.next()
+        macro = {"class": None, "size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": [],
+                 "symmetry": None}
+        while True:
+            word = tokens.next()
+            if word == "END":
+                if tokens.next() != name:
+                    raise InputError(f"{path}: MACRO {name} is not closed")
+                break
+            if word == "PIN":
+                pin_name = tokens.next()
+                macro["pins"][pin_name] = read_pin(tokens, pin_name)
+            elif word == "OBS":
+                macro["obstructions"] += read_shapes(tokens, "END")
+            else:
+                rest = tokens.statement()
+                if word == "CLASS":
+                    macro["class"] = " ".join(rest)
+                elif word == "SIZE":
+                    if len(rest) != 3 or rest[1] != "BY":
+                        raise InputError(f"{path}: SIZE of {name} is {' '.join(rest)}")
+                    macro["size"] = tuple(tokens.numbers([rest[0], rest[2]], 2))
+                elif word == "ORIGIN":
+                    macro["origin"] = tuple(tokens.numbers(rest, 2))
+                elif word == "SYMMETRY":
+                    macro["symmetry"] = " ".join(rest)
+        macros[name] = macro
+    return macros
+
+
+# LAYOUT
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x), "W": lambda x, y: (-y, x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x),
+}
+
+
+def read_layout_pins(path):
+    """Die area and pins of a DEF, up to the end of its PINS section."""
+    units = 1000.0
+    die = None
+    pins = defaultdict(lambda: {"direction": None, "use": "SIGNAL", "shapes": []})
+    statement = []
+    inside = False
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if not inside:
+                    if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                        units = float(words[3])
+                    elif words[0] == "DIEAREA":
+                        numbers = [float(word) for word in words if word.lstrip("-").isdigit()]
+                        die = [value / units for value in numbers[:4]]
+                    elif words[0] == "PINS":
+                        inside = True
+                    elif words[0] in ("NETS", "SPECIALNETS"):
+                        break
+                    continue
+                if words[:2] == ["END", "PINS"]:
+                    break
+                statement += words
+                if statement[-1] == ";":
+                    add_layout_pin(pins, statement, units, path)
+                    statement = []
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        raise InputError(f"cannot read {path}: {error}") from None
+    if die is None or len(die) < 4:
+        raise InputError(f"{path} has no DIEAREA")
+    if not pins:
+        raise InputError(f"{path} has no PINS section")
+    return die, dict(pins)
+
+
+def add_layout_pin(pins, words, units, path):
+    name = words[1].replace("\\", "")
+    pin = pins[name]
+    pending = []
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "DIRECTION":
+            pin["direction"] = words[index + 1]
+        elif word == "USE":
+            pin["use"] = words[index + 1]
+        elif word == "LAYER":
+            numbers = [float(value) / units for value in words[index + 2:index + 10] if value not in ("(", ")")]
+            pending.append((words[index + 1], numbers[:4]))
+        elif word in ("PLACED", "FIXED", "COVER"):
+            x, y = float(words[index + 2]) / units, float(words[index + 3]) / units
+            turn = ORIENTATIONS.get(words[index + 5])
+            if turn is None:
+                raise InputError(f"{path}: pin {name} has orientation {words[index + 5]}")
+            for layer, (x1, y1, x2, y2) in pending:
+                corners = [turn(x1, y1), turn(x2, y2)]
+                xs, ys = [x + dx for dx, _ in corners], [y + dy for _, dy in corners]
+                pin["shapes"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            pending = []
+        index += 1
+    if pending:
+        raise InputError(f"{path}: pin {name} has a shape without a placement")
+
+
+# CHECKS
+def same_shapes(first, second):
+    if len(first) != len(second):
+        return False
+    unmatched = list(second)
+    for layer, box in first:
+        match = next((other for other in unmatched if other[0] == layer and
+                      all(abs(a - b) <= TOLERANCE for a, b in zip(box, other[1]))), None)
+        if match is None:
+            return False
+        unmatched.remove(match)
+    return True
+
+
+def edge_of(box, width, height):
+    x1, y1, x2, y2 = box
+    touching = [side for side, touches in (("west", x1 <= TOLERANCE), ("east", x2 >= width - TOLERANCE),
+                                           ("south", y1 <= TOLERANCE), ("north", y2 >= height - TOLERANCE))
+                if touches]
+    return touching[0] if len(touching) == 1 else None
+
+
+def check_outline(report, macro, design, die):
+    report.check("macro", macro["class"] == "BLOCK", f"{design} is of class {macro['class']}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    size = macro["size"]
+    report.check("outline", size is not None and abs(size[0] - width) <= TOLERANCE and
+                 abs(size[1] - height) <= TOLERANCE and macro["origin"] == (0.0, 0.0),
+                 f"{size[0] if size else '?'} x {size[1] if size else '?'} um against the layout's "
+                 f"{width:g} x {height:g} um")
+
+
+def check_signal_pins(report, macro, layout_pins):
+    abstract = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    layout = {name: pin for name, pin in layout_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    problems = [f"{name} is missing" for name in sorted(set(layout) - set(abstract))]
+    problems += [f"{name} is not in the layout" for name in sorted(set(abstract) - set(layout))]
+    for name in sorted(set(abstract) & set(layout)):
+        if abstract[name]["direction"] != layout[name]["direction"]:
+            problems.append(f"{name} is {abstract[name]['direction']}, not {layout[name]['direction']}")
+        elif not abstract[name]["shapes"]:
+            problems.append(f"{name} has no shape")
+        elif not same_shapes(abstract[name]["shapes"], layout[name]["shapes"]):
+            problems.append(f"{name} has {abstract[name]['shapes']} where the layout has {layout[name]['shapes']}")
+    layers = Counter(layer for pin in abstract.values() for layer, _ in pin["shapes"])
+    report.check("signal pins", not problems, listed(problems) or
+                 f"{len(abstract)} pins with the layout's directions and shapes, on " +
+                 ", ".join(f"{layer} ({count})" for layer, count in sorted(layers.items())))
+    return abstract
+
+
+def check_pin_edges(report, abstract, size):
+    problems = []
+    sides = Counter()
+    for name, pin in sorted(abstract.items()):
+        expected = [side for prefixes, side in PIN_SIDES if name.startswith(prefixes)]
+        edges = {edge_of(box, *size) for _, box in pin["shapes"]}
+        if len(edges) != 1 or None in edges:
+            problems.append(f"{name} is not on exactly one edge")
+        elif not expected:
+            problems.append(f"{name} has no side")
+        elif edges != {expected[0]}:
+            problems.append(f"{name} is on the {edges.pop()} edge, not the {expected[0]}")
+        else:
+            sides[expected[0]] += 1
+    report.check("pin edges", not problems, listed(problems) or
+                 ", ".join(f"{count} {side}" for side, count in sorted(sides.items())))
+
+
+def check_supplies(report, macro, layout_pins):
+    problems = []
+    straps = []
+    for name, use in SUPPLIES.items():
+        pin = macro["pins"].get(name)
+        if pin is None:
+            problems.append(f"{name} is missing")
+            continue
+        if pin["use"] != use:
+            problems.append(f"{name} is USE {pin['use']}, not {use}")
+        off_layer = sorted({layer for layer, _ in pin["shapes"] if layer != SUPPLY_LAYER})
+        if off_layer or not pin["shapes"]:
+            problems.append(f"{name} has shapes on {', '.join(off_layer) or 'no layer'}")
+        layout = layout_pins.get(name)
+        if layout is None or not same_shapes(pin["shapes"], layout["shapes"]):
+            problems.append(f"{name} differs from the layout's supply pin")
+        straps.append(f"{name} {len(pin['shapes'])} straps")
+    report.check("supply pins", not problems, listed(problems) or
+                 f"{' and '.join(straps)} on {SUPPLY_LAYER}, as in the layout")
+
+
+def check_obstructions(report, macro, size):
+    by_layer = defaultdict(list)
+    for layer, box in macro["obstructions"]:
+        by_layer[layer].append(box)
+    missing = [layer for layer in ROUTING_LAYERS if layer not in by_layer]
+    report.check("obstructions", not missing,
+                 f"no obstruction on {', '.join(missing)}" if missing else
+                 f"on {', '.join(layer for layer in ROUTING_LAYERS)}")
+    whole = [layer for layer, boxes in by_layer.items()
+             if any(box[0] <= TOLERANCE and box[1] <= TOLERANCE and box[2] >= size[0] - TOLERANCE and
+                    box[3] >= size[1] - TOLERANCE for box in boxes)]
+    if whole:
+        report.info("obstructions", f"the whole outline is obstructed on {', '.join(sorted(whole))}")
+    other = sorted(set(by_layer) - set(ROUTING_LAYERS))
+    if other:
+        report.info("obstructions", f"also on {', '.join(other)}, which are not routing layers")
+    if SUPPLY_LAYER in whole:
+        report.info("supply pins", f"they lie inside the {SUPPLY_LAYER} obstruction")
+
+
+def check_lacks(report, macro):
+    signals = [pin for pin in macro["pins"].values() if pin["use"] not in ("POWER", "GROUND")]
+    with_antenna = sum(pin["antenna"] for pin in signals)
+    report.info("antenna", f"{with_antenna} of {len(signals)} signal pins give antenna areas")
+    if macro["symmetry"] is None:
+        report.info("symmetry", "the macro states no SYMMETRY")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare a block's abstract LEF with its routed layout.")
+    parser.add_argument("--lef", required=True, help="abstract LEF of the block")
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the block")
+    parser.add_argument("--design", required=True)
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        macros = read_abstract(arguments.lef)
+        die, layout_pins = read_layout_pins(arguments.layout)
+    except InputError as error:
+        print(f"FAIL input: {error}")
+        return 1
+    report.check("macros", list(macros) == [arguments.design],
+                 f"{arguments.lef} defines {', '.join(macros) or 'no macro'}")
+    if arguments.design not in macros:
+        return 1
+    macro = macros[arguments.design]
+    check_outline(report, macro, arguments.design, die)
+    size = macro["size"] or (die[2] - die[0], die[3] - die[1])
+    abstract = check_signal_pins(report, macro, layout_pins)
+    check_pin_edges(report, abstract, size)
+    check_supplies(report, macro, layout_pins)
+    check_obstructions(report, macro, size)
+    check_lacks(report, macro)
+    print(f"check_abstract: {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
