@@ -476,10 +476,10 @@ def main():
     title = f"Read-back of the {arguments.design} views"
     summary.lines += [title, "=" * len(title), ""] + textwrap.wrap(
                       f"The constraints of each mode are read with the routed netlist and its parasitics at the "
-                      f"{', '.join(CORNERS)} corners in one session of {shlex.split(arguments.timer)[0]} a mode. "
+                      f"{', '.join(CORNERS)} corners, in one session of {shlex.split(arguments.timer)[0]} for each mode. "
                       f"The abstract and each corner's timing model are read with a host netlist "
-                      f"({os.path.basename(arguments.host)}) in one session of {shlex.split(arguments.layout_timer)[0]} "
-                      f"a corner, with the func clocks and no delay outside the block. Logs are in {arguments.work}.", 100)
+                      f"({os.path.basename(arguments.host)}), in one session of {shlex.split(arguments.layout_timer)[0]} "
+                      f"for each corner, with the func clocks and no delay outside the block. Logs are in {arguments.work}.", 100)
     if judge_files(summary, arguments):
         judge_constraints_text(summary, arguments)
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES) + 1) as pool:
