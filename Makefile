@@ -113,28 +113,69 @@ image:
 	echo "doc/layout.png and doc/layout_large.png from $$newest"
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, because with
-# several corners loaded the fast view takes the slow clock-to-output. The
-# models are written from a copy of the final constraints without the port
-# drivers, which name the slow library and would enter every arc. The
-# constraints of every mode go with them as the project's own file.
+# Every view goes into one folder named after the block. Each corner's timing
+# model is written in a session of its own, because with several corners
+# loaded the fast view takes the slow clock-to-output. The models are written
+# from a copy of the final constraints without the port drivers, which name
+# the slow library and would enter every arc.
 # The flow defines the slow and fast corners; the typical one is named here,
 # for the views only, from the kit's TT libraries and the SRAM's one view.
+VIEW_FOLDER := $(VIEWS_DIR)/$(DESIGN)
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 VIEW_TYPICAL := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)'
 VIEW_STEM := $(FLOW_RESULTS)/6_views
+VIEW_FLOW_LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/base
 
-VIEW_COMMAND = cp $(FLOW_RESULTS)/6_final.odb $(VIEW_STEM).odb && \
+flow_value = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
+VIEW_SLOW_LIBS = $(call flow_value,SLOW_LIB_FILES)
+VIEW_TYPICAL_LIBS = $(call flow_value,TC_NLDM_LIB_FILES) $(call flow_value,SRAM_LIB)
+VIEW_FAST_LIBS = $(call flow_value,FAST_LIB_FILES)
+VIEW_THREADS = $(shell expr \( $(NUM_CORES) + 1 \) / 2)
+
+# Each mode's constraints are read on the routed netlist at all three corners
+# and written out again by the timer, so that the mode switch, the reference
+# pins of the port budgets and every number are resolved and the file reads
+# without the project. The two modes run side by side.
+VIEW_SDC_COMMAND = printf '%s\n' $(VIEW_MODES) | xargs -P 2 -I @mode@ env DESIGN=$(DESIGN) \
+	VIEW_NETLIST=$(abspath $(VIEW_FOLDER)/$(DESIGN).v) VIEW_SPEF=$(abspath $(VIEW_FOLDER)/$(DESIGN).spef) \
+	SLOW_LIBS='$(VIEW_SLOW_LIBS)' TYPICAL_LIBS='$(VIEW_TYPICAL_LIBS)' FAST_LIBS='$(VIEW_FAST_LIBS)' \
+	SDC_FILE=$(abspath $(SDC_FILE)) TIMING_MODE=@mode@ VIEW_SDC=$(abspath $(VIEW_FOLDER))/$(DESIGN)_@mode@.sdc \
+	sh -c 'sta -no_splash -exit -threads $(VIEW_THREADS) scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_@mode@.log 2>&1'
+
+VIEW_COMMAND = rm -rf $(VIEW_FOLDER) && mkdir -p $(VIEW_FOLDER) && \
+	cp $(FLOW_RESULTS)/6_final.odb $(VIEW_STEM).odb && \
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_STEM).spef && \
 	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_STEM).sdc && \
 	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) $(VIEW_TYPICAL) && \
-	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/ && ) \
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS_DIR)/ && cp $(SDC_FILE) $(VIEWS_DIR)/$(DESIGN)_modes.sdc \
-	$(foreach view,gds v sdc spef,&& cp $(FLOW_RESULTS)/6_final.$(view) $(VIEWS_DIR)/$(DESIGN).$(view))
+	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEW_FOLDER)/ && \
+	cp $(VIEW_FLOW_LOGS)/generate_abstract.log $(VIEWS_DIR)/abstract_$(corner).log && ) \
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEW_FOLDER)/ \
+	$(foreach view,gds v spef,&& cp $(FLOW_RESULTS)/6_final.$(view) $(VIEW_FOLDER)/$(DESIGN).$(view)) && \
+	$(VIEW_SDC_COMMAND)
+
+VIEW_SCRIPTS := scripts/views_sdc.tcl scripts/views_design.tcl
 
 views: final
-	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS) Makefile,\
-	$(FLOW_SETTINGS) $(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN).lef,$(VIEW_COMMAND))
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
+	$(FLOW_SETTINGS) $(VIEW_CORNERS) $(VIEW_MODES),$(VIEW_FOLDER)/$(DESIGN)_shift.sdc,$(VIEW_COMMAND))
+	@$(MAKE) --no-print-directory views-check
+
+# VIEWS READ-BACK
+# The views are read as an integrator reads them: each mode's constraints with
+# the netlist and parasitics in a fresh session of the open timer, and the
+# abstract with each timing model in a host netlist. readback.txt in the
+# views folder summarizes what was read, with which warnings.
+VIEW_HOST := tests/cases/views/$(DESIGN)_host.v
+
+.PHONY: views-check
+views-check:
+	@echo "views-check: reading back $(VIEW_FOLDER)"
+	@python3 scripts/views_readback.py --design $(DESIGN) --views $(VIEW_FOLDER) --logs $(VIEWS_DIR) \
+	  --work $(VIEWS_DIR)/readback --layout $(FLOW_RESULTS)/6_final.def --model-sdc $(VIEW_STEM).sdc \
+	  --host $(VIEW_HOST) --host-top $(DESIGN)_host --tech-lef $(call flow_value,TECH_LEF) \
+	  --slow-libs $(VIEW_SLOW_LIBS) --typical-libs $(VIEW_TYPICAL_LIBS) --fast-libs $(VIEW_FAST_LIBS) \
+	  --timer 'sta -no_splash -exit' --layout-timer 'openroad -no_splash -exit' --threads $(NUM_CORES)
 
 # SIMULATION
 # Cell models renamed from RVT to the flavours in use
