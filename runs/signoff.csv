@@ -1,17 +1,17 @@
 name,figure,value
 ostrich_rwe,bench_crop_cycles,3136
 ostrich_rwe,bench_lanes,4
-ostrich_rwe,cell_area_um2,15345.2
+ostrich_rwe,cell_area_um2,15344.9
 ostrich_rwe,core_area_um2,31056.1
 ostrich_rwe,crop_overhead_cycles,0
 ostrich_rwe,die_area_um2,32639.6
 ostrich_rwe,excepted_endpoints,5020
 ostrich_rwe,exceptions,8
-ostrich_rwe,hold_slack_ns,0.007275
+ostrich_rwe,hold_slack_ns,0.00719
 ostrich_rwe,max_delays_ns,0.714
 ostrich_rwe,period_ns,0.714
-ostrich_rwe,power_mw,228.879
-ostrich_rwe,setup_slack_ns,0.006235
+ostrich_rwe,power_mw,228.907
+ostrich_rwe,setup_slack_ns,0.024071
 ostrich_rwe,synth_cells,81921
 ostrich_rwe,timed_endpoints,62528
-ostrich_rwe,wire_length_um,637615
+ostrich_rwe,wire_length_um,637644
