@@ -162,6 +162,24 @@ cycle. Every other functional input and every functional output is registered
 at the pins, except ``fetch_data[63:40]``, which is tied to 0. The scan ports
 reach the chains unregistered.
 
+Two margins are set by the clock tree rather than by logic depth:
+
+* The enable of the binding clock gate (``u_config.u_active_gate``) is the
+  one input path that ends at a clock gate. The gate sits near the top of
+  the tree, so its clock arrives about 142 ps before the register clock at
+  which the input budgets are referenced (100 ps against 242 ps at SS). Of
+  the 714 ps cycle, 360 ps go to the budget, 142 ps to that early arrival,
+  21 ps to uncertainty and 54 ps to the gate's setup, which leaves about
+  137 ps for the input buffer and three AND gates. The routed design uses
+  112 ps, after the routed ECO moved those four cells to SLVT.
+* The worst register path runs from a lane's B1 rows to its B2 difference.
+  Both stages sit behind their own clock gates, and the tree clocks the B2
+  group about 30 ps before the B1 group, which the path pays as negative
+  skew. The skew over all registers (the own clock tree check) is set by
+  the same gated groups: lane 0's B1 rows are the earliest sinks and lane 3's
+  first-stage registers the latest, because the tree builder balances gated
+  branches against ungated ones only coarsely.
+
 Memories
 --------
 
