@@ -83,9 +83,112 @@ control logic, with one proved equivalent (96, a reset value of the walker's
   every output, is unchanged; only the coded tap register differs, which
   shift mode alone shows. This was worked out by hand and not proved by a tool.
 
-By the reasoning above, which is not proved, none of the six changes an
-output, so no test was added for them and the bench is unchanged.
+By the reasoning above, none of the six changes an output, so no test was
+added for them and the bench is unchanged. The next section proves five of
+them with formal tools and leaves 3 undecided.
 
 The second whole sign-off on the same layout (commit 4be4495) drew the same
 mutants but set 106 aside by rule and drew another control mutant, which the
 bench caught: 27 of 30 and 18 of 20.
+
+Proofs of the survivors
+-----------------------
+
+Each survivor of full-pass-2 is written as a patch to a copy of the RTL
+(``tests/cases/mutants/NUMBER.patch``) and proved at the smallest module
+whose outputs bound the change. ``make mutant-proofs`` runs every proof, and
+for each one a control: a nearby patch that does change an output, which the
+same proof must reject. The design, the layout and the bench are unchanged.
+
+Three kinds of proof are used.
+
+* Equivalence (6, 109). The equivalence checker compares the patched walker
+  with the original in its replace mode, with registers free. Every start
+  state of the mutant must behave as some start state of the original, and
+  the reset is an ordinary input, so no assumption on the start is made.
+* A property of the original (23, 108). The mutant differs from the original
+  only under a condition on the original's state, and SymbiYosys (PDR) shows
+  that the condition never matters from the first reset on. For 23 the
+  condition is the one that the patch removes from the ROI load: no ROI open
+  while the next fit is both valid and used. For 108 a shadow bit in the
+  harness marks where an always-enabled accumulator would differ, and the
+  proof shows that the solver never reads the accumulator then (any store
+  and the dividend load) and that an enabled load clears the mark. The list
+  of the accumulator's readers was taken from the RTL by hand.
+* A relation between two copies (106, 3). The harness places the original
+  beside the mutant and states a relation between their registers that
+  implies equal outputs. Each part of the relation is shown to follow, one
+  cycle later, from the whole relation (a bounded check of two cycles per
+  part, Yices through SymbiYosys). The relation then holds in every cycle
+  from a related start, equal states included.
+
+======== ======================== ===================== ==================== ========= ==============================
+Survivor Change                   Scope                 Proof                Time      Control
+======== ======================== ===================== ==================== ========= ==============================
+6        ``walk_b[24]`` of axis 1 ``coordinate_walker`` equivalence, replace 2 s       ``walk_b[3]`` inverted:
+         inverted                                       mode                           different in 12 s
+109      ``quad_row_first``       ``coordinate_walker`` equivalence, replace 4 s       ``issue`` resets to 1:
+         resets to 1                                    mode                           different in 2 s
+23       ``~next_used`` stuck at  ``coordinate_walker`` property, PDR        115 s     ``roi_end`` tied to 1: fails
+         1 in ``roi_load``                                                             at step 9
+108      accumulator gate enable  ``landmark_solver``   shadow property, PDR 40 s      a load that keeps the
+         stuck at 1                                                                    accumulator: fails
+106      lane 0's ``valid_a``     ``gather_lane`` with  relation, 16 parts   138 s     ``valid_a`` and ``first_a``
+         resets to 1              ``output_queue``                                     reset to 1: part 1 fails
+3        tap coder's negative     ``gather_lane``       relation, 11 parts   undecided ``bits[2] & ~(bits[1] |
+         flag becomes ``bits[2]``                                                      bits[0])``: part 2 fails
+======== ======================== ===================== ==================== ========= ==============================
+
+Times are wall times of single runs on the shared machine, with 4 jobs at
+most. The whole ``make mutant-proofs`` at ``NUM_CORES=4``, controls included,
+passed in 680 s, with 60 s for 23, 34 s for 108 and 188 s for 106. Notes on
+scope and assumptions:
+
+* 6, 23, 108 and 109 lie in modules with one instance, so the module and the
+  instance claims are the same.
+* 106 is proved for one lane beside the output queue, with the other lanes'
+  pixels as free inputs, which is the instance drawn (lane 0). By reading of
+  the RTL, the lane alone is not equivalent: the false valid reloads its
+  pixel register seven cycles after the reset. Only the queue hides it,
+  since it takes lane pixels on its own reset issue pipeline.
+* Inputs are free in every proof, ``scan_en`` and the reset included. The
+  kit's clock gate is modeled as an enable (``ENA | SE``) of the flops behind
+  it, which takes the gate as glitch-free. Concurrent assertions of the RTL
+  are removed from the copies, since the formal front end does not read
+  them.
+* 23 and 108 start with a reset cycle from any state. 106 and 3 start from
+  any related pair of states, so their claim is for the two designs started
+  alike.
+* The earlier reading of 109 has the mechanism wrong. ``quad_row_first`` is
+  overwritten at the first edge after the reset, because the quad loop is
+  empty and reloads, and ``quad_tile_first`` and ``quad_column_first`` reset
+  to 0, so no extra first-quad pulse occurs. The conclusion stands.
+
+Mutant 3 is left undecided. Its relation lets a zero digit be marked
+negative in the mutant and asks for equal B1 sums (``difference``) instead
+of equal rows. Seven of its eleven parts pass; the four parts that carry the
+B1 sum through the carry-save tree, one for each channel, ran 25 minutes each
+without an answer. These were tried as well, without an answer:
+
+* the equivalence checker on the lane, replace mode: no relation between the
+  registers found in 360 s (it names ``tap_negative`` as the suspect);
+* the whole relation as one induction: Yices for 23 minutes, PDR for 4;
+* one flipped digit alone (tap 0, digit 2, channel 0): Yices for 3 minutes;
+* the equivalence checker on the lane with every register made transparent,
+  so that only the combinational lemma is left: 84 compare points undecided
+  after 600 s.
+
+The hand argument above still stands for 3, but it is not proved. The lemma
+is a pure carry-save identity, which these solvers do not settle by search,
+and a proof would need the tree's sum stated level by level or a word-level
+step. ``make mutant-proof-3`` reruns the proof and fails while it stays
+undecided. Its control runs with the other proofs, with a time-out of 120 s
+per part, and is rejected by the tap relation (part 2).
+
+Other tries that found no answer: the equivalence checker on 23 (replace
+mode, and reset mode with ``reset`` at 1) and on 106 (lane 0 with the queue,
+reset mode) stopped after 245 to 400 s without a relation between the
+registers, and the whole 106 relation as one induction ran 10 minutes with
+Yices and 4 with PDR. Splitting the relation into parts is what let 106
+finish.
+
