@@ -246,6 +246,47 @@ equivalence: $(CI_STAGE)
 	$(call WRITE_NETLIST,$(STAGE_DATABASE),$(BUILD)/equivalence/$(DESIGN).v)
 	$(call CHECK_EQUIVALENCE,$(BUILD)/equivalence/$(DESIGN).v,$(BUILD)/equivalence/run)
 
+# MUTANT PROOFS
+# Survivors of the sign-off mutant check that change no output, each proved
+# at the smallest module that bounds its change. Every proof has a control
+# patch that changes an output and must be rejected. Survivor 3 is still
+# undecided, so its proof stands apart and fails until it is decided.
+include tools/mutants.mk
+
+MUTANTS := tests/cases/mutants
+MUTANT_DIR := $(BUILD)/mutants
+MUTANT_PROOF := python3 scripts/mutant_proof.py --jobs $(NUM_CORES)
+WALKER_FILES := rtl/rwe_pkg.sv rtl/coordinate_walker.sv
+SOLVER_FILES := rtl/rwe_pkg.sv rtl/clock_gate.sv rtl/landmark_solver.sv
+LANE_FILES := rtl/rwe_pkg.sv rtl/clock_gate.sv rtl/gather_lane.sv
+
+.PHONY: mutant-proofs mutant-proof-3
+
+mutant-proofs:
+	$(call PROVE_MUTANT,$(MUTANTS)/6.patch,coordinate_walker,$(MUTANT_DIR)/6,equivalent,$(WALKER_FILES))
+	$(call PROVE_MUTANT,$(MUTANTS)/6-control.patch,coordinate_walker,$(MUTANT_DIR)/6-control,different,$(WALKER_FILES))
+	$(call PROVE_MUTANT,$(MUTANTS)/109.patch,coordinate_walker,$(MUTANT_DIR)/109,equivalent,$(WALKER_FILES))
+	$(call PROVE_MUTANT,$(MUTANTS)/109-control.patch,coordinate_walker,$(MUTANT_DIR)/109-control,different,$(WALKER_FILES))
+	$(MUTANT_PROOF) --harness $(MUTANTS)/walker_roi_load.sv --top walker_roi_load \
+	  --folder $(MUTANT_DIR)/23 $(WALKER_FILES)
+	$(MUTANT_PROOF) --harness $(MUTANTS)/walker_roi_load.sv --top walker_roi_load \
+	  --folder $(MUTANT_DIR)/23-control --patch-original $(MUTANTS)/23-control.patch --expect fail $(WALKER_FILES)
+	$(MUTANT_PROOF) --harness $(MUTANTS)/solver_accumulator.sv --top solver_accumulator \
+	  --folder $(MUTANT_DIR)/108 $(SOLVER_FILES)
+	$(MUTANT_PROOF) --harness $(MUTANTS)/solver_accumulator.sv --top solver_accumulator \
+	  --folder $(MUTANT_DIR)/108-control --patch-original $(MUTANTS)/108-control.patch --expect fail $(SOLVER_FILES)
+	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_queue_miter.sv --top lane_queue_miter --parts 16 \
+	  --folder $(MUTANT_DIR)/106 --mutant $(MUTANTS)/106.patch --module gather_lane $(LANE_FILES) rtl/output_queue.sv
+	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_queue_miter.sv --top lane_queue_miter --parts 16 \
+	  --folder $(MUTANT_DIR)/106-control --mutant $(MUTANTS)/106-control.patch --module gather_lane --expect fail \
+	  $(LANE_FILES) rtl/output_queue.sv
+	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_booth_miter.sv --top lane_booth_miter --parts 11 --timeout 120 \
+	  --folder $(MUTANT_DIR)/3-control --mutant $(MUTANTS)/3-control.patch --module gather_lane --expect fail $(LANE_FILES)
+
+mutant-proof-3:
+	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_booth_miter.sv --top lane_booth_miter --parts 11 --timeout 1500 \
+	  --folder $(MUTANT_DIR)/3 --mutant $(MUTANTS)/3.patch --module gather_lane $(LANE_FILES)
+
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK_INPUTS = --config flow/config.mk --floorplan $(FLOW_RESULTS)/2_floorplan.def \
 	--placed $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.tsv
@@ -281,6 +322,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci || failed=$$((failed + 1)); \
 	run_part model || true; \
 	run_part unit || true; \
+	run_part mutant-proofs || true; \
 	run_part early || true; \
 	if run_part $(CI_STAGE); then \
 	  run_part equivalence || true; \
