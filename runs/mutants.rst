@@ -81,11 +81,12 @@ control logic, with one proved equivalent (96, a reset value of the walker's
   row. The sum is 2^18 at that weight, which is what the row holds unmutated
   (the zero multiple with its inverted sign bit set). Every B1 sum, and so
   every output, is unchanged; only the coded tap register differs, which
-  shift mode alone shows. This was worked out by hand and not proved by a tool.
+  shift mode alone shows. This was worked out by hand and is proved in the next
+  section.
 
 By the reasoning above, none of the six changes an output, so no test was
-added for them and the bench is unchanged. The next section proves five of
-them with formal tools and leaves 3 undecided.
+added for them and the bench is unchanged. The next section proves all six
+with formal tools.
 
 The second whole sign-off on the same layout (commit 4be4495) drew the same
 mutants but set 106 aside by rule and drew another control mutant, which the
@@ -135,14 +136,15 @@ Survivor Change                   Scope                 Proof                Tim
          stuck at 1                                                                    accumulator: fails
 106      lane 0's ``valid_a``     ``gather_lane`` with  relation, 16 parts   138 s     ``valid_a`` and ``first_a``
          resets to 1              ``output_queue``                                     reset to 1: part 1 fails
-3        tap coder's negative     ``gather_lane``       relation, 11 parts   undecided ``bits[2] & ~(bits[1] |
-         flag becomes ``bits[2]``                                                      bits[0])``: part 2 fails
+3        tap coder's negative     ``gather_lane``       relation of B1 sums, 389 s     ``bits[2] & ~(bits[1] |
+         flag becomes ``bits[2]``                       11 parts, 5 lemma              bits[0])``: part 2 fails
+                                                        checks, arithmetic
 ======== ======================== ===================== ==================== ========= ==============================
 
 Times are wall times of single runs on the shared machine, with 4 jobs at
 most. The whole ``make mutant-proofs`` at ``NUM_CORES=4``, controls included,
-passed in 680 s, with 60 s for 23, 34 s for 108 and 188 s for 106. Notes on
-scope and assumptions:
+passed in 680 s, with 60 s for 23, 34 s for 108 and 188 s for 106, before
+the proof of 3 existed. Notes on scope and assumptions:
 
 * 6, 23, 108 and 109 lie in modules with one instance, so the module and the
   instance claims are the same.
@@ -164,11 +166,10 @@ scope and assumptions:
   empty and reloads, and ``quad_tile_first`` and ``quad_column_first`` reset
   to 0, so no extra first-quad pulse occurs. The conclusion stands.
 
-Mutant 3 is left undecided. Its relation lets a zero digit be marked
-negative in the mutant and asks for equal B1 sums (``difference``) instead
-of equal rows. Seven of its eleven parts pass; the four parts that carry the
-B1 sum through the carry-save tree, one for each channel, ran 25 minutes each
-without an answer. These were tried as well, without an answer:
+Mutant 3 took two attempts. The first relation asked for equal B1
+differences. Seven of its eleven parts passed, and the four parts that carry
+the B1 sum through the carry-save tree, one for each channel, ran 25 minutes
+each without an answer. These were tried as well, without an answer:
 
 * the equivalence checker on the lane, replace mode: no relation between the
   registers found in 360 s (it names ``tap_negative`` as the suspect);
@@ -178,12 +179,53 @@ without an answer. These were tried as well, without an answer:
   so that only the combinational lemma is left: 84 compare points undecided
   after 600 s.
 
-The hand argument above still stands for 3, but it is not proved. The lemma
-is a pure carry-save identity, which these solvers do not settle by search,
-and a proof would need the tree's sum stated level by level or a word-level
-step. ``make mutant-proof-3`` reruns the proof and fails while it stays
-undecided. Its control runs with the other proofs, with a time-out of 120 s
-per part, and is rejected by the tap relation (part 2).
+The relation that decided it (``lane_booth_sums.sv``, run by
+``scripts/booth_sum_proof.py``) compares the stored B1 rows of each channel
+by their sum modulo 2^29, and keeps the tree's arithmetic away from the
+solver. The step that carries the sum through the tree is split into lemmas
+that each look at a few words:
+
+* In each design, each of a channel's 21 compressors keeps the sum of its
+  three rows, and the 4 rows passed down a level are unchanged.
+* In each design, a row of digit 1 and up is its part plus the negation
+  carry of the digit below at bit 2·digit − 2, and the constant row is its
+  base plus the four counted top carries at bit 10.
+* Under the relation, every row's part plus its own negation carry at the
+  row's weight is the same in both designs, and so is the constant row's
+  base. This is the hand argument above, one row at a time.
+* In each design, the B2 difference is bits 28 to 16 of the stored rows'
+  sum, and a cycle after the B1 stage is enabled the stored rows sum to the
+  tree's sum with bits 0 to 2 cleared (the registers drop dead bits and the
+  lone bits of columns 0 to 2).
+
+SymbiYosys (Yices) checks the lemmas of one channel per run in any related
+state, the last lemma one cycle later, and each of the eleven parts one cycle
+after a related state, with the lemmas and equal tree sums assumed there.
+That the lemmas give equal tree sums is plain modular arithmetic, which Z3
+shows over free 29-bit words in 0.3 s. Each lemma is given to it solved for
+one word, so that substitution leaves an identity. Stated as plain
+equalities, the same query ran 2 minutes in Z3 and in Yices without an
+answer, and Z3 found none either through the incremental interface that
+SymbiYosys uses, so this step runs apart from SymbiYosys. The query was seen
+to fail (sat) with the carries taken out of one row lemma.
+
+========================= =========================== ==========
+Check                     Runs                        Time
+========================= =========================== ==========
+Lemmas, related state     4 (one per channel)         216–243 s
+Stored rows, next cycle   1                           62 s
+Relation parts            11                          15–60 s
+Tree sums from lemmas     1 (Z3)                      0.3 s
+Whole proof, 4 jobs                                   389 s
+========================= =========================== ==========
+
+``make mutant-proof-3`` runs it. The control patch is rejected by the tap
+relation (part 2), as before. Its scope is the same as for 106: one lane,
+inputs free (``scan_en`` and the reset included), started from any related
+pair of states, equal states included. The lemmas are written twice, once as
+the harness's assertions and once in the arithmetic query of the script,
+from the same index rules. Nothing checks that the two copies agree, so a
+change to either must be made in both.
 
 Other tries that found no answer: the equivalence checker on 23 (replace
 mode, and reset mode with ``reset`` at 1) and on 106 (lane 0 with the queue,
