@@ -249,18 +249,18 @@ equivalence: $(CI_STAGE)
 # MUTANT PROOFS
 # Survivors of the sign-off mutant check that change no output, each proved
 # at the smallest module that bounds its change. Every proof has a control
-# patch that changes an output and must be rejected. Survivor 3 is still
-# undecided, so its proof stands apart and fails until it is decided.
+# patch that changes an output and must be rejected.
 include tools/mutants.mk
 
 MUTANTS := tests/cases/mutants
 MUTANT_DIR := $(BUILD)/mutants
 MUTANT_PROOF := python3 scripts/mutant_proof.py --jobs $(NUM_CORES)
+BOOTH_SUM_PROOF := python3 scripts/booth_sum_proof.py --jobs $(NUM_CORES)
 WALKER_FILES := rtl/rwe_pkg.sv rtl/coordinate_walker.sv
 SOLVER_FILES := rtl/rwe_pkg.sv rtl/clock_gate.sv rtl/landmark_solver.sv
 LANE_FILES := rtl/rwe_pkg.sv rtl/clock_gate.sv rtl/gather_lane.sv
 
-.PHONY: mutant-proofs mutant-proof-3
+.PHONY: mutant-proofs
 
 mutant-proofs:
 	$(call PROVE_MUTANT,$(MUTANTS)/6.patch,coordinate_walker,$(MUTANT_DIR)/6,equivalent,$(WALKER_FILES))
@@ -280,12 +280,9 @@ mutant-proofs:
 	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_queue_miter.sv --top lane_queue_miter --parts 16 \
 	  --folder $(MUTANT_DIR)/106-control --mutant $(MUTANTS)/106-control.patch --module gather_lane --expect fail \
 	  $(LANE_FILES) rtl/output_queue.sv
-	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_booth_miter.sv --top lane_booth_miter --parts 11 --timeout 120 \
-	  --folder $(MUTANT_DIR)/3-control --mutant $(MUTANTS)/3-control.patch --module gather_lane --expect fail $(LANE_FILES)
-
-mutant-proof-3:
-	$(MUTANT_PROOF) --harness $(MUTANTS)/lane_booth_miter.sv --top lane_booth_miter --parts 11 --timeout 1500 \
-	  --folder $(MUTANT_DIR)/3 --mutant $(MUTANTS)/3.patch --module gather_lane $(LANE_FILES)
+	$(BOOTH_SUM_PROOF) --folder $(MUTANT_DIR)/3 --mutant $(MUTANTS)/3.patch $(LANE_FILES)
+	$(BOOTH_SUM_PROOF) --folder $(MUTANT_DIR)/3-control --mutant $(MUTANTS)/3-control.patch --timeout 300 --expect fail \
+	  $(LANE_FILES)
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK_INPUTS = --config flow/config.mk --floorplan $(FLOW_RESULTS)/2_floorplan.def \

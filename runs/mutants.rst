@@ -219,10 +219,11 @@ Tree sums from lemmas     1 (Z3)                      0.3 s
 Whole proof, 4 jobs                                   389 s
 ========================= =========================== ==========
 
-``make mutant-proof-3`` runs it. The control patch is rejected by the tap
-relation (part 2), as before. Its scope is the same as for 106: one lane,
-inputs free (``scan_en`` and the reset included), started from any related
-pair of states, equal states included. The lemmas are written twice, once as
+``make mutant-proofs`` runs it with the others. The control patch is
+rejected by the tap relation (part 2), as before. Its scope is the
+``gather_lane`` module, so every lane, with inputs free (``scan_en`` and the
+reset included), started from any related pair of states, equal states
+included. The lemmas are written twice, once as
 the harness's assertions and once in the arithmetic query of the script,
 from the same index rules. Nothing checks that the two copies agree, so a
 change to either must be made in both.
