@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each record below covers a run that decided something. The first stage table
-gives the figures of the newest full run, full-pass-2, made from commit
-5e26f10 with ``make final NUM_CORES=8`` and followed by the whole sign-off
-and the own checks; the second keeps those of full-pass-1 (commit ea18f79),
-before the B1 recoding. Their figures come from the flow's stage metrics and
-logs of each run.
+Each record below covers a run that decided something. The newest full run
+is release-1.0, the clean-checkout ``make signoff`` of commit 18f26f3. Its
+stages repeat full-pass-2 (commit 5e26f10) exactly up to the routed ECO, so
+the first stage table gives full-pass-2's figures with release-1.0's ECO and
+final rows beside them; the second keeps those of full-pass-1 (commit
+ea18f79), before the B1 recoding. Their figures come from the flow's stage
+metrics and logs of each run.
 
 Records
 -------
@@ -20,6 +21,7 @@ Record                    Decision
 ``mutants.rst``           new case data for two survivors, and why the others change no output
 ``b1-recoding.rst``       taps Booth-coded as signed values in B1, after the placed miss
 ``full-pass-2.rst``       the recoded lanes to GDS on the fixed outline, and the whole sign-off
+``release-1.0.rst``       20 ps of setup kept by the routed ECO; clean-checkout release sign-off
 ========================= ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run (written by
@@ -48,6 +50,8 @@ Global route and repair      -7.9      -7.9       +5.1      35 tracks     n/a   
 Detailed route               +2.71     0          +0.98     n/a           0          n/a        n/a
 ECO (hold, resizing)         +2.90     0          +7.23     n/a           0          n/a        n/a
 Final                        +3.32     0          +8.02     n/a           0          19,975     99,871
+ECO, release-1.0             +19.34    0          +7.33     n/a           0          n/a        n/a
+Final, release-1.0           +19.34    0          +8.07     n/a           0          19,974     99,871
 ============================ ========= ========== ========= ============= ========== ========== ========
 
 Notes:
@@ -63,7 +67,10 @@ Notes:
   own final report; the cell count there is the routed netlist without taps,
   fill and decaps (``scripts/vt_share.py``), and the earlier counts are every
   instance but fill.
-* The ECO needed no SLVT swap: the routed netlist is all LVT.
+* The ECO of full-pass-2 needed no SLVT swap, and its routed netlist is all
+  LVT. The ECO of release-1.0 keeps 20 ps of setup in hand: it swapped 234
+  cells to SLVT (0.26% of the cells) and downsized 27, and routed 4,638 nets
+  again with no router violation (run record "Release 1.0").
 * Global routing ended with 35 tracks over the adjusted capacity on 35 gcell
   edges, 31 of them on M6. Every such edge still had free tracks, and the
   tightest gcell was at 95% of what detailed routing can fill. Detailed
