@@ -8,8 +8,8 @@ of every collision are specified in *Ostrich-RWE interface*. These notes add
 what the SoC must provide around the block and what the hand-off views hold.
 
 Figures measured on a layout come from one run, named in the heading of the
-table or column that holds them. Today that run is full-pass-2 (run record
-"Full pass: full-pass-2"), and a later run will replace its figures.
+table or column that holds them. That run is release-1.0, the clean-checkout
+sign-off of release 1.0 (run record "Release 1.0: clean-checkout sign-off").
 
 Outline and layers
 ------------------
@@ -32,7 +32,7 @@ Clocks
 ------
 
 ========== =========================== ====== ================== ======================================
-Pin        Place, full-pass-2          Layer  Period, func/shift Source
+Pin        Place, release-1.0          Layer  Period, func/shift Source
 ========== =========================== ====== ================== ======================================
 clk_core   south edge, x = 113.552 um  M7     714 ps / 10 ns     the source of the ISP's 350 MHz pixel
                                                                  clock, at four times its rate
@@ -48,11 +48,11 @@ insertion delay below. The specification caps it at 380 ps, with at most
 60 ps of skew, at every ``clk_core`` flop and SRAM clock pin.
 
 ======================================== ================== ================== ==================
-Figure, full-pass-2                      SS                 TT                 FF
+Figure, release-1.0                      SS                 TT                 FF
 ======================================== ================== ================== ==================
 clk_core, earliest flop (14,856 pins)    204.1 ps           149.3 ps           119.0 ps
 clk_core, latest flop                    254.6 ps           185.5 ps           150.1 ps
-clk_core, skew                           50.6 ps            36.2 ps            31.1 ps
+clk_core, skew                           50.5 ps            36.2 ps            31.1 ps
 clk_core, SRAM clock pins (32)           225.7 to 246.8 ps  164.9 to 182.9 ps  130.8 to 147.1 ps
 clk_core, mean arrival at registers      223.6 ps           165.0 ps           132.3 ps
 clk_core, port registers from the mean   15.6 ps            12.9 ps            11.1 ps
@@ -129,11 +129,11 @@ the others act in the cycle they arrive:
 * ``landmark_valid``, ``landmark_last`` and ``pixel_valid`` form their
   transfer with the registered ready.
 
-In full-pass-2 the worst of these paths, ``landmark_valid`` to the clock gate
-that binds a committed register set, had 6.2 ps of setup slack at SS.
+In release-1.0 the worst of these paths, ``landmark_valid`` to the clock gate
+that binds a committed register set, had 25.4 ps of setup slack at SS.
 
 ================= ====== ======== ======= ===============================================
-Pins, full-pass-2 Edge   Layers   Pins    Span along the edge (um)
+Pins, release-1.0 Edge   Layers   Pins    Span along the edge (um)
 ================= ====== ======== ======= ===============================================
 Landmarks         north  M5, M7   37      2.51 to 43.98
 ``irq``           north  M7       1       44.62
@@ -158,7 +158,7 @@ Supplies
 --------
 
 ======== ====== ======= ========== ========== =========================================
-Net      Layer  Straps  Width (um) Pitch (um) Strap centers, full-pass-2
+Net      Layer  Straps  Width (um) Pitch (um) Strap centers, release-1.0
 ======== ====== ======= ========== ========== =========================================
 VDD      M9     21      1.6        10.8       x = 8.76 to 224.76 um, y = 2.151 to 141.489 um
 VSS      M9     21      1.6        10.8       x = 6.16 to 222.16 um, y = 2.151 to 141.489 um
@@ -170,11 +170,11 @@ supply pins. Below them the block's own mesh continues on M8 at 5.4 um.
 The static IR drop was taken with the M9 straps as the only feed:
 
 ================================ ============================== ================== ================ ================
-Reading, full-pass-2             Feed                           Power              VDD              VSS
+Reading, release-1.0             Feed                           Power              VDD              VSS
 ================================ ============================== ================== ================ ================
 Sign-off                         every M9 strap held at the     228.9 mW, TT,      0.81% (5.69 mV)  1.01% (7.09 mV)
                                  supply along its whole length  workload
-Flow's own analysis              its own model of the sources   290 mW, SS,        2.41% (15.2 mV)  2.48% (15.6 mV)
+Flow's own analysis              its own model of the sources   292 mW, SS,        2.42% (15.3 mV)  2.48% (15.6 mV)
                                  on the M9 mesh                 default activity
 ================================ ============================== ================== ================ ================
 
@@ -185,7 +185,7 @@ between the two levels. A feed that lands on every strap along its length
 keeps the block near the sign-off reading. A sparser feed moves it toward the
 flow's reading, which leaves the SoC about 0.5% of the supply.
 
-The workload's power at TT in full-pass-2 was 228.9 mW, of which the SRAMs
+The workload's power at TT in release-1.0 was 228.9 mW, of which the SRAMs
 took 163.1 mW and leakage 2.2 mW. It is an estimate, because the SRAMs have
 only a typical view.
 
@@ -193,7 +193,7 @@ Scan chains
 -----------
 
 ========= ==================================== ========= ================================
-Chain     Ports                                Clock     Flops, full-pass-2
+Chain     Ports                                Clock     Flops, release-1.0
 ========= ==================================== ========= ================================
 0 to 7    ``scan_in[k]``, ``scan_out[k]``      clk_core  1,856 each, 1,857 in chains 3 and 7
 8         ``scan_in[8]``, ``scan_out[8]``      clk_cfg   117
@@ -202,7 +202,7 @@ Chain     Ports                                Clock     Flops, full-pass-2
 * In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. In
   operation ``scan_en`` must be held at 0.
 * Every stage inverts, because the kit's scan flop has only QN. A chain of
-  odd length (3, 7 and 8 in full-pass-2) therefore delivers the complement of
+  odd length (3, 7 and 8 in release-1.0) therefore delivers the complement of
   each bit at its ``scan_out``.
 * Synchronizer and reset synchronizer flops are on no chain.
 * The layout flow writes the chain order to ``scan_chains.tsv`` in its results
@@ -251,8 +251,43 @@ SDC, ``shift``   the ``shift`` constraints, written the same way
 
 The SRAMs' single typical view serves every corner of the timing models.
 
-.. note:: Read-back results of the views are to be entered here from the next
-   ``make views`` run.
+The timing models are written from the flow's repair constraints, which are
+the ``func`` constraints with ``scan_en`` free and its setup false, so they
+carry the scan paths and give ``scan_en`` hold arcs only. They include the
+block's 5% and the SRAMs' 10% derates, so a top level must not derate the
+macro again. The model writer leaves out path exceptions with ``-through`` or
+``-to``, which can only make a model tighter. The LEF abstract obstructs
+every layer over the whole outline, the M9 supply pins lie inside the M9
+obstruction, and no pin gives antenna areas.
+
+``make views`` reads every view back, as an integrator would, and writes a
+summary (``readback.txt``) beside them. In release-1.0:
+
+======================== ==================================================================
+Read                     Result
+======================== ==================================================================
+Each mode's SDC          read with the routed netlist and its SPEF at SS, TT and FF in a
+                         fresh OpenSTA session, with no warning; slacks equal the project's
+                         constraints' (``func`` SS setup 19.4 ps, FF hold 7.3 ps), and the
+                         timer writes the same file back
+Netlist and SPEF         14,967 scan flops; 593 drivers have no parasitics, none with a load
+LEF with each Liberty    linked in a host netlist in OpenROAD at each corner: 1,361 pins
+                         agree, 860 setup and hold checks, 436 clock-to-output arcs
+Arcs missing             the 256 unread ``pixel_data`` bits and the 24 tied
+                         ``fetch_data[63:40]`` bits have none, as designed
+Neighbor hold, SS        launched at the clock pin's edge with no delay outside, an input
+                         needs up to 169.6 ps of hold (``pixel_data[488]``), 128.5 ps at
+                         TT and 104.3 ps at FF; a neighbor balanced to the insertion delay
+                         above, as the budgets assume, launches about 224 ps later at SS
+LEF against the layout   outline, pin shapes and edges, and the 21 M9 straps of each rail
+                         match the routed DEF
+GDS                      one top cell, ``ostrich_rwe``; the 16 SRAM cells are empty
+======================== ==================================================================
+
+The SDC slacks differ from sign-off's by a few ps, because the port budgets'
+reference pins are chosen with the three corners loaded together. Not read
+back: the GDS shapes against the abstract, the models against flat timing,
+and the SPEF values beyond their annotation.
 
 Caveats
 -------
@@ -260,9 +295,11 @@ Caveats
 * The SRAMs have only a typical timing view. Every path through them is
   timed with a 10% derate and is an estimate, in sign-off and in the timing
   models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
-* DRC was sampled. In full-pass-2 sign-off ran the deck on 69 of the die's
-  345 windows, drawn at random, and the other windows were not run. It did
-  not judge 124,026 markers in 15 rules that stock blocks also break.
+* DRC was sampled. In release-1.0 sign-off ran the deck on 69 of the die's
+  345 windows, drawn at random, and two more draws on the same layout brought
+  the windows checked to 163. The other 182 windows were never run. Sign-off
+  does not judge the markers in rules that stock blocks also break (124,107
+  in 15 rules in release-1.0).
 * The kit's register file has no layout, so each SRAM is an empty cell named
   ``fakeregfile_128x64`` in the GDS. DRC and LVS saw no SRAM geometry, and
   the SoC must place the real macro's layout there.
