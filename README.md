@@ -13,62 +13,28 @@ The block is one flat hard macro, `ostrich_rwe`, in ASAP7 at 1.40 GHz (SS,
 
 ![Routed layout](doc/layout.png)
 
-The routed and filled layout of run full-pass-2 (flow from commit 5e26f10),
-drawn by `make image`: SRAMs in two rows along the north and south edges of
-the west half, the lanes in the east half.
-
-## Documents
-
-| Document | Content |
-|---|---|
-| `doc/specification.rst` | the plan: targets, clocks and resets, data flow, pipeline, floorplan, clock tree, power, test |
-| `doc/interface.rst` | ports, register map, transfer rules and the outcome of every collision |
-| `doc/arithmetic.rst` | the bit-exact definition of every computation |
-| `doc/units.rst` | unit contracts and pipeline edges |
-| `doc/integration.rst` | what the SoC must provide, and the hand-off views |
-| `doc/design_review.rst` | review faults, their fixes and the run that covers each |
-| `flow/README.rst` | the layout flow: stages, hooks, floorplan and clock tree |
-| `tools/README.rst` | which tool runs each step, and their versions |
-| `runs/` | run records, the stage table and the sign-off figures |
-
-## Status
-
-The RTL was frozen at commit ea18f79 and changed once after, for the placed
-timing miss of run full-pass-1: the lanes' B1 stage was recoded (see the
-specification, Floorplan and Timing budget, and `runs/b1-recoding.rst`). The
-outline stayed fixed. The figures below come from run full-pass-2: the flow
-from commit 5e26f10 through GDS, the whole sign-off and the own checks
-(records in `runs/`). Later commits change documents, records, the pending
-list and the CI's tool check, and none of the design, constraints, flow
-scripts or sign-off configuration.
-
-| Item | State |
-|---|---|
-| Sign-off, `func` and `shift` at SS, TT and FF | closed: SIGNOFF PASS, 28 checks passed, none failed, in two whole runs on the full-pass-2 layout, the second from commit 4be4495 with the same figures (`runs/full-pass-2.rst`) |
-| Testbench, twelve runs | closed: all pass in the RTL, the synthesized and the routed netlist |
-| Coverage | closed: 99.70% of lines, 98.98% of branches |
-| Mutants | closed: 27 of 30 (one set aside) and 17 of 20 (one proved equivalent) in full-pass-2's draw, 18 of 20 in the second run, which set survivor 106 aside by rule; the survivors change no output, which was worked out from the RTL but not proved (`runs/mutants.rst`) |
-| Own checks (clock tree, shift timing, scan shift, reset X, SLVT share, floorplan, routed design) | closed: all pass on full-pass-2, and each is seen to fail on a bad input (`tests/checks`, `make check-faults`) |
-| Placed timing within -36 ps | closed: -6.5 ps at detailed placement (solver), after the B1 recoding; full-pass-1 read -38.5 ps |
-| Static IR drop | closed at sign-off (1.01%); the flow's own analysis with its source model reads 2.48% |
-| Size check | closed: sign-off holds the synthesized cell count to at most 1.5 times the limits' `cells` figure of 170,000, which is set at twice the specification's estimate because synthesis settings alone move the count by about half; the specification's planned size, about 85,000 placed cells, is compared with the measured counts in the table below |
-| Global route | detailed routing started from 35 tracks over the adjusted capacity (free tracks remained) and ended clean |
-| DRC | closed on the 69 of 345 windows that sign-off sampled; other windows not run |
-| LVS | metal and vias traced to the cells' pins only: the kit has no LVS deck |
+The routed and filled layout of run release-1.0, drawn by `make image`
+(a larger copy is `doc/layout_large.png`): SRAMs in two rows along the north
+and south edges of the west half, the lanes in the east half.
 
 ## Targets and results
 
-| Target | Limit | full-pass-2 |
+Figures from run release-1.0, the clean-checkout `make signoff` of commit
+18f26f3 (`runs/release-1.0.rst`).
+
+| Target | Limit | release-1.0 |
 |---|---|---|
-| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +6.2 ps |
-| Hold, SS/TT/FF | >= 0 | +7.3 ps (FF) |
-| Shift mode setup and hold | >= 0 | +102.3 ps, +7.3 ps |
-| Shift paths with `scan_en` free (own check) | >= 0, every scan flop clocked | +199.6 ps setup, +8.2 ps hold, 14,967 clocked |
+| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +24.1 ps |
+| Hold, SS/TT/FF | >= 0 | +7.2 ps (FF) |
+| Shift mode setup and hold | >= 0 | +102.5 ps, +7.2 ps |
+| Shift paths with `scan_en` free (own check) | >= 0, every scan flop clocked | +199.8 ps setup, +8.2 ps hold, 14,967 clocked |
+| `scan_en` tree at the shift clocks (own check) | >= 0, every SE pin on the tree, no slew over | +6,318.8 ps setup, +55.4 ps hold, slew 167.5 of 320 ps |
 | Placed WNS, SS, ideal clocks | >= -36 ps | -6.5 ps |
 | Clock insertion delay, SS | <= 380 ps | 254.6 ps |
-| Clock skew, flops and SRAM clock pins | <= 60 ps | 50.6 ps (SS), 36.2 (TT), 31.1 (FF) |
-| SLVT share | <= 25% | 0.00% |
-| Start utilization, outline ratio | 60%, 1.6:1 | 58.8% by the floorplan's own sum (59.0% by the floorplan check) in the core fixed at RTL freeze for 59.7%, 1.600 (die 227.232 x 143.640 um) |
+| Clock skew, flops and SRAM clock pins (own check) | <= 60 ps | 50.5 ps (SS), 36.2 (TT), 31.1 (FF) |
+| SLVT share | <= 25% | 0.26% |
+| Die, fixed at RTL freeze | <= 32,640 um2, 1.6:1 | 227.232 x 143.640 um |
+| Start utilization | 60% | 58.8% by the floorplan's own sum (59.0% by the floorplan check) |
 | Static IR drop per rail | <= 3% | 0.81% VDD, 1.01% VSS |
 | Routing layers | M1 to M7 | M2 to M7 |
 | Router DRC, opens, shorts | 0 | 0 |
@@ -77,42 +43,89 @@ scripts or sign-off configuration.
 | Cells | about 85,000 placed | 81,921 synthesized (as sign-off counts them), 92,823 placed, 99,871 routed |
 | Power, workload at TT | (recorded) | 228.9 mW |
 | Line and branch coverage | >= 90% | 99.70%, 98.98% |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 90% (27 of 30), 85% (17 of 20); the six survivors are proved |
+
+Sign-off's size check holds the synthesized cell count to at most 1.5 times
+the limits' `cells` figure of 170,000, which is set at twice the
+specification's estimate because synthesis settings alone move the count by
+about half. The specification's planned size, about 85,000 placed cells, is
+the row above.
+
+## Release 1.0
+
+Release 1.0 is commit 18f26f3, tagged `v1.0`. Run release-1.0 signed it off
+from a clean checkout with an empty build folder: `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with 29 checks passed and none
+open, and every own check and fault run passed. Later commits add the proofs
+of the mutant survivors to `make mutant-proofs` and CI, and records and
+documents. None of them changes the RTL, the constraints, the flow, the
+view recipe or the sign-off configuration.
+
+Closed: every sign-off check in `func` and `shift` at SS, TT and FF, the
+own checks, the placed timing target, the size and outline goals, the
+hand-off views with their read-back (`doc/integration.rst`), and the six
+mutant survivors (`runs/mutants.rst`). `signoff/pending` is empty.
+
+Open, with their figures:
+
+| Item | State |
+|---|---|
+| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows; three seeds drew 163 distinct windows, and the other 182 were never checked |
+| LVS | the kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins, and no device is extracted |
+| SRAM views | the kit's SRAM has a typical Liberty view only (derated 10% either way) and an empty GDS cell, so DRC and LVS see none of its shapes |
+| RTL comparison | sign-off leaves 187 of 47,506 compare points to 20,000 random cycles; `make equivalence` proves the routed netlist equal to the RTL |
+| IR drop | the flow's own analysis reads 2.42% and 2.48% against sign-off's 0.81% and 1.01%, depending on how the M9 straps are fed |
+| Clock skew | 50.5 ps of the 60 ps limit at SS, set by the lanes' gated groups |
 
 ## Known weaknesses
 
 These were found while running and testing the checks, and are not fixed:
 
-* `scripts/check_floorplan.py` stops with a traceback, not a FAIL line, on a
-  layout without rows or with macros that do not form two rows. It reads the
-  kit's LEF paths and a fixed row height of its own rather than the flow's.
+* `scripts/check_floorplan.py` reads the kit's LEF files from its own list
+  rather than the flow's settings, and takes the core as the bounding box of
+  the rows. An error that it does not name is reported as a bad input with
+  the exception's text, so a fault of the script itself would read as one.
+* `scripts/reset_xcheck.py` applies each reset alone and both together, with
+  idle traffic only and a read of ID as its only register access. In its
+  register-port scenario the core leaves reset while the port is still
+  unknown, a state that the specification does not define.
 * `scripts/scan_shift.py` traces chains through buffers and inverters only,
-  and its structure trace follows the scan input alone, so a flop that is out
-  of shift is caught by the simulation and not by the trace. Its testbench
-  drives `clk_cfg` from the `clk_core` clock, and the nine-chain shape is
-  written into it.
-* `scripts/reset_xcheck.py` asserts and releases both resets together, never
-  one alone. Its port list is written into it.
-* `scripts/clock_tree.tcl` writes `build/checks/clock_tree.csv` unless told
-  otherwise, and takes a missing SRAM arrival as zero (the SRAM pin count
-  then fails the check).
-* `scripts/scan_timing.tcl` judges the scan input pins only.
-* `scripts/check_route.py` reads supply connections from the DEF's records,
-  not from geometry, and takes the core as the bounding box of the rows.
-* The flow's own static drop analysis, with its default activity and its own
-  model of the supply sources, reads 2.41% on VDD and 2.48% on VSS in
-  full-pass-2 (3.57% and 3.59%, over the 3% limit, in full-pass-1). Sign-off,
-  fed on the 21 M9 pin shapes of each rail at the workload's activity, reads
-  0.81% and 1.01%. How the SoC feeds the M9 straps decides which is nearer,
-  and the margin left under 3% depends on it.
-* Sign-off's comparison of the routed netlist with the RTL leaves 187 of
-  47,506 compare points (the lanes' R-stage weight product) to random runs;
-  the project's own `make equivalence` proves the routed netlist equal.
-* The clock skew at SS, 50.6 ps, is nearer its 60 ps limit than in
-  full-pass-1 (43.7 ps).
+  and its structure trace follows the scan input alone. Its testbench drives
+  `clk_cfg` from the `clk_core` clock, and the nine-chain shape is written
+  into it.
+* `scripts/scan_enable.tcl` takes `scan_en` as launched within the 2.5 ns
+  test budget of each clock, with the crossed clock pairs false, and times
+  it at the shift clocks only. Only its unconnected-pin fault is planted by
+  `make check-faults`; its slew, inversion, parasitics and slack failures
+  were seen on hand-made inputs.
+* `scripts/clock_tree.tcl` takes a missing SRAM arrival as zero (the SRAM pin
+  count then fails the check). `scripts/check_route.py` reads supply
+  connections from the DEF's records, not from geometry.
+* The hand-off timing models are written from the flow's repair constraints
+  (`scan_en` free, its setup false), and the LEF abstract obstructs every
+  layer over the whole outline (`doc/integration.rst`).
+* The proofs of survivors 23 and 108 check a property of the original, and
+  the step from it to an unchanged output was reasoned from the RTL. The
+  lemmas of survivor 3 are written twice, in the harness and in the
+  arithmetic query, and nothing checks that the two agree.
 * Synthesis warns that in a four-state simulation from power-up the clock
   gates of the pending register set see an unknown enable until the register
   port's first access. The four-state reset check and the gate-level runs of
   sign-off both pass.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | the plan: targets, clocks and resets, data flow, pipeline, timing budget, floorplan, clock tree, power, test |
+| `doc/interface.rst` | ports, register map, transfer rules and the outcome of every collision |
+| `doc/arithmetic.rst` | the bit-exact definition of every computation |
+| `doc/units.rst` | unit contracts and pipeline edges |
+| `doc/integration.rst` | what the SoC must provide, and the hand-off views |
+| `doc/design_review.rst` | review faults, their fixes and the run that covers each |
+| `flow/README.rst` | the layout flow: stages, hooks, floorplan and clock tree |
+| `tools/README.rst` | which tool runs each step, and their versions |
+| `runs/` | run records, the stage table and the sign-off figures |
 
 ## Building and testing
 
@@ -123,6 +136,8 @@ folder after installing the Python test runner. It runs:
   and the mutants drawn from the RTL),
 * the reference model's tests and the own checks' fault tests (`make model`),
 * the unit testbenches (`make unit`),
+* the proofs of the mutant survivors, each with a control that must fail
+  (`make mutant-proofs`),
 * the layout flow at full size through detailed routing and the ECO stage,
 * `signoff run --early` on the placed design (`make early`),
 * equivalence of the routed netlist against the RTL (`make equivalence`),
@@ -130,20 +145,23 @@ folder after installing the Python test runner. It runs:
   check (`make route-check`: router DRC, slack against `signoff/pending`,
   macro legality, supply connections).
 
-From a clean checkout with an empty home folder, `.ci/run` took 25.7 minutes
-at `NUM_CORES=4` (commit 64c2a80), the mutants included, and passed every
-part. Its routed design read the same ECO slack as full-pass-2 at 8 threads
-(+2.90 ps setup, +7.23 ps hold).
+From a clean checkout with an empty home folder, `.ci/run` took 46.6 minutes
+at `NUM_CORES=4` (commit e473597) and passed every part. The mutant proofs
+took about 18 of those minutes, and the routed design read the same ECO
+slack as release-1.0 at 8 threads (+19.34 ps setup, +7.33 ps hold).
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the
-hand-off views, runs the whole `signoff run signoff/ostrich_rwe.toml`, then the
-own checks (`make checks`) and their fault runs on the final layout (`make
-check-faults`). Stages rerun only when the content of their inputs changes.
-`build/` may be a link to a cache folder. `NUM_CORES` sets the thread count
-(the figures here come from runs at 8).
+hand-off views (`make views`, which reads each view back), runs the whole
+`signoff run signoff/ostrich_rwe.toml`, then the own checks (`make checks`)
+and their fault runs on the final layout (`make check-faults`).
+`SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off run.
+Stages rerun only when the content of their inputs changes. `build/` may be
+a link to a cache folder. `NUM_CORES` sets the thread count, and a layout
+repeats exactly at a fixed count (the figures here come from runs at 8).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`views`, `image`, `bench`, `unit`, `model`, `early`.
+`views`, `views-check`, `image`, `bench`, `unit`, `model`, `early`,
+`mutant-proofs`.
 
 ## Tools
 
@@ -154,7 +172,9 @@ The project needs:
   their versions in `tools/README.rst`, which is the only place the project
   calls them,
 * OpenROAD-flow-scripts at `/opt/orfs/flow` with its ASAP7 platform, OpenROAD
-  (for the layout picture) and KLayout (GDS merge),
+  (layout picture, abstract read-back), OpenSTA (`sta`, the hand-off
+  constraints and their read-back) and KLayout (GDS merge),
+* Yosys, SymbiYosys, Yices, Z3 and `patch` (the mutant proofs),
 * Python 3 with pytest, Verilator (run by sign-off), and ImageMagick's
   `convert` (picture copy).
 
