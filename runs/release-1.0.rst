@@ -139,10 +139,11 @@ DRC sampling
 The ``drc`` check samples windows of the die, and ``--seed`` draws others.
 While the release run went on, the check ran alone twice more on the same
 layout (``signoff run --only drc --seed 1`` and ``--seed 2``, each with its
-own output folder). Both passed. The three runs drew 69 windows each and 163
-distinct windows of the 345 between them, counted by the centre of each
-window's clipped GDS. The other 182 windows were never checked. The sampling
-is the command's own.
+own output folder), and after it four times more (seeds 3 to 6, from the
+release checkout). Every run passed. Each drew 69 windows, and the seven
+runs drew 239 distinct windows of the 345 between them, counted by the
+centre of each window's clipped GDS. The other 106 windows were never
+checked. The sampling is the command's own.
 
 ================= =========== ============================= =========
 Seed              Windows     Markers in stock-broken rules Time
@@ -150,17 +151,23 @@ Seed              Windows     Markers in stock-broken rules Time
 0 (release run)   69          124,107 in 15 rules           1,555 s
 1                 69          124,524 in 13 rules           2,196 s
 2                 69          123,984 in 15 rules           1,606 s
-All three         163 of 345
+3                 69          121,478 in 15 rules           1,980 s
+4                 69          123,492 in 15 rules           1,966 s
+5                 69          125,702 in 16 rules           1,958 s
+6                 69          127,861 in 15 rules           2,016 s
+Seeds 0 to 2      163 of 345
+All seven         239 of 345
 ================= =========== ============================= =========
 
-The seed runs read the GDS of the first, stopped attempt, whose DEF,
+Seeds 1 and 2 read the GDS of the first, stopped attempt, whose DEF,
 netlist and parasitics are byte-identical to the release run's and whose
 GDS has the same shapes (the two files differ only in their time stamps).
+Seeds 3 to 6 read the release run's own GDS.
 
 Not checked
 -----------
 
-* DRC on the 182 windows that none of the three draws reached.
+* DRC on the 106 windows that none of the seven draws reached.
 * LVS at device level: the kit has no LVS deck, so sign-off traced the GDS's
   metal and vias to the cells' pins only.
 * The SRAM cells of the GDS are empty, since the kit gives no layout for

@@ -70,7 +70,7 @@ Open, with their figures:
 
 | Item | State |
 |---|---|
-| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows; three seeds drew 163 distinct windows, and the other 182 were never checked |
+| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows; seven seeds drew 239 distinct windows, all clean, and the other 106 were never checked |
 | LVS | the kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins, and no device is extracted |
 | SRAM views | the kit's SRAM has a typical Liberty view only (derated 10% either way) and an empty GDS cell, so DRC and LVS see none of its shapes |
 | RTL comparison | sign-off leaves 187 of 47,506 compare points to 20,000 random cycles; `make equivalence` proves the routed netlist equal to the RTL |
