@@ -104,8 +104,9 @@ Mutants                         27 of 30 (one set aside by rule), 17 of 20 in co
 
 The draw left the same six survivors as full-pass-2 (3, 6, 23, 106, 108 and
 109). Each is now proved to change no output by ``make mutant-proofs``
-(run record "Mutant survivors"). Those proofs were written after the
-release candidate and are not part of commit 18f26f3.
+(run record "Mutant survivors"). Commit 18f26f3 already holds the scripts
+and patches of five of the proofs. The ``make mutant-proofs`` target, the
+proof of survivor 3 and the record of all six came after it.
 
 Own checks
 ----------

@@ -56,9 +56,9 @@ the row above.
 Release 1.0 is commit 18f26f3, tagged `v1.0`. Run release-1.0 signed it off
 from a clean checkout with an empty build folder: `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with 29 checks passed and none
-open, and every own check and fault run passed. Later commits add the proofs
-of the mutant survivors to `make mutant-proofs` and CI, and records and
-documents. None of them changes the RTL, the constraints, the flow, the
+open, and every own check and fault run passed. Later commits add the proof
+of survivor 3, run all six survivor proofs in `make mutant-proofs` and CI,
+and add records and documents. None of them changes the RTL, the constraints, the flow, the
 view recipe or the sign-off configuration.
 
 Closed: every sign-off check in `func` and `shift` at SS, TT and FF, the
