@@ -3,28 +3,12 @@ import argparse
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import PIN_SIDES
+from check_floorplan import PIN_SIDES, InputError, Report
 
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TOLERANCE = 0.001  # um
-
-
-class InputError(Exception):
-    pass
-
-
-class Report:
-    def __init__(self):
-        self.failed = 0
-
-    def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        self.failed += not passed
-
-    def info(self, name, detail):
-        print(f"INFO {name}: {detail}")
 
 
 def listed(problems, limit=5):
