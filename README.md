@@ -66,7 +66,9 @@ own checks, the placed timing target, the size and outline goals, the
 hand-off views with their read-back (`doc/integration.rst`), and the six
 mutant survivors (`runs/mutants.rst`). `signoff/pending` is empty.
 
-Open, with their figures:
+Open, with their figures from run release-1.0 and its six further DRC draws
+on the same layout. None is a miss of a target, so `signoff/pending` holds no
+row:
 
 | Item | State |
 |---|---|
