@@ -101,3 +101,48 @@ def test_time_out_fails(run_check, tmp_path):
                               "--klayout", program, "--timeout", 1)
     assert status == 1
     assert "FAIL drc_full: the deck ran past 1 s" in output
+
+
+def test_rule_that_the_stock_block_breaks_is_reported_and_not_judged(run_check, tmp_path):
+    fault = layout(tmp_path, clean=False)
+    status, output = drc_full(run_check, tmp_path, fault, "drc_fault", DECK,
+                              "--reference-gds", fault, "--reference-top", "drc_fault")
+    assert status == 0
+    assert "INFO drc_full: the stock block drc_fault breaks 1 rules with 1 markers" in output
+    assert "NOTE drc_full: rule M2.S.1: 1 markers, not judged: the stock block breaks it too" in output
+    assert "PASS drc_full: 0 markers on the whole of drc_fault" in output
+
+
+def test_clean_stock_block_leaves_every_rule_judged(run_check, tmp_path):
+    status, output = drc_full(run_check, tmp_path, layout(tmp_path, clean=False), "drc_fault", DECK,
+                              "--reference-gds", layout(tmp_path, clean=True), "--reference-top", "drc_fault")
+    assert status == 1
+    assert "breaks 0 rules with 0 markers" in output
+    assert "FAIL drc_full: rule M2.S.1: 1 markers" in output
+
+
+def test_reference_of_another_top_cell_fails(run_check, tmp_path):
+    clean = layout(tmp_path, clean=True)
+    status, output = drc_full(run_check, tmp_path, clean, "drc_fault", DECK,
+                              "--reference-gds", clean, "--reference-top", "gcd")
+    assert status == 1
+    assert "the reference report's top cell is 'drc_fault', not 'gcd'" in output
+
+
+def test_missing_reference_fails(run_check, tmp_path):
+    status, output = drc_full(run_check, tmp_path, layout(tmp_path, clean=True), "drc_fault", DECK,
+                              "--reference-gds", tmp_path / "none.gds", "--reference-top", "gcd")
+    assert status == 1
+    assert "FAIL drc_full: no reference layout at" in output
+
+
+def test_marker_of_an_unlisted_rule_fails(run_check, tmp_path):
+    program = fake_klayout(tmp_path, 'for word; do case "$word" in report_file=*) '
+                                     'printf "%s" "<report-database><top-cell>drc_fault</top-cell><categories>'
+                                     '<category><name>M2.S.1</name></category></categories><items><item>'
+                                     '<category>\'M9.S.1\'</category></item></items></report-database>" '
+                                     '> "${word#report_file=}";; esac; done\n')
+    status, output = drc_full(run_check, tmp_path, layout(tmp_path, clean=True), "drc_fault", DECK,
+                              "--klayout", program)
+    assert status == 1
+    assert "names the rule 'M9.S.1', which the report does not list" in output
