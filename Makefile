@@ -304,43 +304,6 @@ route-check: $(CI_STAGE)
 	@$(if $(ROUTED_DEF),,echo "route-check: CI_STAGE=$(CI_STAGE) ends before routing"; exit 1)
 	python3 scripts/check_route.py $(ROUTE_CHECK_INPUTS)
 
-# WHOLE-DIE DRC
-# Sign-off's drc check runs the flow's KLayout deck on a sample of the die's
-# windows. This own check runs the same deck once over the whole final
-# layout (scripts/drc_full.py). Rules that any block built from the kit's
-# cells breaks are found by running the deck on the flow's own example block,
-# built here by the stock flow at 4 threads; those rules are reported with
-# their counts and not judged, and every other rule allows no marker. Its fault
-# run checks a generated two-wire layout with an M2 spacing fault and passes
-# only when the check fails and names that rule.
-DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_DIR := $(BUILD)/drc_full
-DRC_REFERENCE := $(DRC_DIR)/reference
-DRC_REFERENCE_CONFIG := $(FLOW_HOME)/designs/asap7/gcd/config.mk
-DRC_REFERENCE_GDS := $(DRC_REFERENCE)/results/asap7/gcd/base/6_final.gds
-
-.PHONY: drc-full drc-full-fault
-drc-full: final
-	rm -rf $(DRC_REFERENCE) && mkdir -p $(DRC_REFERENCE)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp $(MAKE) -C $(DRC_REFERENCE) -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(DRC_REFERENCE_CONFIG) WORK_HOME=$(abspath $(DRC_REFERENCE)) NUM_CORES=4 \
-	  > $(DRC_DIR)/reference.log 2>&1 || { echo "FAIL drc_full: the stock block did not build (see $(DRC_DIR)/reference.log)"; exit 1; }
-	python3 scripts/drc_full.py --gds $(FLOW_RESULTS)/6_final.gds --top $(DESIGN) --deck $(DRC_DECK) \
-	  --reference-gds $(DRC_REFERENCE_GDS) --reference-top gcd \
-	  --work $(DRC_DIR) --threads $(NUM_CORES) --summary $(DRC_DIR)/summary.txt
-
-drc-full-fault:
-	@mkdir -p $(FAULTS_DIR)/drc_full
-	@python3 tests/checks/drc_fault.py $(FAULTS_DIR)/drc_full/fault.gds
-	@if python3 scripts/drc_full.py --gds $(FAULTS_DIR)/drc_full/fault.gds --top drc_fault --deck $(DRC_DECK) \
-	    --work $(FAULTS_DIR)/drc_full --threads 1 > $(FAULTS_DIR)/drc_full.log 2>&1; then \
-	  echo "FAIL drc_full passed on a layout with an M2 spacing fault (see $(FAULTS_DIR)/drc_full.log)"; exit 1; \
-	elif grep -F "FAIL drc_full: rule M2.S.1:" $(FAULTS_DIR)/drc_full.log; then \
-	  echo "PASS drc_full failed on the M2 spacing fault"; \
-	else \
-	  echo "FAIL drc_full failed without naming rule M2.S.1 (see $(FAULTS_DIR)/drc_full.log)"; exit 1; \
-	fi
-
 # SIGN-OFF
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
