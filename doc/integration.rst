@@ -296,11 +296,11 @@ Caveats
   timed with a 10% derate and is an estimate, in sign-off and in the timing
   models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
 * DRC was sampled. In release-1.0 sign-off ran the deck on 69 of the die's
-  345 windows, drawn at random, and six more draws on the same layout brought
-  the windows checked to 239, all clean. The other 106 windows were never
-  run. Sign-off
-  does not judge the markers in rules that stock blocks also break (124,107
-  in 15 rules in release-1.0).
+  345 windows, drawn at random. In release-1.0-repeat, which rebuilt the same
+  layout, 32 draws with different seeds checked 309 distinct windows, all
+  clean. The other 36 windows were never checked. Sign-off does not judge
+  the markers in rules that stock blocks also break (124,107 in 15 rules in
+  release-1.0).
 * The kit's register file has no layout, so each SRAM is an empty cell named
   ``fakeregfile_128x64`` in the GDS. DRC and LVS saw no SRAM geometry, and
   the SoC must place the real macro's layout there.

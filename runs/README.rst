@@ -2,27 +2,31 @@ Runs
 ====
 
 Each record below covers a run that decided something. The newest full run
-is release-1.0, the clean-checkout ``make signoff`` of commit 18f26f3. Its
-stages repeat full-pass-2 (commit 5e26f10) exactly up to the routed ECO, so
-the first stage table gives full-pass-2's figures with release-1.0's ECO and
-final rows beside them; the second keeps those of full-pass-1 (commit
-ea18f79), before the B1 recoding. Their figures come from the flow's stage
-metrics and logs of each run.
+is release-1.0-repeat, which rebuilt and signed off the release on a
+replaced machine from commit 4fe9bb1 (the same RTL, constraints, flow and
+sign-off configuration) and read every layout figure of release-1.0 again.
+The release run is release-1.0, the clean-checkout ``make signoff`` of
+commit 18f26f3. Its stages repeat full-pass-2 (commit 5e26f10) exactly up
+to the routed ECO, so the first stage table gives full-pass-2's figures with
+release-1.0's ECO and final rows beside them; the second keeps those of
+full-pass-1 (commit ea18f79), before the B1 recoding. Their figures come
+from the flow's stage metrics and logs of each run.
 
 Records
 -------
 
-========================= ==========================================================
-Record                    Decision
-========================= ==========================================================
-``lane-count.rst``        four gather lanes, from the synthesis counts at 2 and 4
-``first-layout.rst``      north pins kept off the SRAM pin channels (M5 markers)
-``full-pass.rst``         the first full pass: layout to GDS and the whole sign-off
-``mutants.rst``           new case data for two survivors, and why the others change no output
-``b1-recoding.rst``       taps Booth-coded as signed values in B1, after the placed miss
-``full-pass-2.rst``       the recoded lanes to GDS on the fixed outline, and the whole sign-off
-``release-1.0.rst``       20 ps of setup kept by the routed ECO; clean-checkout release sign-off
-========================= ==========================================================
+========================== ==========================================================
+Record                     Decision
+========================== ==========================================================
+``lane-count.rst``         four gather lanes, from the synthesis counts at 2 and 4
+``first-layout.rst``       north pins kept off the SRAM pin channels (M5 markers)
+``full-pass.rst``          the first full pass: layout to GDS and the whole sign-off
+``mutants.rst``            new case data for two survivors, and why the others change no output
+``b1-recoding.rst``        taps Booth-coded as signed values in B1, after the placed miss
+``full-pass-2.rst``        the recoded lanes to GDS on the fixed outline, and the whole sign-off
+``release-1.0.rst``        20 ps of setup kept by the routed ECO; clean-checkout release sign-off
+``release-1.0-repeat.rst`` the release sign-off repeated from a clean checkout on a replaced machine
+========================== ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run (written by
 ``signoff run --record``), and ``clock_tree.csv`` the insertion delay and skew

@@ -20,7 +20,10 @@ and south edges of the west half, the lanes in the east half.
 ## Targets and results
 
 Figures from run release-1.0, the clean-checkout `make signoff` of commit
-18f26f3 (`runs/release-1.0.rst`).
+18f26f3 (`runs/release-1.0.rst`). Run release-1.0-repeat rebuilt and signed
+off the same design from a clean checkout of commit 4fe9bb1 on a replaced
+machine, and read every figure below again, but for the control-logic
+mutants (`runs/release-1.0-repeat.rst`).
 
 | Target | Limit | release-1.0 |
 |---|---|---|
@@ -43,7 +46,7 @@ Figures from run release-1.0, the clean-checkout `make signoff` of commit
 | Cells | about 85,000 placed | 81,921 synthesized (as sign-off counts them), 92,823 placed, 99,871 routed |
 | Power, workload at TT | (recorded) | 228.9 mW |
 | Line and branch coverage | >= 90% | 99.70%, 98.98% |
-| Mutants caught, all and control logic | >= 85%, >= 70% | 90% (27 of 30), 85% (17 of 20); the six survivors are proved |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 90% (27 of 30), 85% (17 of 20); the six survivors are proved. release-1.0-repeat: 90%, 90% (18 of 20) |
 
 Sign-off's size check holds the synthesized cell count to at most 1.5 times
 the limits' `cells` figure of 170,000, which is set at twice the
@@ -61,18 +64,25 @@ of survivor 3, run all six survivor proofs in `make mutant-proofs` and CI,
 and add records and documents. None of them changes the RTL, the constraints, the flow, the
 view recipe or the sign-off configuration.
 
+Run release-1.0-repeat repeated the release sign-off on a replaced machine:
+a clean checkout of commit 4fe9bb1 with an empty build folder, `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release`, SIGNOFF PASS with 29 checks, every own
+check and fault run passing, in 30 minutes 49 seconds. The layout and its
+figures repeated release-1.0's, and the sign-off's DRC was drawn with 31
+more seeds on it.
+
 Closed: every sign-off check in `func` and `shift` at SS, TT and FF, the
 own checks, the placed timing target, the size and outline goals, the
 hand-off views with their read-back (`doc/integration.rst`), and the six
 mutant survivors (`runs/mutants.rst`). `signoff/pending` is empty.
 
-Open, with their figures from run release-1.0 and its six further DRC draws
-on the same layout. None is a miss of a target, so `signoff/pending` holds no
-row:
+Open, with their figures from run release-1.0, and for DRC from the 32
+draws of run release-1.0-repeat on the same layout. None is a miss of a
+target, so `signoff/pending` holds no row:
 
 | Item | State |
 |---|---|
-| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows; seven seeds drew 239 distinct windows, all clean, and the other 106 were never checked |
+| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows; 32 seeds drew 309 distinct windows, all clean, and the other 36 were never checked. A run of the flow's deck over the whole die did not finish (its latch-up rule alone ran over 45 minutes and 30 GB) |
 | LVS | the kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins, and no device is extracted |
 | SRAM views | the kit's SRAM has a typical Liberty view only (derated 10% either way) and an empty GDS cell, so DRC and LVS see none of its shapes |
 | RTL comparison | sign-off leaves 187 of 47,506 compare points to 20,000 random cycles; `make equivalence` proves the routed netlist equal to the RTL |
