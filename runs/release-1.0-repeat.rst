@@ -121,6 +121,14 @@ The last ten draws added three windows, so further seeds were stopped. 36
 windows were never drawn and have had no DRC. Every window that was drawn
 held standard cells; where the 36 lie was not worked out.
 
+CI on the same machine
+----------------------
+
+``.ci/run`` ran from a clean clone of commit 150317e (whose files equal those
+of 4fe9bb1) with an empty home folder at its default of 8 threads. It passed
+every part in 14 minutes 43 seconds, and its routed design read the same ECO
+slack (+19.34 ps setup, +7.33 ps hold).
+
 A whole-die run tried and stopped
 ---------------------------------
 

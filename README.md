@@ -157,10 +157,13 @@ folder after installing the Python test runner. It runs:
   check (`make route-check`: router DRC, slack against `signoff/pending`,
   macro legality, supply connections).
 
-From a clean checkout with an empty home folder, `.ci/run` took 46.6 minutes
-at `NUM_CORES=4` (commit e473597) and passed every part. The mutant proofs
-took about 18 of those minutes, and the routed design read the same ECO
-slack as release-1.0 at 8 threads (+19.34 ps setup, +7.33 ps hold).
+From a clean checkout with an empty home folder, `.ci/run` took 14.7
+minutes at its default of 8 threads on the machine of run
+release-1.0-repeat (commit 150317e, whose files equal those of 4fe9bb1) and
+passed every part; on the earlier machine it took 46.6 minutes at
+`NUM_CORES=4` (commit e473597), of which the mutant proofs took about 18.
+Both read the same ECO slack on the routed design as release-1.0 (+19.34 ps
+setup, +7.33 ps hold).
 
 `make signoff` rebuilds every result from a clean checkout to GDS and the
 hand-off views (`make views`, which reads each view back), runs the whole
