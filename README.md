@@ -120,6 +120,10 @@ These were found while running and testing the checks, and are not fixed:
   the step from it to an unchanged output was reasoned from the RTL. The
   lemmas of survivor 3 are written twice, in the harness and in the
   arithmetic query, and nothing checks that the two agree.
+* `scripts/check_floorplan.py` and `scripts/check_route.py` each read DEF
+  with a parser of their own, and `tools/mutant_equivalence.py` and
+  `scripts/mutant_proof.py` each copy and patch the sources with their own
+  function, so a fix to one copy does not reach the other.
 * Synthesis warns that in a four-state simulation from power-up the clock
   gates of the pending register set see an unknown enable until the register
   port's first access. The four-state reset check and the gate-level runs of
