@@ -101,7 +101,10 @@ windows and set aside between 120,090 and 127,861 markers in 13 to 16 rules
 that stock blocks break too. Each took 578 to 780 s.
 
 Windows were told apart by the bounding box of each layer of the window's
-clipped GDS: a window drawn twice gives the same boxes. Seeds 0 to 6 drew
+clipped GDS: a window drawn twice gives the same boxes. The centre of each
+window, by which release-1.0 counted, gives the same counts. Both counts were
+made by a short KLayout script outside the project, which is not committed,
+so these counts cannot be rebuilt from the repository. Seeds 0 to 6 drew
 the same 239 distinct windows as in release-1.0, and seeds 1 to 6 set aside
 the same marker counts there, so the draws repeat by seed on the rebuilt
 layout.

@@ -22,8 +22,8 @@ and south edges of the west half, the lanes in the east half.
 Figures from run release-1.0, the clean-checkout `make signoff` of commit
 18f26f3 (`runs/release-1.0.rst`). Run release-1.0-repeat rebuilt and signed
 off the same design from a clean checkout of commit 4fe9bb1 on a replaced
-machine, and read every figure below again, but for the control-logic
-mutants (`runs/release-1.0-repeat.rst`).
+machine, and read every measured figure below again, but for the
+control-logic mutants (`runs/release-1.0-repeat.rst`).
 
 | Target | Limit | release-1.0 |
 |---|---|---|
@@ -42,7 +42,7 @@ mutants (`runs/release-1.0-repeat.rst`).
 | Routing layers | M1 to M7 | M2 to M7 |
 | Router DRC, opens, shorts | 0 | 0 |
 | Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4) |
-| Walker-to-output latency | <= 11 cycles | 9 cycles, 12 credits and queue entries |
+| Walker-to-output latency | <= 11 cycles | 9 cycles, 12 credits and queue entries (set in the RTL: `WALK_DEPTH` and `CREDITS` in `rtl/rwe_pkg.sv`) |
 | Cells | about 85,000 placed | 81,921 synthesized (as sign-off counts them), 92,823 placed, 99,871 routed |
 | Power, workload at TT | (recorded) | 228.9 mW |
 | Line and branch coverage | >= 90% | 99.70%, 98.98% |
@@ -61,8 +61,8 @@ from a clean checkout with an empty build folder: `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with 29 checks passed and none
 open, and every own check and fault run passed. Later commits add the proof
 of survivor 3, run all six survivor proofs in `make mutant-proofs` and CI,
-and add records and documents. None of them changes the RTL, the constraints, the flow, the
-view recipe or the sign-off configuration.
+and add records and documents. None of them changes the RTL, the
+constraints, the flow, the view recipe or the sign-off configuration.
 
 Run release-1.0-repeat repeated the release sign-off on a replaced machine:
 a clean checkout of commit 4fe9bb1 with an empty build folder, `make signoff
