@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from collections import Counter, defaultdict
 
@@ -9,6 +10,9 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TOLERANCE = 0.001  # um
+NAMED_BLOCKS = {"LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE"}
+KEYWORD_BLOCKS = {"UNITS", "PROPERTYDEFINITIONS"}
+HEADER_WORDS = {"Default", "DEFAULT", "GENERATE"}
 
 
 def listed(problems, limit=5):
@@ -132,6 +136,122 @@ def read_abstract(path):
                     macro["symmetry"] = " ".join(rest)
         macros[name] = macro
     return macros
+
+
+# TECHNOLOGY
+def lef_words(path):
+    """Words of a LEF file, with each quoted string as one word."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"cannot read {path}: {error}") from None
+    text = re.sub(r"(?m)^([^\"#\n]*)#.*$", r"\1", text)
+    return re.findall(r"\"[^\"]*\"|[^\s\"]+", text)
+
+
+def lef_blocks(path):
+    """Top-level blocks of a LEF file as (kind, name, statements)."""
+    words = lef_words(path)
+    index = 0
+
+    def statement():
+        nonlocal index
+        start = index
+        while index < len(words) and words[index] != ";":
+            index += 1
+        if index >= len(words):
+            raise InputError(f"{path} ends inside a statement")
+        index += 1
+        return words[start:index - 1]
+
+    while index < len(words):
+        kind = words[index]
+        if kind == "END" and words[index + 1:index + 2] == ["LIBRARY"]:
+            return
+        if kind in NAMED_BLOCKS or kind in KEYWORD_BLOCKS:
+            name = words[index + 1] if kind in NAMED_BLOCKS else kind
+            index += 2 if kind in NAMED_BLOCKS else 1
+            while index < len(words) and words[index] in HEADER_WORDS:
+                index += 1
+            body = []
+            while words[index:index + 2] != ["END", name]:
+                if index >= len(words):
+                    raise InputError(f"{path}: {kind} {name} is not closed")
+                if kind == "MACRO":
+                    index += 1
+                else:
+                    body.append(statement())
+            index += 2
+            yield kind, name, body
+        else:
+            statement()
+
+
+def numbers(words, path):
+    try:
+        return [float(word) for word in words]
+    except ValueError:
+        raise InputError(f"{path}: expected numbers in {' '.join(words)}") from None
+
+
+def read_technology(path):
+    layers = {}
+    vias = {}
+    for kind, name, body in lef_blocks(path):
+        if kind == "LAYER":
+            layer = {"type": None, "width": None, "spacings": [], "lengths": [], "rows": []}
+            for words in body:
+                if words[:1] == ["TYPE"]:
+                    layer["type"] = words[1]
+                elif words[:1] == ["WIDTH"]:
+                    layer["width"] = numbers(words[1:2], path)[0]
+                elif words[:1] == ["SPACING"] and len(words) == 2:
+                    layer["spacings"].append(numbers(words[1:2], path)[0])
+                elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+                    first_row = words.index("WIDTH")
+                    layer["lengths"] = numbers(words[2:first_row], path)
+                    row = []
+                    for word in words[first_row:] + ["WIDTH"]:
+                        if word == "WIDTH":
+                            if row:
+                                layer["rows"].append(numbers(row, path))
+                            row = []
+                        else:
+                            row.append(word)
+            layers[name] = layer
+        elif kind == "VIA":
+            shapes = []
+            current = None
+            for words in body:
+                if words[:1] == ["LAYER"]:
+                    current = words[1]
+                elif words[:1] == ["RECT"]:
+                    shapes.append((current, numbers(words[1:5], path)))
+            vias[name] = shapes
+    routing = [name for name, layer in layers.items() if layer["type"] == "ROUTING"]
+    if not routing:
+        raise InputError(f"{path} defines no routing layer")
+    return {"layers": layers, "routing": routing, "vias": vias}
+
+
+def required_spacing(technology, layer_name, width, length):
+    """Spacing between a shape of this width and run length and a wider one on the layer."""
+    layer = technology["layers"][layer_name]
+    spacings = list(layer["spacings"])
+    if layer["rows"]:
+        column = max(index for index, threshold in enumerate(layer["lengths"]) if length >= threshold)
+        spacings.append(layer["rows"][-1][1 + column])
+    if not spacings:
+        raise InputError(f"the technology gives {layer_name} no spacing")
+    return max(spacings)
+
+
+def antenna_statements(paths):
+    found = set()
+    for path in paths:
+        found |= {word for word in lef_words(path) if word in ("ANTENNAGATEAREA", "ANTENNADIFFAREA")}
+    return found
 
 
 # LAYOUT
