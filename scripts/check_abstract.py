@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -13,6 +14,7 @@ TOLERANCE = 0.001  # um
 NAMED_BLOCKS = {"LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE"}
 KEYWORD_BLOCKS = {"UNITS", "PROPERTYDEFINITIONS"}
 HEADER_WORDS = {"Default", "DEFAULT", "GENERATE"}
+GATE_AND_DIFFUSION = ("ANTENNAGATEAREA", "ANTENNADIFFAREA")
 
 
 def listed(problems, limit=5):
@@ -81,7 +83,7 @@ def read_shapes(tokens, end):
 
 
 def read_pin(tokens, name):
-    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "antenna": False}
+    pin = {"direction": None, "use": "SIGNAL", "shapes": [], "antenna": []}
     while True:
         word = tokens.next()
         if word == "END":
@@ -98,7 +100,8 @@ def read_pin(tokens, name):
         elif word == "USE":
             pin["use"] = rest[0]
         elif word.startswith("ANTENNA"):
-            pin["antenna"] = True
+            layer = rest[rest.index("LAYER") + 1] if "LAYER" in rest else None
+            pin["antenna"].append((word, tokens.numbers(rest, 1)[0], layer))
 
 
 def read_abstract(path):
@@ -419,6 +422,33 @@ def check_supplies(report, macro, layout_pins):
                  f"{' and '.join(straps)} on {SUPPLY_LAYER}, as in the layout")
 
 
+def union_area(boxes, outline):
+    """Area of the outline that the boxes cover."""
+    clipped = [(max(x1, outline[0]), max(y1, outline[1]), min(x2, outline[2]), min(y2, outline[3]))
+               for x1, y1, x2, y2 in boxes]
+    clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({x for box in clipped for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+def gap(first, second):
+    dx = max(0.0, second[0] - first[2], first[0] - second[2])
+    dy = max(0.0, second[1] - first[3], first[1] - second[3])
+    return math.hypot(dx, dy)
+
+
 def check_obstructions(report, macro, size):
     by_layer = defaultdict(list)
     for layer, box in macro["obstructions"]:
@@ -427,22 +457,73 @@ def check_obstructions(report, macro, size):
     report.check("obstructions", not missing,
                  f"no obstruction on {', '.join(missing)}" if missing else
                  f"on {', '.join(layer for layer in ROUTING_LAYERS)}")
-    whole = [layer for layer, boxes in by_layer.items()
-             if any(box[0] <= TOLERANCE and box[1] <= TOLERANCE and box[2] >= size[0] - TOLERANCE and
-                    box[3] >= size[1] - TOLERANCE for box in boxes)]
-    if whole:
-        report.info("obstructions", f"the whole outline is obstructed on {', '.join(sorted(whole))}")
+    outline = (0.0, 0.0, size[0], size[1])
+    lower = ROUTING_LAYERS[:ROUTING_LAYERS.index(SUPPLY_LAYER)]
+    open_area = {layer: size[0] * size[1] - union_area(by_layer.get(layer, []), outline) for layer in lower}
+    problems = [f"{layer} leaves {area:.3f} um2 of the outline open" for layer, area in open_area.items()
+                if area > TOLERANCE ** 2]
+    report.check("lower layers", not problems, listed(problems) or
+                 f"{lower[0]} to {lower[-1]} obstructed over the whole outline")
     other = sorted(set(by_layer) - set(ROUTING_LAYERS))
     if other:
         report.info("obstructions", f"also on {', '.join(other)}, which are not routing layers")
-    if SUPPLY_LAYER in whole:
-        report.info("supply pins", f"they lie inside the {SUPPLY_LAYER} obstruction")
+    return by_layer
 
 
-def check_lacks(report, macro):
-    signals = [pin for pin in macro["pins"].values() if pin["use"] not in ("POWER", "GROUND")]
-    with_antenna = sum(pin["antenna"] for pin in signals)
-    report.info("antenna", f"{with_antenna} of {len(signals)} signal pins give antenna areas")
+def check_supply_clearance(report, macro, by_layer, technology, size):
+    straps = [box for name in SUPPLIES for layer, box in macro["pins"].get(name, {"shapes": []})["shapes"]
+              if layer == SUPPLY_LAYER]
+    obstructions = by_layer.get(SUPPLY_LAYER, [])
+    problems = []
+    spacing = 0.0
+    for strap in straps:
+        width, length = min(strap[2] - strap[0], strap[3] - strap[1]), max(strap[2] - strap[0], strap[3] - strap[1])
+        needed = required_spacing(technology, SUPPLY_LAYER, width, length)
+        spacing = max(spacing, needed)
+        for box in obstructions:
+            distance = gap(strap, box)
+            overlaps = min(strap[2], box[2]) > max(strap[0], box[0]) and min(strap[3], box[3]) > max(strap[1], box[1])
+            if overlaps:
+                problems.append(f"the {SUPPLY_LAYER} obstruction {box} overlaps the strap {strap}")
+            elif distance < needed - TOLERANCE:
+                problems.append(f"the {SUPPLY_LAYER} obstruction {box} is {distance:.3f} um from the strap {strap}, "
+                                f"under {needed:g} um")
+    report.check("supply clearance", straps and not problems, listed(problems) or
+                 f"no {SUPPLY_LAYER} obstruction overlaps the {len(straps)} supply straps or comes within "
+                 f"{spacing:g} um of them")
+    covered = union_area(obstructions, (0.0, 0.0, size[0], size[1])) / (size[0] * size[1])
+    report.info("supply clearance", f"the {SUPPLY_LAYER} obstruction covers {covered:.1%} of the outline")
+
+
+def check_antenna(report, macro, cell_lefs):
+    cell_data = antenna_statements(cell_lefs)
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    problems = []
+    layers = Counter()
+    for name, pin in sorted(signals.items()):
+        areas = {layer: value for keyword, value, layer in pin["antenna"] if keyword == "ANTENNAPARTIALMETALAREA"}
+        for layer, box in pin["shapes"]:
+            shape_area = (box[2] - box[0]) * (box[3] - box[1])
+            if layer not in areas:
+                problems.append(f"{name} gives no partial metal area on {layer}")
+            elif areas[layer] < shape_area - TOLERANCE ** 2:
+                problems.append(f"{name} gives {areas[layer]:g} um2 on {layer}, under its pin's {shape_area:g} um2")
+        layers.update(areas.keys())
+        given = {keyword for keyword, _, _ in pin["antenna"]}
+        wanted = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}.get(pin["direction"])
+        if cell_data and wanted and wanted not in given:
+            problems.append(f"{name} is an {pin['direction'].lower()} without {wanted}")
+        if not cell_data and given & set(GATE_AND_DIFFUSION):
+            problems.append(f"{name} gives {', '.join(sorted(given & set(GATE_AND_DIFFUSION)))}, "
+                            f"which the cell LEFs do not")
+    exception = ("" if cell_data else
+                 "; no pin gives a gate or diffusion area, because the cell LEFs give none")
+    report.check("antenna", signals and not problems, listed(problems) or
+                 f"{len(signals)} signal pins give partial metal areas, on " +
+                 ", ".join(f"{layer} ({count})" for layer, count in sorted(layers.items())) + exception)
+
+
+def check_symmetry(report, macro):
     if macro["symmetry"] is None:
         report.info("symmetry", "the macro states no SYMMETRY")
 
@@ -452,12 +533,15 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract LEF of the block")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the block")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEF files of the cells and macros inside")
     arguments = parser.parse_args()
 
     report = Report()
     try:
         macros = read_abstract(arguments.lef)
         die, layout_pins = read_layout_pins(arguments.layout)
+        technology = read_technology(arguments.tech_lef)
     except InputError as error:
         print(f"FAIL input: {error}")
         return 1
@@ -471,8 +555,14 @@ def main():
     abstract = check_signal_pins(report, macro, layout_pins)
     check_pin_edges(report, abstract, size)
     check_supplies(report, macro, layout_pins)
-    check_obstructions(report, macro, size)
-    check_lacks(report, macro)
+    by_layer = check_obstructions(report, macro, size)
+    try:
+        check_supply_clearance(report, macro, by_layer, technology, size)
+        check_antenna(report, macro, arguments.cell_lefs)
+    except InputError as error:
+        print(f"FAIL input: {error}")
+        return 1
+    check_symmetry(report, macro)
     print(f"check_abstract: {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -201,7 +201,8 @@ def model_session(arguments, corner):
 def abstract_check(arguments):
     command = [sys.executable, os.path.join(arguments.scripts, "check_abstract.py"),
                "--lef", os.path.join(arguments.views, f"{arguments.design}.lef"),
-               "--def", arguments.layout, "--design", arguments.design]
+               "--def", arguments.layout, "--design", arguments.design, "--tech-lef", arguments.tech_lef,
+               "--cell-lefs", *arguments.cell_lefs]
     return run(command, os.path.join(arguments.work, "abstract.log"), dict(os.environ), arguments.work)
 
 
@@ -460,6 +461,7 @@ def main():
     parser.add_argument("--host", required=True, help="netlist that instantiates the block")
     parser.add_argument("--host-top", required=True)
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEF files of the cells and macros inside")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--typical-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
@@ -470,6 +472,7 @@ def main():
     arguments.scripts = os.path.dirname(os.path.abspath(__file__))
     for name in ("views", "logs", "work", "layout", "model_sdc", "host", "tech_lef"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+    arguments.cell_lefs = [os.path.abspath(path) for path in arguments.cell_lefs]
     os.makedirs(arguments.work, exist_ok=True)
 
     summary = Summary()

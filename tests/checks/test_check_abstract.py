@@ -1,73 +1,29 @@
 import pytest
 
+from abstract_views import abstract, layout
 from conftest import edit
-
-# A 40 x 30 um block with one pin on each side and one supply strap each
-PINS = [
-    ("pixel_valid", "INPUT", "M4", (0, 10000), ((0, -12), (300, 12))),
-    ("quad_valid", "OUTPUT", "M6", (40000, 12000), ((-300, -16), (0, 16))),
-    ("landmark_valid", "INPUT", "M5", (5000, 30000), ((-12, -300), (12, 0))),
-    ("clk_core", "INPUT", "M7", (20000, 0), ((-16, 0), (16, 300))),
-]
-STRAPS = {"VDD": ((10000, 2000), (11600, 28000)), "VSS": ((20000, 2000), (21600, 28000))}
-
-
-def microns(value):
-    return f"{value / 1000:g}"
-
-
-def layout():
-    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN ostrich_rwe ;",
-             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 30000 ) ;",
-             "COMPONENTS 0 ;", "END COMPONENTS", f"PINS {len(PINS) + 2} ;"]
-    for name, (low, high) in STRAPS.items():
-        use = "POWER" if name == "VDD" else "GROUND"
-        lines.append(f"- {name} + NET {name} + SPECIAL + DIRECTION INOUT + USE {use}")
-        lines.append(f"  + PORT + LAYER M9 ( {low[0]} {low[1]} ) ( {high[0]} {high[1]} ) + FIXED ( 0 0 ) N ;")
-    for name, direction, layer, (x, y), (low, high) in PINS:
-        lines.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
-        lines.append(f"  + PORT + LAYER {layer} ( {low[0]} {low[1]} ) ( {high[0]} {high[1]} ) + FIXED ( {x} {y} ) N ;")
-    lines += ["END PINS", "NETS 0 ;", "END NETS", "END DESIGN"]
-    return "\n".join(lines) + "\n"
-
-
-def abstract():
-    lines = ["VERSION 5.8 ;", "BUSBITCHARS \"[]\" ;", "DIVIDERCHAR \"/\" ;",
-             "MACRO ostrich_rwe", "  CLASS BLOCK ;", "  SIZE 40 BY 30 ;"]
-    for name, direction, layer, (x, y), (low, high) in PINS:
-        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
-                  f"      LAYER {layer} ;",
-                  f"        RECT {microns(x + low[0])} {microns(y + low[1])} {microns(x + high[0])} {microns(y + high[1])} ;",
-                  "    END", f"  END {name}"]
-    for name, (low, high) in STRAPS.items():
-        use = "POWER" if name == "VDD" else "GROUND"
-        lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M9 ;",
-                  f"        RECT {microns(low[0])} {microns(low[1])} {microns(high[0])} {microns(high[1])} ;",
-                  "    END", f"  END {name}"]
-    lines.append("  OBS")
-    for layer in ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]:
-        lines += [f"    LAYER {layer} ;", "     RECT 0 0 40 30 ;"]
-    lines += ["  END", "END ostrich_rwe", "END LIBRARY"]
-    return "\n".join(lines) + "\n"
 
 
 @pytest.fixture
-def views(tmp_path):
-    (tmp_path / "block.lef").write_text(abstract())
-    (tmp_path / "block.def").write_text(layout())
-    return tmp_path
+def views(case):
+    (case / "block.lef").write_text(abstract())
+    (case / "block.def").write_text(layout())
+    return case
 
 
 def check_abstract(run_check, views):
     return run_check("check_abstract.py", "--lef", views / "block.lef", "--def", views / "block.def",
-                     "--design", "ostrich_rwe")
+                     "--design", "ostrich_rwe", "--tech-lef", views / "technology.lef", "--cell-lefs", views / "cells.lef")
 
 
 def test_matching_abstract_passes(run_check, views):
     status, output = check_abstract(run_check, views)
     assert status == 0
     assert "PASS signal pins: 4 pins" in output
-    assert "INFO antenna: 0 of 4 signal pins" in output
+    assert "PASS lower layers: M1 to M8 obstructed over the whole outline" in output
+    assert "PASS supply clearance: no M9 obstruction overlaps the 2 supply straps or comes within 1 um" in output
+    assert "PASS antenna: 4 signal pins give partial metal areas, on M4 (1), M5 (2), M6 (2), M7 (2); " \
+           "no pin gives a gate or diffusion area, because the cell LEFs give none" in output
 
 
 def test_missing_pin_fails(run_check, views):
@@ -109,6 +65,61 @@ def test_missing_obstruction_layer_fails(run_check, views):
     status, output = check_abstract(run_check, views)
     assert status == 1
     assert "FAIL obstructions: no obstruction on M3" in output
+    assert "FAIL lower layers: M3 leaves 1200.000 um2 of the outline open" in output
+
+
+def test_partly_open_lower_layer_fails(run_check, views):
+    edit(views / "block.lef", "    LAYER M3 ;\n     RECT 0 0 40 30 ;\n", "    LAYER M3 ;\n     RECT 0 0 40 20 ;\n")
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL lower layers: M3 leaves 400.000 um2 of the outline open" in output
+
+
+def test_supply_pin_inside_obstruction_fails(run_check, views):
+    (views / "block.lef").write_text(abstract(supply_cut=False))
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL supply clearance: the M9 obstruction (0.0, 0.0, 40.0, 30.0) overlaps the strap (10.0, 2.0, 11.6, 28.0)" \
+        in output
+
+
+def test_obstruction_within_spacing_fails(run_check, views):
+    edit(views / "block.lef", "RECT 0 1 9 29 ;", "RECT 0 1 9.5 29 ;")
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL supply clearance: the M9 obstruction (0.0, 1.0, 9.5, 29.0) is 0.500 um from the strap " \
+           "(10.0, 2.0, 11.6, 28.0), under 1 um" in output
+
+
+def test_missing_partial_area_fails(run_check, views):
+    edit(views / "block.lef", "    ANTENNAPARTIALMETALAREA 0.037016 LAYER M6 ;\n", "")
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL antenna: quad_valid gives no partial metal area on M6" in output
+
+
+def test_partial_area_under_the_pin_fails(run_check, views):
+    edit(views / "block.lef", "ANTENNAPARTIALMETALAREA 0.04872 LAYER M5", "ANTENNAPARTIALMETALAREA 0.001 LAYER M5")
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL antenna: landmark_valid gives 0.001 um2 on M5, under its pin's 0.0072 um2" in output
+
+
+def test_gate_area_missing_where_cells_give_it_fails(run_check, views):
+    edit(views / "cells.lef", "    DIRECTION INPUT ;\n", "    DIRECTION INPUT ;\n    ANTENNAGATEAREA 0.0105 ;\n")
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL antenna: clk_core is an input without ANTENNAGATEAREA; landmark_valid is an input without " \
+           "ANTENNAGATEAREA; pixel_valid is an input without ANTENNAGATEAREA; quad_valid is an output without " \
+           "ANTENNADIFFAREA" in output
+
+
+def test_gate_area_that_cells_do_not_give_fails(run_check, views):
+    edit(views / "block.lef", "    ANTENNAPARTIALMETALAREA 0.037016 LAYER M6 ;\n",
+         "    ANTENNAPARTIALMETALAREA 0.037016 LAYER M6 ;\n    ANTENNADIFFAREA 0.02 ;\n")
+    status, output = check_abstract(run_check, views)
+    assert status == 1
+    assert "FAIL antenna: quad_valid gives ANTENNADIFFAREA, which the cell LEFs do not" in output
 
 
 def test_unreadable_layout_fails(run_check, views):
