@@ -131,6 +131,8 @@ flow_value = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 VIEW_SLOW_LIBS = $(call flow_value,SLOW_LIB_FILES)
 VIEW_TYPICAL_LIBS = $(call flow_value,TC_NLDM_LIB_FILES) $(call flow_value,SRAM_LIB)
 VIEW_FAST_LIBS = $(call flow_value,FAST_LIB_FILES)
+VIEW_TECH_LEF = $(call flow_value,TECH_LEF)
+VIEW_CELL_LEFS = $(shell $(FLOW) print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')
 VIEW_THREADS = $(shell expr \( $(NUM_CORES) + 1 \) / 2)
 
 # Each mode's constraints are read on the routed netlist at all three corners
@@ -150,14 +152,22 @@ VIEW_COMMAND = rm -rf $(VIEW_FOLDER) && mkdir -p $(VIEW_FOLDER) && \
 	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) $(VIEW_TYPICAL) && \
 	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEW_FOLDER)/ && \
 	cp $(VIEW_FLOW_LOGS)/generate_abstract.log $(VIEWS_DIR)/abstract_$(corner).log && ) \
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEW_FOLDER)/ \
+	$(ABSTRACT_COMMAND) \
 	$(foreach view,gds v spef,&& cp $(FLOW_RESULTS)/6_final.$(view) $(VIEW_FOLDER)/$(DESIGN).$(view)) && \
 	$(VIEW_SDC_COMMAND)
 
-VIEW_SCRIPTS := scripts/views_sdc.tcl scripts/views_design.tcl
+# The flow's abstract obstructs every layer over the whole outline, the supply
+# pins included. It is rewritten with the M9 obstruction cut around the supply
+# straps and with the signal pins' partial metal areas from the routed DEF.
+ABSTRACT_COMMAND = python3 scripts/abstract_lef.py --lef $(FLOW_RESULTS)/$(DESIGN).lef \
+	--def $(FLOW_RESULTS)/6_final.def --tech-lef $(VIEW_TECH_LEF) --cell-lefs $(VIEW_CELL_LEFS) \
+	--design $(DESIGN) --out $(VIEW_FOLDER)/$(DESIGN).lef > $(VIEWS_DIR)/abstract_lef.log 2>&1
+
+VIEW_SCRIPTS := scripts/views_sdc.tcl scripts/views_design.tcl scripts/abstract_lef.py scripts/check_abstract.py \
+	scripts/check_floorplan.py
 
 views: final
-	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb gds v sdc spef) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb def gds v sdc spef) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
 	$(FLOW_SETTINGS) $(VIEW_CORNERS) $(VIEW_MODES),$(VIEW_FOLDER)/$(DESIGN)_shift.sdc,$(VIEW_COMMAND))
 	@$(MAKE) --no-print-directory views-check
 
@@ -173,7 +183,7 @@ views-check:
 	@echo "views-check: reading back $(VIEW_FOLDER)"
 	@python3 scripts/views_readback.py --design $(DESIGN) --views $(VIEW_FOLDER) --logs $(VIEWS_DIR) \
 	  --work $(VIEWS_DIR)/readback --layout $(FLOW_RESULTS)/6_final.def --model-sdc $(VIEW_STEM).sdc \
-	  --host $(VIEW_HOST) --host-top $(DESIGN)_host --tech-lef $(call flow_value,TECH_LEF) \
+	  --host $(VIEW_HOST) --host-top $(DESIGN)_host --tech-lef $(VIEW_TECH_LEF) --cell-lefs $(VIEW_CELL_LEFS) \
 	  --slow-libs $(VIEW_SLOW_LIBS) --typical-libs $(VIEW_TYPICAL_LIBS) --fast-libs $(VIEW_FAST_LIBS) \
 	  --timer 'sta -no_splash -exit' --layout-timer 'openroad -no_splash -exit' --threads $(NUM_CORES)
 
