@@ -21,12 +21,13 @@ Die                      227.232 x 143.640 um (1.6:1), fixed at RTL freeze
 Core                     222.912 x 139.320 um, 2.16 um inside the die on every side
 Signal and clock wires   M2 to M7, with M1 for cell pins and rails only
 Supply pins              M9 straps of VDD and VSS
-Obstruction              M1 to M9 over the whole die
+Obstruction              M1 to M8 over the whole die, M9 outside 1 um of the straps
 ======================== ===========================================================
 
-The LEF abstract obstructs every metal layer over the whole die, so no wire of
-the SoC crosses the block. Signals reach it only at the edge pins and the
-supplies only at the M9 straps.
+The LEF abstract obstructs M1 to M8 over the whole die, so no wire of the SoC
+crosses the block below M9. Signals reach it only at the edge pins. On M9 the
+obstruction stops 1 um short of every supply strap, so the SoC's grid can land
+on the straps from M9 or from the layer above.
 
 Clocks
 ------
@@ -167,6 +168,12 @@ VSS      M9     21      1.6        10.8       x = 6.16 to 222.16 um, y = 2.151 t
 The straps run north to south over the whole core and are the block's only
 supply pins. Below them the block's own mesh continues on M8 at 5.4 um.
 
+Each VSS strap lies 1.0 um west of a VDD strap, and the abstract keeps M9
+free over each pair and 1.0 um around it, from x = 4.36 to 10.56 um for the
+first pair and then every 10.8 um, between y = 1.151 and 142.489 um. The SoC
+can land anywhere on a strap there. The 4.6 um between two pairs stays
+obstructed, so the SoC runs no M9 signal over the block.
+
 The static IR drop was taken with the M9 straps as the only feed:
 
 ================================ ============================== ================== ================ ================
@@ -239,7 +246,8 @@ after the design.
 View             Content
 ================ ==========================================================================
 GDS              the routed and filled layout, merged with the cells' GDS, each SRAM an empty cell
-LEF abstract     outline, signal pins, M9 supply pins and the obstruction of M1 to M9
+LEF abstract     outline, signal pins with their partial metal areas, M9 supply pins, the
+                 obstruction of M1 to M8 and of M9 outside the straps' clearance
 Liberty SS       timing model at SS, written in a session with only that corner loaded
 Liberty TT       the same at TT
 Liberty FF       the same at FF
@@ -256,9 +264,7 @@ the ``func`` constraints with ``scan_en`` free and its setup false, so they
 carry the scan paths and give ``scan_en`` hold arcs only. They include the
 block's 5% and the SRAMs' 10% derates, so a top level must not derate the
 macro again. The model writer leaves out path exceptions with ``-through`` or
-``-to``, which can only make a model tighter. The LEF abstract obstructs
-every layer over the whole outline, the M9 supply pins lie inside the M9
-obstruction, and no pin gives antenna areas.
+``-to``, which can only make a model tighter.
 
 ``make views`` reads every view back, as an integrator would, and writes a
 summary (``readback.txt``) beside them. In release-1.0:
@@ -288,6 +294,61 @@ The SDC slacks differ from sign-off's by a few ps, because the port budgets'
 reference pins are chosen with the three corners loaded together. Not read
 back: the GDS shapes against the abstract, the models against flat timing,
 and the SPEF values beyond their annotation.
+
+LEF abstract
+~~~~~~~~~~~~
+
+The flow writes its abstract with every occupied layer obstructed over the
+whole outline, the supply straps included. The writer's only other mode
+obstructs each shape bloated, which opens the lower layers as well, so neither
+gives the abstract below. We therefore rewrite the flow's LEF with
+``scripts/abstract_lef.py`` before it enters the views folder:
+
+* M1 to M8 stay obstructed over the whole outline, as before. The block's
+  signals use M2 to M7 and its mesh M8, and the SoC routes nothing across it.
+* The M9 obstruction is cut around the 42 supply straps. The gap is the M9
+  spacing that the technology LEF's table gives a strap of 1.6 um over a
+  parallel run above 1.8 um, 1.0 um, kept on every side. In release-1.0 the
+  rest of M9 is 24 rectangles covering 43.6% of the outline.
+* The signal pins keep the flow's shapes, and each gets
+  ``ANTENNAPARTIALMETALAREA`` on its own layer and on each higher layer that
+  its net reaches inside the block.
+
+A partial metal area is the metal of one layer that is joined to the pin
+through that layer and the layers below it, which is what the pin carries
+when that layer is made. The script takes the wires, patches and vias of
+the pin's net from the final DEF, with the technology LEF's wire widths and
+vias and the DEF's own non-default rules and vias, merges them layer by layer
+and follows the vias from the pin. In release-1.0 every one of the 1,361 pins
+has a figure on its own layer (0.0072 um2 for a bare pin up to 2.27 um2 on M7
+for ``clk_core``, median 0.018 um2), and 313 pins also have one on a higher
+layer.
+
+The abstract gives no gate or diffusion area. The kit's cell LEFs carry no
+``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` and its technology LEF no antenna
+rule, so there is no figure to sum for the gate that an input reaches or the
+driver of an output. A top-level antenna check with this kit has no ratio to
+apply either. The script stops if a cell LEF ever carries such data, so the
+gap cannot pass unseen after a change of libraries. Cut areas and the metal
+of layers below a pin's own are not given.
+
+Release-1.0 was built before this rewrite. Its flow abstract and final DEF
+were run through the script afterwards, and ``make views-check`` read the
+result with release-1.0's other views, with 0 failures. The abstract check
+then reported:
+
+============================ ==============================================================
+Check                        Result
+============================ ==============================================================
+lower layers                 M1 to M8 obstructed over the whole outline
+supply clearance             no M9 obstruction overlaps the 42 straps or comes within 1 um
+antenna                      1,361 signal pins give partial metal areas, on M4 (562), M5
+                             (310), M6 (781) and M7 (167), and none a gate or diffusion area
+read and linked              the rewritten abstract reads without warnings in OpenROAD and
+                             links with each corner's model, 1,361 pins agreeing
+============================ ==============================================================
+
+Release-1.0's own abstract fails the supply clearance and antenna checks.
 
 Caveats
 -------

@@ -114,14 +114,21 @@ These were found while running and testing the checks, and are not fixed:
   count then fails the check). `scripts/check_route.py` reads supply
   connections from the DEF's records, not from geometry.
 * The hand-off timing models are written from the flow's repair constraints
-  (`scan_en` free, its setup false), and the LEF abstract obstructs every
-  layer over the whole outline (`doc/integration.rst`).
+  (`scan_en` free, its setup false). The LEF abstract obstructs M1 to M8 over
+  the whole outline and M9 outside a 1 um clearance around the supply straps.
+  Its signal pins give partial metal areas but no gate or diffusion area,
+  which the kit's cell LEFs do not carry (`doc/integration.rst`).
+* `scripts/abstract_lef.py` and `scripts/check_abstract.py` share one reader
+  of the technology LEF and one lookup of the M9 spacing, so a fault there
+  would pass the check. The route reader of `scripts/abstract_lef.py` stops
+  on any DEF statement that it does not know, which a changed router could
+  bring.
 * The proofs of survivors 23 and 108 check a property of the original, and
   the step from it to an unchanged output was reasoned from the RTL. The
   lemmas of survivor 3 are written twice, in the harness and in the
   arithmetic query, and nothing checks that the two agree.
-* `scripts/check_floorplan.py` and `scripts/check_route.py` each read DEF
-  with a parser of their own, and `tools/mutant_equivalence.py` and
+* `scripts/check_floorplan.py`, `scripts/check_route.py` and
+  `scripts/abstract_lef.py` each read DEF with a parser of their own, and `tools/mutant_equivalence.py` and
   `scripts/mutant_proof.py` each copy and patch the sources with their own
   function, so a fix to one copy does not reach the other.
 * Synthesis warns that in a four-state simulation from power-up the clock
@@ -192,7 +199,8 @@ The project needs:
   calls them,
 * OpenROAD-flow-scripts at `/opt/orfs/flow` with its ASAP7 platform, OpenROAD
   (layout picture, abstract read-back), OpenSTA (`sta`, the hand-off
-  constraints and their read-back) and KLayout (GDS merge),
+  constraints and their read-back) and KLayout (GDS merge, and its Python
+  module for the abstract rewrite and the GDS read-back),
 * Yosys, SymbiYosys, Yices, Z3 and `patch` (the mutant proofs),
 * Python 3 with pytest, Verilator (run by sign-off), and ImageMagick's
   `convert` (picture copy).
