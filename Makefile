@@ -406,5 +406,69 @@ signoff: final views
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
 
+# RELEASE 1.1 ECO
+# Release 1.0's sources, scripts and layout stay as they are, and make keeps
+# rebuilding them. The ECO's RTL, model and testbench changes are one patch,
+# applied to a copy of the sources, and its layout change is a script that
+# starts from release 1.0's final database and writes a flow variant of its
+# own. The copy's design.json names the copied files from the project root,
+# as sign-off reads it.
+ECO_PATCH := eco/release-1.1.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_COPIED := rtl tb model models tests design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/eco
+ECO_LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/eco
+ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl)) eco/change.tsv
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+SPARE_VIEW := eco/$(DESIGN)_spares.tsv
+
+ECO_DESIGN_COMMAND = python3 -c 'import json, sys; \
+	design = json.load(open("$(ECO_SOURCES)/design.json")); \
+	design["files"] = ["$(ECO_SOURCES)/" + name for name in design["files"]]; \
+	design["bench"]["files"] = ["$(ECO_SOURCES)/" + name for name in design["bench"]["files"]]; \
+	design["model"] = "$(ECO_SOURCES)/" + design["model"]; \
+	json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2)'
+
+.PHONY: eco-sources eco-synth eco-final
+
+eco-sources:
+	$(call run_stage,$(ECO_DIR)/sources.sha256,$(ECO_PATCH) $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),,\
+	$(ECO_DESIGN),rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r $(ECO_COPIED) $(ECO_SOURCES)/ \
+	&& find $(ECO_SOURCES) -name __pycache__ -prune -exec rm -rf {} + \
+	&& patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH) && $(ECO_DESIGN_COMMAND))
+
+eco-synth: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-synth: SYNTH_NETLIST := $(ECO_SYNTH_NETLIST)
+eco-synth: RTL_FILES := $(ECO_RTL_FILES)
+
+eco-synth: eco-sources
+	$(call run_stage,$(ECO_SYNTH_DIR)/synth.sha256,$(ECO_RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,\
+	$(SYNTHESIS_VERSION),$(ECO_SYNTH_NETLIST),rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) && $(SYNTHESIZE))
+
+# The ECO reads the start database and constraints under names of its own in
+# the variant's results folder, and the finishing steps then take its filled
+# database as the stock flow's last stage.
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco ECO_DIR=$(abspath eco) ECO_CHANGE_TABLE=$(abspath eco/change.tsv)
+
+ECO_COMMAND = rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) && \
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc && \
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/release_1_1.tcl) RUN_LOG_NAME_STEM=6_eco && \
+	grep -q '^ECO: after repair' $(ECO_LOGS)/6_eco.log && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	$(ECO_FLOW) do-6_report do-gds && \
+	python3 scripts/spare_field.py list --def $(ECO_RESULTS)/6_final.def --lef $(FLOW_LEFS) --out $(ECO_RESULTS)/spares.tsv
+
+eco-final: final
+	$(call run_stage,$(ECO_RESULTS)/6_final.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb sdc) $(ECO_SCRIPTS) scripts/spare_field.py scripts/check_floorplan.py $(FLOW_INPUTS),\
+	$(FLOW_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(ECO_COMMAND))
+
 clean:
 	rm -rf $(BUILD)/*
