@@ -109,11 +109,11 @@ Address   Name           Type  Reset   Content
 0x20-0x23 MEAN[c]        RW    none    pending mean of channel c, [11:0]
 0x24-0x27 SCALE[c]       RW    none    pending scale of channel c, [15:0] signed Q8.8
 0x30      CONTROL        RW    0       [0] COMMIT: write 1 to request a commit; reads 1 until the commit is bound
-0x31      STATUS         W1C   0       [0] DONE, [1] SCALE, [2] DEGENERATE, [3] PROTOCOL, sticky
+0x31      STATUS         W1C   0       [0] DONE, [1] SCALE, [2] DEGENERATE, [3] PROTOCOL, sticky; [4] BUSY, read-only
 0x32      IRQ_ENABLE     RW    0       [3:0] enables for the STATUS bits
 0x33      CROP_COUNT     RO    0       [15:0] ROIs whose last quad was taken, wrapping
 0x34      FIT_COUNT      RO    0       [15:0] fits solved, wrapping
-0x3F      ID             RO    const   0x52574501
+0x3F      ID             RO    const   0x52574502
 ========= ============== ===== ======= ==============================================================
 
 Writes go to the pending set. A commit binds the whole pending set (templates
@@ -127,10 +127,36 @@ first is bound changes nothing, since the pending set is copied whole. Writing 0
 to COMMIT has no effect. A core reset clears a commit that is not yet bound,
 though both sets keep their contents.
 
-STATUS bits are set by events: DONE when a quad with ``quad_last`` is taken,
-SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a landmark
-framing error. Writing 1 clears a bit. An event in the same cycle as the clear
-wins. ``irq`` is high while any STATUS bit and its enable are both set.
+STATUS bits 3:0 are set by events: DONE when a quad with ``quad_last`` is
+taken, SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a
+landmark framing error. Writing 1 clears a bit. An event in the same cycle as
+the clear wins. ``irq`` is high while any of these bits and its enable are both
+set.
+
+The low byte of ID is the layout revision. Release 1.0 reads 0x52574501, this
+release reads 0x52574502, and every later ECO release raises the low byte by
+one.
+
+Busy
+----
+
+STATUS bit 4 (BUSY) is 1 while the engine holds work of any ROI and 0 when it
+is idle. An ROI is held from the ``clk_core`` edge that takes its first
+landmark beat up to and including the edge that takes its last quad (the one
+with ``quad_last``). Several ROIs can be held at once, and BUSY stays 1 from
+the first one's first beat to the last one's last quad if they overlap.
+
+* Beats that are taken and discarded after a framing error (Landmarks) also
+  hold BUSY, up to and including the edge that takes the ``landmark_last``
+  that ends them. The ROI that they follow still ends at its own last quad, so
+  BUSY falls at whichever of the two ends comes later.
+* A read returns BUSY as it stood before the ``clk_core`` edge at which the
+  core takes the read. A read taken at the edge of an ROI's first beat
+  therefore reads 0 if nothing else was held, and a read taken at the edge of
+  its last quad reads 1.
+* BUSY is not sticky, writes to bit 4 are ignored, and it raises no interrupt.
+  IRQ_ENABLE keeps its four bits.
+* A core reset empties the engine, so BUSY reads 0 after it.
 
 Collisions
 ----------
@@ -152,6 +178,13 @@ COMMIT written in the cycle of a bind, one pending        Absorbed by that bind
 Pending write in the cycle of a bind                      The active set takes the word as it was before the write
 Host holds ``cfg_req`` high through ``rst_cfg_n``         The request is seen again after the reset and done once more
 Backpressure on any stream                                Data waits; nothing is dropped or repeated
+STATUS read at the edge of an ROI's first beat            BUSY reads 0 if no other work was held
+STATUS read at the edge that takes an ROI's last quad     BUSY reads 1
+STATUS read at the edge after the last quad               BUSY reads 0 and DONE still reads its old value; DONE reads 1 from the next edge, and CROP_COUNT counts then
+STATUS read while discarded beats are taken               BUSY reads 1, also after the ROI before them has ended
+STATUS read at the edge that ends the discarded beats      BUSY reads 1, and 0 from the next edge if no ROI is held
+Write of 1 to STATUS bit 4                                No effect; bits 3:0 are cleared as written
+STATUS read that overlaps a core reset                    ``cfg_rdata`` holds BUSY as it stood when the core took the read, which may be 1
 ========================================================= =================================================================
 
 Resets

@@ -304,3 +304,27 @@ under 40 s together. The workload run prints ``FIGURE crop_cycles N`` and
 backpressure on every port, each reset alone in mid-traffic with an access in
 the first cycle after it ends, register writes during a crop, flagged fits and
 protocol errors.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things that software sees and nothing else. ID reads
+0x52574502, and STATUS bit 4 reads BUSY, as *Ostrich-RWE interface* defines in
+its section Busy. The layout of release 1.0 is frozen, so the change is limited to
+gates that can be added to it, and the RTL carries the same logic.
+
+* BUSY adds no register. Each unit that holds ROI work ORs registers it
+  already has into one ``holding`` output, the top ORs the three, and the
+  result enters only the input of the read data register (``xfer_rdata``).
+  No other register's next state changes, so the clock tree and the scan
+  chains stay as they are.
+* At four lanes BUSY is the OR of nine register bits:
+  ``u_solver.beat_count[2:0]`` (as a nonzero test), ``u_solver.roi_closed``,
+  ``u_solver.fit_valid``, ``u_solver.discarding``, ``u_walker.next_valid``,
+  ``u_walker.quad_valid`` and ``u_output.quad_valid``. At two lanes
+  ``u_output.issued[8]`` joins them. *Ostrich-RWE units*, section Activity,
+  gives the hand-off that each one covers and why the others are left out.
+* Throughput, latency, the streams and STATUS bits 3:0 are as in release 1.0.
+* The reference model gives BUSY between transactions. It completes a crop
+  when its closing beat is taken, so it holds the ROI open until the last quad
+  is reported taken, and it has no cycles.

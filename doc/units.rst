@@ -2,7 +2,8 @@ Ostrich-RWE units
 =================
 
 The engine is built from the units below, one module per file in ``rtl/``. The
-top level ``ostrich_rwe`` only connects them. Edges are counted from the walker
+top level ``ostrich_rwe`` connects them and ORs the units' ``holding`` outputs
+into ``busy`` (Activity). Edges are counted from the walker
 register (edge 0, stage W) as in the pipeline table of the specification. All
 control state named here takes the synchronous domain reset (``reset``, active
 high) on the domain's ungated clock. Datapath registers take none.
@@ -66,7 +67,9 @@ Register port
     accepted. At that edge, if a commit is pending, the pending templates and
     constants are copied to the active set and the commit flag clears.
     ``constants`` is the active constant set. ``event_*`` are one-cycle pulses
-    that set status bits, and ``irq`` is a flop.
+    that set status bits, and ``irq`` is a flop. ``busy`` enters only the read
+    data, as bit 4 at STATUS, so ``xfer_rdata`` takes it at the edge that
+    performs the read.
 
 Landmark solver
 ---------------
@@ -193,3 +196,45 @@ Output
     ``quad_flags``). ``quad_ready`` drives the head directly. ``credit_return``
     is a flop set for one cycle at each edge that transfers a quad, and
     ``event_done`` likewise when that quad has ``quad_last``.
+
+Activity
+--------
+
+Each unit that holds ROI work has a combinational output ``holding``, the OR of
+registers that the unit already has. ``busy`` is the OR of the three, and it
+feeds nothing but the STATUS read data. No register was added for it. The
+hand-offs of an ROI and the register that holds it across each are:
+
+======================= =============================== ===========================================================
+Unit                    Registers in ``holding``        Covers
+======================= =============================== ===========================================================
+``landmark_solver``     ``beat_count[2:0]`` nonzero     from the first beat to the closing beat of an ROI of two or more beats
+\                       ``roi_closed``                  from the closing beat to the fit load (``finish``), through the input, point, product and term stages, ``moments_full``, the copy and the solve
+\                       ``fit_valid``                   from the fit load to the edge of ``fit_take``
+\                       ``discarding``                  from the eighth beat without ``landmark_last`` to the beat with ``landmark_last`` that ends the discarded beats
+``coordinate_walker``   ``next_valid``                  from ``fit_take`` to the edge that issues the ROI's first quad
+\                       ``quad_valid``                  from before the first quad to the edge that issues the last one, across row reloads, tile waits and credit stalls
+``output_queue``        ``quad_valid`` (head)           from the first quad's arrival at the head to the transfer of the last
+\                       ``issued[8]``, at two lanes     the cycles in which the head is empty between half-quad pairs
+======================= =============================== ===========================================================
+
+The other state that an ROI passes through is covered by these registers and
+is left out, to keep the terms few:
+
+* The fetch unit's sequence, request head and queues start at ``fit_take``,
+  when ``next_valid`` is set. Every request of an ROI leaves before its last
+  tile can open, since the tile needs its blocks, and the count of tiles ahead
+  falls with ``tile_release``, before the tile's last quad reaches the head.
+* The walker's row generator and tile state sit inside the span of its
+  ``quad_valid``, which holds the next quad whenever a tile waits.
+* The W register and ``issued[8:1]`` carry quads to the head. At four lanes the
+  last tile issues its quads back to back, or waits on credits with at least
+  eleven quads in flight, so the head stays valid from the ROI's last issue to
+  its last transfer. At two lanes a quad takes two issue cycles, the head can
+  empty every other cycle, and ``issued[8]`` is added there.
+* The queue count is nonzero only while the head is valid.
+* The credit count regains its credits through two registers after each
+  transfer, so it would hold ``busy`` two cycles past the last quad.
+* The window buffer's slot state is set by fills that an open ROI requested and
+  is released at edge 2 after a tile's last quad, before that quad reaches the
+  head.
