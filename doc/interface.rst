@@ -143,13 +143,14 @@ Busy
 STATUS bit 4 (BUSY) is 1 while the engine holds work of any ROI and 0 when it
 is idle. An ROI is held from the ``clk_core`` edge that takes its first
 landmark beat up to and including the edge that takes its last quad (the one
-with ``quad_last``). Several ROIs can be held at once, and BUSY stays 1 from
-the first one's first beat to the last one's last quad if they overlap.
+with ``quad_last``). Several ROIs can be held at once, one collecting beats
+while an earlier one is solved or cropped, and BUSY is 1 while any of them is
+held.
 
 * Beats that are taken and discarded after a framing error (Landmarks) also
   hold BUSY, up to and including the edge that takes the ``landmark_last``
   that ends them. The ROI that they follow still ends at its own last quad, so
-  BUSY falls at whichever of the two ends comes later.
+  BUSY falls after the later of the two ends, unless another ROI is held.
 * A read returns BUSY as it stood before the ``clk_core`` edge at which the
   core takes the read. A read taken at the edge of an ROI's first beat
   therefore reads 0 if nothing else was held, and a read taken at the edge of
@@ -182,7 +183,7 @@ STATUS read at the edge of an ROI's first beat            BUSY reads 0 if no oth
 STATUS read at the edge that takes an ROI's last quad     BUSY reads 1
 STATUS read at the edge after the last quad               BUSY reads 0 and DONE still reads its old value; DONE reads 1 from the next edge, and CROP_COUNT counts then
 STATUS read while discarded beats are taken               BUSY reads 1, also after the ROI before them has ended
-STATUS read at the edge that ends the discarded beats      BUSY reads 1, and 0 from the next edge if no ROI is held
+STATUS read at the edge that ends the discarded beats     BUSY reads 1, and 0 from the next edge if no ROI is held
 Write of 1 to STATUS bit 4                                No effect; bits 3:0 are cleared as written
 STATUS read that overlaps a core reset                    ``cfg_rdata`` holds BUSY as it stood when the core took the read, which may be 1
 ========================================================= =================================================================
