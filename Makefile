@@ -34,7 +34,7 @@ VIEWS_DIR := $(BUILD)/views
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final image views bench unit model equivalence floorplan-check early ci checks signoff clean
+.PHONY: synth floorplan place cts route final image views bench bench-run unit model equivalence floorplan-check early ci checks signoff clean
 
 # STAGES
 # A stage runs again only when the sha256 of its input files and settings
@@ -239,6 +239,17 @@ bench: $(CELL_MODELS)
 	done < <($(call design_query,"\n".join(design["bench"]["plusargs"]))); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# One bench run with plusargs of its own, judged by whoever reads its log.
+BENCH_RUN_PLUSARGS ?= +test=workload
+BENCH_RUN_SEED ?= 1
+BENCH_RUN_LOG ?= $(BUILD)/bench/run.log
+
+bench-run: TIMESCALE = $(shell $(call design_query,design["bench"]["timescale"]))
+
+bench-run: $(CELL_MODELS)
+	@mkdir -p $(dir $(BENCH_RUN_LOG))
+	@$(call SIMULATE,$(BENCH_FILES),$(BENCH_TOP),$(BENCH_RUN_SEED),$(BENCH_RUN_PLUSARGS) +period_ns=$(BENCH_PERIOD),$(BENCH_RUN_LOG))
 
 model:
 	python3 -m pytest -q tests/model

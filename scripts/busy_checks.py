@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# Runs that hold a BUSY check, with its name in the bench's messages.
+BUSY_CHECKS = {
+    "+test=workload": "whole_roi",
+    "+test=backpressure +seed=1": "back_to_back",
+    "+test=backpressure +seed=2": "back_to_back",
+    "+test=core_reset": "core_reset",
+    "+test=protocol": "discard",
+    "+test=registers": "idle",
+}
+
+ERROR_LINE = re.compile(r"^ERROR ")
+SUMMARY_LINE = re.compile(r"^BUSY \w+: \d+ reads")
+
+
+def run_bench(plusargs, seed, log):
+    command = ["make", "--no-print-directory", "bench-run", f"BENCH_RUN_PLUSARGS={plusargs}",
+               f"BENCH_RUN_SEED={seed}", f"BENCH_RUN_LOG={log}"]
+    finished = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    lines = log.read_text(errors="replace").splitlines() if log.exists() else []
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if not verdicts:
+        return None, [], [], f"no verdict (make exit {finished.returncode}): {finished.stderr.strip()[-300:]}"
+    errors = [line for line in lines if ERROR_LINE.match(line)]
+    summaries = [line for line in lines if SUMMARY_LINE.match(line)]
+    return verdicts[-1], errors, summaries, ""
+
+
+def judge(verdict, errors, label, must_fail):
+    # A run that must fail passes this test only if every error it printed is its own check's.
+    if verdict is None:
+        return False, "did not run"
+    if not must_fail:
+        return verdict == "BENCH PASS", verdict
+    if not verdict.startswith("BENCH FAIL"):
+        return False, f"did not fail: {verdict}"
+    foreign = [line for line in errors if f": {label}" not in line]
+    if not errors or foreign:
+        return False, f"failed on other errors: {(foreign or [verdict])[0]}"
+    return True, f"failed as it must, {verdict.split(': ')[-1]}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the BUSY and ID checks of the bench on an RTL that lacks them")
+    parser.add_argument("--old-id", default="52574501", help="ID that the RTL under test reads, in hex")
+    parser.add_argument("--out", default="build/busy-checks", help="folder for the run logs")
+    arguments = parser.parse_args()
+
+    design = json.loads((ROOT / "design.json").read_text())
+    runs = design["bench"]["plusargs"]
+    out = (ROOT / arguments.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    missing = [plusargs for plusargs in BUSY_CHECKS if plusargs not in runs]
+    if missing:
+        print(f"runs not in design.json: {', '.join(missing)}")
+        return 1
+
+    # PLANNED RUNS
+    # Each run keeps the simulator seed that make bench gives it.
+    plan = []
+    for index, plusargs in enumerate(runs, start=1):
+        name = plusargs.replace("+", "").replace(" ", ",")
+        if plusargs in BUSY_CHECKS:
+            check = BUSY_CHECKS[plusargs]
+            plan.append((plusargs, index, f"{plusargs} +id={arguments.old_id}", f"BUSY {check}", True,
+                         out / f"{name}.busy.log"))
+        else:
+            plan.append((plusargs, index, plusargs, "ID", True, out / f"{name}.id.log"))
+            plan.append((plusargs, index, f"{plusargs} +id={arguments.old_id}", "none, ID set to the RTL's", False,
+                         out / f"{name}.control.log"))
+
+    # RUNS
+    unexpected = 0
+    print(f"{'run':32} {'check':28} result")
+    for plusargs, seed, given, label, must_fail, log in plan:
+        verdict, errors, summaries, problem = run_bench(given, seed, log)
+        if problem:
+            good, text = False, problem
+        else:
+            good, text = judge(verdict, errors, label, must_fail)
+        if not good:
+            unexpected += 1
+        print(f"{plusargs:32} {label:28} {'as expected' if good else 'NOT AS EXPECTED'}: {text}")
+        for line in summaries + errors[:1]:
+            print(f"{'':32} {'':28} {line}")
+
+    print(f"{len(plan) - unexpected} of {len(plan)} runs as expected")
+    return 0 if unexpected == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
