@@ -35,18 +35,26 @@ def run_bench(plusargs, seed, log):
     return verdicts[-1], errors, summaries, ""
 
 
-def judge(verdict, errors, label, must_fail):
-    # A run that must fail passes this test only if every error it printed is its own check's.
-    if verdict is None:
-        return False, "did not run"
+def judge(verdict, errors, summaries, label, must_fail):
+    # A run that must fail passes this test only if all of its errors are its own check's. The bench prints
+    # twenty errors at most, so a BUSY check's count comes from its summary line.
     if not must_fail:
         return verdict == "BENCH PASS", verdict
-    if not verdict.startswith("BENCH FAIL"):
+    total = re.fullmatch(r"BENCH FAIL \w+: (\d+) errors", verdict)
+    if not total:
         return False, f"did not fail: {verdict}"
-    foreign = [line for line in errors if f": {label}" not in line]
-    if not errors or foreign:
-        return False, f"failed on other errors: {(foreign or [verdict])[0]}"
-    return True, f"failed as it must, {verdict.split(': ')[-1]}"
+    total = int(total.group(1))
+    foreign = [line for line in errors if f": {label}:" not in line]
+    if foreign:
+        return False, f"failed on other errors: {foreign[0]}"
+    if label.startswith("BUSY"):
+        own = [int(found.group(1)) for found in map(re.compile(r".*, (\d+) errors$").match, summaries) if found]
+        own = own[-1] if own else -1
+    else:
+        own = len(errors)
+    if own != total:
+        return False, f"{total} errors, of which {max(own, 0)} are known to be the check's"
+    return True, f"failed as it must, {total} errors"
 
 
 def main():
@@ -86,7 +94,7 @@ def main():
         if problem:
             good, text = False, problem
         else:
-            good, text = judge(verdict, errors, label, must_fail)
+            good, text = judge(verdict, errors, summaries, label, must_fail)
         if not good:
             unexpected += 1
         print(f"{plusargs:32} {label:28} {'as expected' if good else 'NOT AS EXPECTED'}: {text}")
