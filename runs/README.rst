@@ -26,6 +26,7 @@ Record                     Decision
 ``full-pass-2.rst``        the recoded lanes to GDS on the fixed outline, and the whole sign-off
 ``release-1.0.rst``        20 ps of setup kept by the routed ECO; clean-checkout release sign-off
 ``release-1.0-repeat.rst`` the release sign-off repeated from a clean checkout on a replaced machine
+``busy-checks-on-1.0.rst`` each release 1.1 BUSY check and the ID check seen failing on release 1.0
 ========================== ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run (written by
