@@ -446,7 +446,7 @@ ECO_DESIGN_COMMAND = python3 -c 'import json, sys; \
 	design["model"] = "$(ECO_SOURCES)/" + design["model"]; \
 	json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2)'
 
-.PHONY: eco-sources eco-synth eco-final
+.PHONY: eco-sources eco-synth eco-final eco-unit eco-model busy-checks
 
 eco-sources:
 	$(call run_stage,$(ECO_DIR)/sources.sha256,$(ECO_PATCH) $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),,\
@@ -461,6 +461,23 @@ eco-synth: RTL_FILES := $(ECO_RTL_FILES)
 eco-synth: eco-sources
 	$(call run_stage,$(ECO_SYNTH_DIR)/synth.sha256,$(ECO_RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,\
 	$(SYNTHESIS_VERSION),$(ECO_SYNTH_NETLIST),rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) && $(SYNTHESIZE))
+
+# The copy's unit benches and model tests, and the release 1.1 bench's BUSY
+# and ID checks run on release 1.0's RTL, where each must fail on its own.
+eco-unit: UNIT_BENCHES = $(sort $(wildcard $(ECO_SOURCES)/tests/unit/*_tb.sv))
+eco-unit: RTL_FILES := $(ECO_RTL_FILES)
+eco-unit: MODEL_FILES := $(addprefix $(ECO_SOURCES)/,$(MODEL_FILES))
+eco-unit: TIMESCALE := 1ps/1ps
+
+eco-unit: eco-sources $(CELL_MODELS)
+	@$(MAKE) --no-print-directory unit UNIT_BENCHES="$(UNIT_BENCHES)" RTL_FILES="$(RTL_FILES)" \
+	  MODEL_FILES="$(MODEL_FILES)" BUILD=$(BUILD)
+
+eco-model: eco-sources
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCES)/tests/model
+
+busy-checks: eco-sources $(CELL_MODELS)
+	python3 scripts/busy_checks.py --rtl design.json --bench $(ECO_DESIGN) --out $(ECO_DIR)/busy-checks
 
 # The ECO reads the start database and constraints under names of its own in
 # the variant's results folder, and the finishing steps then take its filled

@@ -22,9 +22,9 @@ ERROR_LINE = re.compile(r"^ERROR ")
 SUMMARY_LINE = re.compile(r"^BUSY \w+: \d+ reads")
 
 
-def run_bench(plusargs, seed, log):
+def run_bench(plusargs, seed, log, files):
     command = ["make", "--no-print-directory", "bench-run", f"BENCH_RUN_PLUSARGS={plusargs}",
-               f"BENCH_RUN_SEED={seed}", f"BENCH_RUN_LOG={log}"]
+               f"BENCH_RUN_SEED={seed}", f"BENCH_RUN_LOG={log}", f"BENCH_FILES={' '.join(files)}"]
     finished = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     lines = log.read_text(errors="replace").splitlines() if log.exists() else []
     verdicts = [line for line in lines if line.startswith("BENCH ")]
@@ -61,10 +61,13 @@ def main():
     parser = argparse.ArgumentParser(description="Run the BUSY and ID checks of the bench on an RTL that lacks them")
     parser.add_argument("--old-id", default="52574501", help="ID that the RTL under test reads, in hex")
     parser.add_argument("--out", default="build/busy-checks", help="folder for the run logs")
+    parser.add_argument("--rtl", default="design.json", help="design.json whose files are the RTL under test")
+    parser.add_argument("--bench", default="design.json", help="design.json whose bench holds the checks")
     arguments = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / arguments.bench).read_text())
     runs = design["bench"]["plusargs"]
+    files = json.loads((ROOT / arguments.rtl).read_text())["files"] + design["bench"]["files"]
     out = (ROOT / arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     missing = [plusargs for plusargs in BUSY_CHECKS if plusargs not in runs]
@@ -90,7 +93,7 @@ def main():
     unexpected = 0
     print(f"{'run':32} {'check':28} result")
     for plusargs, seed, given, label, must_fail, log in plan:
-        verdict, errors, summaries, problem = run_bench(given, seed, log)
+        verdict, errors, summaries, problem = run_bench(given, seed, log, files)
         if problem:
             good, text = False, problem
         else:
