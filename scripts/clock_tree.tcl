@@ -18,21 +18,30 @@ if {[info exists ::env(CORNER)]} {
   }
 
   # SINKS
+  # Spare flops have their clock pins tied off, and the listed ones are left
+  # out of every sink below.
+  set spares [spare_list]
+  set spares_left_out {}
   set flops {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {![string match fakeregfile_* [get_property $cell ref_name]]} {
+    if {![string match fakeregfile_* [get_property $cell ref_name]] && ![spare_cell $cell]} {
       lappend flops $pin
     }
   }
   set srams {}
   foreach cell [get_cells -filter "ref_name == fakeregfile_128x64"] {
-    lappend srams {*}[get_pins -of_objects $cell -filter "name == rclk || name == wclk"]
+    if {![spare_cell $cell]} {
+      lappend srams {*}[get_pins -of_objects $cell -filter "name == rclk || name == wclk"]
+    }
   }
 
   # UNCLOCKED SINKS
   set unclocked {}
   foreach pin [concat [all_registers -edge_triggered -clock_pins] $srams] {
+    if {[spare_pin $pin]} {
+      continue
+    }
     set names [lmap item [get_property $pin clocks] {get_name $item}]
     if {[llength $names] == 0 || ($pin in $srams && "clk_core" ni $names)} {
       lappend unclocked [get_full_name $pin]
@@ -78,16 +87,24 @@ if {[info exists ::env(CORNER)]} {
 
   lassign [lindex $early 0] earliest_pin minimum
   lassign [lindex $late end] latest_pin maximum
-  corner_row $corner [llength $flops] [llength $srams] [llength $unclocked] \
+  set row [list $corner [llength $flops] [llength $srams] [llength $unclocked] \
     [format %.1f $minimum] [format %.1f $maximum] [format %.1f [expr {$maximum - $minimum}]] \
     [format %.1f [lindex $sram_late 0]] [format %.1f [lindex $sram_late end]] \
-    $earliest_pin $latest_pin [lrange $unclocked 0 4]
+    $earliest_pin $latest_pin [lrange $unclocked 0 4]]
+  if {[dict size $spares]} {
+    lappend row [spare_row]
+  }
+  corner_row {*}$row
   exit 0
 }
 
 # CORNERS
 set corners [setting CORNERS "SS TT FF"]
 set expected_srams [setting SRAMS 16]
+if {[catch {spare_list} spares]} {
+  puts "CLOCK TREE FAIL: $spares"
+  exit 1
+}
 if {[catch {run_corners [file normalize [info script]] $corners 1800} rows]} {
   puts "CLOCK TREE FAIL: $rows"
   exit 1
@@ -119,6 +136,10 @@ foreach row $rows {
   }
 }
 
+if {[dict size $spares]} {
+  lappend failures {*}[judge_spares $spares $rows]
+}
+
 set csv_file [setting CSV $project_dir/build/checks/clock_tree.csv]
 file mkdir [file dirname $csv_file]
 set handle [open $csv_file w]
@@ -131,6 +152,9 @@ set figures "insertion delay at most $worst_insertion ps (limit $insertion_limit
 if {[llength $failures]} {
   puts "CLOCK TREE FAIL: [join $failures {; }]. $figures"
   exit 1
+}
+if {[dict size $spares]} {
+  append figures ", [lindex $rows 0 end end] listed spare instances left out"
 }
 puts "CLOCK TREE PASS: $figures"
 exit 0

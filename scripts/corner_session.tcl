@@ -152,6 +152,147 @@ proc unannotated_nets {pins} {
   return $names
 }
 
+# SPARE CELLS
+# The ECO lists its spare gates, spare flops and their tie cells in a
+# tab-separated view. A check leaves out the instances that the list names and
+# no others, so every line must parse and every name must be in the layout.
+set spare_header [join {instance master type x_um y_um orient} \t]
+set spare_orientations {R0 R90 R180 R270 MX MY MXR90 MYR90 N S E W FN FS FE FW}
+
+proc read_spares {path} {
+  if {[catch {
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+  } message]} {
+    error "cannot read spare list $path: $message"
+  }
+  if {[string index $text end] eq "\n"} {
+    set text [string range $text 0 end-1]
+  }
+
+  set spares [dict create]
+  set header 0
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    if {[string index $line 0] eq "#"} {
+      continue
+    }
+    if {!$header} {
+      if {$line ne $::spare_header} {
+        error "spare list $path line $number is not the header \"[string map {\t { }} $::spare_header]\": $line"
+      }
+      set header 1
+      continue
+    }
+    if {$line eq ""} {
+      error "spare list $path line $number is empty"
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      error "spare list $path line $number has [llength $fields] fields, expected 6: $line"
+    }
+    foreach field $fields {
+      if {![regexp {^\S+$} $field]} {
+        error "spare list $path line $number has an empty field or a space: $line"
+      }
+    }
+    lassign $fields instance master type x y orient
+    foreach value [list $x $y] {
+      if {![regexp {^-?[0-9]+(\.[0-9]+)?$} $value]} {
+        error "spare list $path line $number has no location in um: $line"
+      }
+    }
+    if {$orient ni $::spare_orientations} {
+      error "spare list $path line $number has an unknown orientation $orient"
+    }
+    if {[dict exists $spares $instance]} {
+      error "spare list $path line $number repeats instance $instance"
+    }
+    dict set spares $instance $master
+  }
+  if {!$header} {
+    error "spare list $path has no header line"
+  }
+  if {[dict size $spares] == 0} {
+    error "spare list $path lists no instance"
+  }
+  return $spares
+}
+
+# Instances of the spare list named in SPARES, or none when it is not set
+proc spare_list {} {
+  if {![info exists ::env(SPARES)] || $::env(SPARES) eq ""} {
+    return {}
+  }
+  return [read_spares $::env(SPARES)]
+}
+
+# Whether a cell, or the cell of a pin, is on the list in spares. Each listed
+# cell that a check meets is kept in spares_left_out.
+proc spare_cell {cell} {
+  if {[dict size $::spares] == 0} {
+    return 0
+  }
+  set name [get_full_name $cell]
+  if {![dict exists $::spares $name]} {
+    return 0
+  }
+  dict set ::spares_left_out $name 1
+  return 1
+}
+
+proc spare_pin {pin} {
+  if {[dict size $::spares] == 0} {
+    return 0
+  }
+  return [spare_cell [get_cells -of_objects $pin]]
+}
+
+# Listed instances looked up in the loaded layout by their exact names. The
+# corner's row ends with the count found, the names missing, the names whose
+# master differs from the list's, and how many the check left out.
+proc spare_row {} {
+  set found 0
+  set missing {}
+  set mismatched {}
+  dict for {name master} $::spares {
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    incr found
+    set layout_master [get_property $instance ref_name]
+    if {$layout_master ne $master} {
+      lappend mismatched "$name is $layout_master"
+    }
+  }
+  return [list $found [lrange $missing 0 4] [llength $missing] [lrange $mismatched 0 4] [llength $mismatched] \
+    [dict size $::spares_left_out]]
+}
+
+# Prints the spare figures of each corner and returns their failures.
+proc judge_spares {spares rows} {
+  set failures {}
+  foreach row $rows {
+    set corner [lindex $row 0]
+    lassign [lindex $row end] found missing missing_count mismatched mismatched_count left_out
+    puts "       spares at $corner: $left_out left out, $found of [dict size $spares] listed instances\
+      found in the layout"
+    if {$missing_count > 0} {
+      lappend failures "$missing_count listed spare instances are not in the layout at $corner\
+        ([join $missing {, }])"
+    }
+    if {$mismatched_count > 0} {
+      lappend failures "$mismatched_count listed spare instances have another master at $corner\
+        ([join $mismatched {, }])"
+    }
+  }
+  return $failures
+}
+
 proc corner_row {args} {
   puts "ROW [list {*}$args]"
 }

@@ -74,7 +74,11 @@ if {[info exists ::env(CORNER)]} {
   # TREE
   # Buffers and inverters are followed from the port, and every other input
   # pin reached is a load. Each net keeps its driver, the driver's input net,
-  # its inversion and its depth, so that a load's path can be named.
+  # its inversion and its depth, so that a load's path can be named. Spare
+  # flops have their scan enable tied off, and a listed instance is no load
+  # and no SE pin of the checks below.
+  set spares [spare_list]
+  set spares_left_out {}
   set root [get_nets -of_objects $port]
   if {[llength $root] != 1} {
     error "port scan_en drives no net"
@@ -94,7 +98,9 @@ if {[info exists ::env(CORNER)]} {
       set library_cell [get_lib_cells -of_objects $cell]
       set inverter [get_property $library_cell is_inverter]
       if {![get_property $library_cell is_buffer] && !$inverter} {
-        dict set loads [get_full_name $pin] [list $pin $net_name $inversion]
+        if {![spare_cell $cell]} {
+          dict set loads [get_full_name $pin] [list $pin $net_name $inversion]
+        }
         continue
       }
       lappend buffers $cell
@@ -115,8 +121,14 @@ if {[info exists ::env(CORNER)]} {
   # LOADS
   # Every SE pin of a scan flop or clock gate must be a load of the tree and
   # see scan_en itself, not its complement.
-  set flops [get_cells -filter "ref_name =~ SDFH*"]
-  set gates [get_cells -filter "ref_name =~ ICG*"]
+  set flops [lmap cell [get_cells -filter "ref_name =~ SDFH*"] {
+    if {[spare_cell $cell]} continue
+    set cell
+  }]
+  set gates [lmap cell [get_cells -filter "ref_name =~ ICG*"] {
+    if {[spare_cell $cell]} continue
+    set cell
+  }]
   if {[llength $flops] == 0} {
     error "no scan flops"
   }
@@ -243,15 +255,23 @@ if {[info exists ::env(CORNER)]} {
   dict for {kind names} $examples {
     dict set examples $kind [lrange $names 0 4]
   }
-  corner_row $corner $flops_on_tree $gates_on_tree [llength $buffers] $depth [llength $other_loads] \
+  set row [list $corner $flops_on_tree $gates_on_tree [llength $buffers] $depth [llength $other_loads] \
     [llength $off_tree] [llength $inverted] [llength $untimed] \
     {*}[lindex $setup 0] [llength $setup_negative] {*}[lindex $hold 0] [llength $hold_negative] \
-    {*}[lrange $worst_slew 0 2] [llength $slew_violations] [llength $unlimited] $examples $failing
+    {*}[lrange $worst_slew 0 2] [llength $slew_violations] [llength $unlimited] $examples $failing]
+  if {[dict size $spares]} {
+    lappend row [spare_row]
+  }
+  corner_row {*}$row
   exit 0
 }
 
 # CORNERS
 set corners [setting CORNERS "SS FF"]
+if {[catch {spare_list} spares]} {
+  puts "SCAN ENABLE FAIL: $spares"
+  exit 1
+}
 if {[catch {run_corners [file normalize [info script]] $corners 1800} rows]} {
   puts "SCAN ENABLE FAIL: $rows"
   exit 1
@@ -306,6 +326,10 @@ foreach row $rows {
   }
 }
 
+if {[dict size $spares]} {
+  lappend failures {*}[judge_spares $spares $rows]
+}
+
 set worst_setup [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 10}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 13}]]
 set worst_slew [lindex [lsort -real -decreasing -index 16 $rows] 0]
@@ -315,6 +339,9 @@ set figures "worst slack [format %.1f $worst_setup] ps setup and [format %.1f $w
 if {[llength $failures]} {
   puts "SCAN ENABLE FAIL: [join $failures {; }]. $figures"
   exit 1
+}
+if {[dict size $spares]} {
+  append figures ", [lindex $rows 0 end end] listed spare instances left out"
 }
 puts "SCAN ENABLE PASS: [lindex $rows 0 1] scan flops and [lindex $rows 0 2] clock gates on scan_en, $figures"
 exit 0

@@ -8,7 +8,13 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   load_corner $corner
 
-  set flops [get_cells -filter "ref_name =~ SDFH*"]
+  # Listed spare flops, whose clock and scan inputs are tied off, are left out.
+  set spares [spare_list]
+  set spares_left_out {}
+  set flops [lmap cell [get_cells -filter "ref_name =~ SDFH*"] {
+    if {[spare_cell $cell]} continue
+    set cell
+  }]
   if {[llength $flops] == 0} {
     error "no scan flops"
   }
@@ -65,14 +71,22 @@ if {[info exists ::env(CORNER)]} {
     set hold {{none 0}}
   }
 
-  corner_row $corner [llength $flops] [llength $unclocked] [llength $untimed] \
+  set row [list $corner [llength $flops] [llength $unclocked] [llength $untimed] \
     {*}[lindex $setup 0] $setup_negative {*}[lindex $hold 0] $hold_negative \
-    [lrange [concat $unclocked $untimed] 0 4]
+    [lrange [concat $unclocked $untimed] 0 4]]
+  if {[dict size $spares]} {
+    lappend row [spare_row]
+  }
+  corner_row {*}$row
   exit 0
 }
 
 # CORNERS
 set corners [setting CORNERS "SS FF"]
+if {[catch {spare_list} spares]} {
+  puts "SCAN TIMING FAIL: $spares"
+  exit 1
+}
 if {[catch {run_corners [file normalize [info script]] $corners 1800} rows]} {
   puts "SCAN TIMING FAIL: $rows"
   exit 1
@@ -98,12 +112,19 @@ foreach row $rows {
   }
 }
 
+if {[dict size $spares]} {
+  lappend failures {*}[judge_spares $spares $rows]
+}
+
 set worst_setup [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 5}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 8}]]
 set figures "worst shift slack [format %.1f $worst_setup] ps setup and [format %.1f $worst_hold] ps hold at [join $corners {, }]"
 if {[llength $failures]} {
   puts "SCAN TIMING FAIL: [join $failures {; }]. $figures"
   exit 1
+}
+if {[dict size $spares]} {
+  append figures ", [lindex $rows 0 end end] listed spare instances left out"
 }
 puts "SCAN TIMING PASS: [lindex $rows 0 1] scan flops clocked, $figures"
 exit 0
