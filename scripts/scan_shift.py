@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 import netlist
+import spare_list
 
 CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_cfg"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
@@ -247,6 +248,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="ostrich_rwe")
     parser.add_argument("--order", help="chain order file of the flow (tab-separated)")
+    parser.add_argument("--spares", help="spare list of the ECO (tab-separated), whose instances are left out")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR", ""),
@@ -264,10 +266,23 @@ def main():
 
     # STRUCTURE
     try:
+        spares = spare_list.read(arguments.spares) if arguments.spares else {}
         modules = netlist.read(arguments.netlist)
         if arguments.top not in modules:
             raise ChainError(f"no module {arguments.top} in {arguments.netlist}")
         module = modules[arguments.top]
+
+        # Every listed instance must be in the netlist with the listed master.
+        masters = {name: master for master, name, _ in module.instances}
+        missing = [name for name in spares if name not in masters]
+        if missing:
+            raise ChainError(f"{len(missing)} listed spare instances are not in the netlist "
+                             f"({', '.join(missing[:5])})")
+        mismatched = [f"{name} is {masters[name]}" for name, master in spares.items() if masters[name] != master]
+        if mismatched:
+            raise ChainError(f"{len(mismatched)} listed spare instances have another master in the netlist "
+                             f"({', '.join(mismatched[:5])})")
+
         connectivity = Connectivity(module)
         chains = [trace_chain(connectivity, index) for index in range(len(CHAIN_CLOCKS))]
 
@@ -287,9 +302,18 @@ def main():
             print(f"Chain {index}: {len(flops)} flops on {CHAIN_CLOCKS[index]}, {buffers} buffers and "
                   f"inverters on links, {'inverting' if inversions % 2 else 'not inverting'}")
 
+        # Listed spare flops have their scan inputs tied off and stay out of the chains.
         scan_flops = [name for master, name, _ in module.instances if SCAN_FLOP.match(master)]
-        if chained != len(scan_flops):
-            raise ChainError(f"{len(scan_flops) - chained} of {len(scan_flops)} scan flops are on no chain")
+        left_out = [name for name in scan_flops if name in spares]
+        scan_flops = [name for name in scan_flops if name not in spares]
+        on_chains = {flop for flops, _, _ in chains for flop in flops}
+        unchained = [name for name in scan_flops if name not in on_chains]
+        if unchained:
+            raise ChainError(f"{len(unchained)} of {len(scan_flops)} scan flops are on no chain "
+                             f"(for example {', '.join(unchained[:5])})")
+        if spares:
+            print(f"Spares: {len(left_out)} scan flops left out, {len(spares)} of {len(spares)} listed instances "
+                  f"found in the netlist")
 
         if arguments.order:
             order = read_order(arguments.order)
@@ -301,7 +325,7 @@ def main():
                     raise ChainError(f"chain {index} differs from {arguments.order} at position {position} "
                                      f"({len(flops)} flops traced, {len(listed)} listed)")
             print(f"Chain order matches {arguments.order}")
-    except (OSError, ValueError, KeyError, netlist.NetlistError, ChainError) as error:
+    except (OSError, ValueError, KeyError, netlist.NetlistError, spare_list.SpareListError, ChainError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
         return 1
 
@@ -310,8 +334,9 @@ def main():
     if failure:
         print(f"SCAN SHIFT FAIL: {failure}")
         return 1
+    spare_figure = f", {len(left_out)} listed spare instances left out" if spares else ""
     print(f"SCAN SHIFT PASS: {len(chains)} chains, {chained} flops, lengths {min(lengths)} to {max(lengths)}, "
-          f"every bit at scan_out after its chain's length")
+          f"every bit at scan_out after its chain's length{spare_figure}")
     return 0
 
 
