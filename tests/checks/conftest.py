@@ -27,18 +27,27 @@ def run_check():
     return run
 
 
-# The simulator's command comes from the environment, or else from the
-# Makefile, so that no tool is named here.
-@pytest.fixture(scope="session")
-def simulator():
-    command = os.environ.get("CHECK_SIMULATOR", "")
+# The simulator's and the timer's commands come from the environment, or
+# else from the Makefile, so that no tool is named here.
+def make_variable(name):
+    command = os.environ.get(name, "")
     if not command:
         result = subprocess.run(["make", "--no-print-directory", "-s", "--eval",
-                                 "print-simulator: ; @echo $(CHECK_SIMULATOR)", "print-simulator"],
+                                 f"print-{name}: ; @echo $({name})", f"print-{name}"],
                                 cwd=ROOT, capture_output=True, text=True, timeout=120)
         command = result.stdout.strip()
-    assert command, "no simulator command in CHECK_SIMULATOR or the Makefile"
+    assert command, f"no command in {name} or the Makefile"
     return command
+
+
+@pytest.fixture(scope="session")
+def simulator():
+    return make_variable("CHECK_SIMULATOR")
+
+
+@pytest.fixture(scope="session")
+def timer():
+    return make_variable("CHECK_TIMER")
 
 
 def edit(path, old, new):
