@@ -11,7 +11,6 @@ CLOCKS_AND_RESETS = ["clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n"]
 DATA_OUTPUTS = {"fetch_data", "quad_data", "cfg_rdata", "scan_out"}    # every other output is a control output
 READ_PORTS = {"cfg_req", "cfg_write", "cfg_addr", "cfg_ack", "cfg_rdata"}
 ID_ADDRESS = 0x3F
-ID_VALUE = 0x52574501
 CFG_PERIOD_PS = 5000
 
 # Each scenario pulses both resets once, falling and rising at the given
@@ -259,7 +258,7 @@ def read_ports(path):
     return ports
 
 
-def testbench(ports, scenario):
+def testbench(ports, scenario, expected_id):
     names = {name for _, _, name in ports}
     missing = [name for name in CLOCKS_AND_RESETS + sorted(READ_PORTS) if name not in names]
     if missing:
@@ -292,7 +291,7 @@ def testbench(ports, scenario):
         "CORE_CHECK": str(low_core + CFG_PERIOD_PS * CHECK_DELAY),
         "CFG_CHECK": str(low_cfg + CFG_PERIOD_PS * CHECK_DELAY), "END": str(CFG_PERIOD_PS * scenario["end"]),
         "READ_AT": str(read_at), "CORE_HELD": "1" if scenario["core_held"] else "0",
-        "ID_ADDRESS": f"{ID_ADDRESS:02x}", "ID_VALUE": f"{ID_VALUE:08x}",
+        "ID_ADDRESS": f"{ID_ADDRESS:02x}", "ID_VALUE": f"{expected_id:08x}",
         "INPUTS": "\n".join(inputs), "OUTPUTS": "\n".join(outputs), "CONNECTIONS": connections,
     }
     for key, signals in (("HANDSHAKE", handshake), ("CORE", core), ("PORT", port)):
@@ -341,8 +340,19 @@ def main():
     parser.add_argument("--work", default="build/checks/reset_xcheck")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR", ""),
                         help="command that takes the top module and then the sources (default: $SIMULATOR)")
+    parser.add_argument("--expected-id", required=True,
+                        help="value that a read of ID must return in the design checked, such as 0x52574501")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
+
+    # The ID differs between releases, so it is given for the design checked.
+    try:
+        expected_id = int(arguments.expected_id, 0)
+    except ValueError:
+        expected_id = -1
+    if not 0 <= expected_id < 1 << 32:
+        print(f"RESET XCHECK FAIL: expected ID {arguments.expected_id} is no 32-bit number")
+        return 1
 
     if not arguments.simulator:
         print("RESET XCHECK FAIL: no simulator command (set SIMULATOR)")
@@ -362,7 +372,7 @@ def main():
         return 1
     try:
         ports = read_ports(tops[0] if tops else arguments.netlist[0])
-        benches = [(label, *testbench(ports, scenario)) for _, label, scenario in SCENARIOS]
+        benches = [(label, *testbench(ports, scenario, expected_id)) for _, label, scenario in SCENARIOS]
     except (OSError, PortError) as error:
         print(f"RESET XCHECK FAIL: {error}")
         return 1
@@ -384,7 +394,7 @@ def main():
         print(f"RESET XCHECK FAIL: {'; '.join(failures)}")
         return 1
     print(f"RESET XCHECK PASS: {', '.join(benches[0][2])} known after both resets and after each alone "
-          f"in {names}")
+          f"in {names}, ID read as 0x{expected_id:08x}")
     return 0
 
 

@@ -15,9 +15,9 @@ PORT_RESET_IRQ = """  always_ff @(posedge clk_core) begin
 """
 
 
-def reset_xcheck(run_check, case, simulator):
+def reset_xcheck(run_check, case, simulator, expected_id="0x52574501"):
     return run_check("reset_xcheck.py", "--rtl", case / "reset_ports.sv", "--work", case / "work",
-                     "--simulator", simulator, "--timeout", 300)
+                     "--simulator", simulator, "--expected-id", expected_id, "--timeout", 300)
 
 
 def test_reset_outputs_pass(run_check, case, simulator):
@@ -30,7 +30,7 @@ def test_reset_outputs_pass(run_check, case, simulator):
            "40000 ps and the register port's from 160000 ps, core outputs held in the register-port reset, " \
            "ID read at 200000 ps answered at 205000 ps" in output
     assert "RESET XCHECK PASS: landmark_ready, fetch_valid, pixel_ready, quad_valid, quad_last, quad_flags, " \
-           "irq, cfg_ack known after both resets and after each alone in rtl" in output
+           "irq, cfg_ack known after both resets and after each alone in rtl, ID read as 0x52574501" in output
 
 
 def test_unreset_core_output_fails(run_check, case, simulator):
@@ -99,8 +99,30 @@ def test_unread_port_width_fails(run_check, case, simulator):
     assert "input  logic [LANES:0] scan_in," in output
 
 
+# The release 1.1 ID against a design that reads release 1.0's
+def test_other_expected_id_fails(run_check, case, simulator):
+    status, output = reset_xcheck(run_check, case, simulator, "0x52574502")
+    assert status != 0
+    assert "rtl, core reset alone: MISMATCH at" in output and "ID read as 52574501" in output
+    assert "RESET XCHECK FAIL: rtl, core reset alone: ID read as 52574501" in output
+    assert "rtl, register-port reset alone: ID read as 52574501" in output
+
+
+@pytest.mark.parametrize("expected_id", ["RWE1", "0x152574501", "-1"])
+def test_unreadable_expected_id_fails(run_check, case, simulator, expected_id):
+    status, output = reset_xcheck(run_check, case, simulator, expected_id)
+    assert status != 0
+    assert f"RESET XCHECK FAIL: expected ID {expected_id} is no 32-bit number" in output
+
+
+def test_no_expected_id_fails(run_check, case, simulator):
+    status, output = run_check("reset_xcheck.py", "--rtl", case / "reset_ports.sv", "--simulator", simulator)
+    assert status != 0
+    assert "RESET XCHECK PASS" not in output
+
+
 def test_no_design_fails(run_check, case, simulator):
-    status, output = run_check("reset_xcheck.py", "--simulator", simulator)
+    status, output = run_check("reset_xcheck.py", "--simulator", simulator, "--expected-id", "0x52574501")
     assert status != 0
     assert "RESET XCHECK FAIL: no RTL or netlist given" in output
 
