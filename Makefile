@@ -253,7 +253,7 @@ bench-run: $(CELL_MODELS)
 
 model:
 	python3 -m pytest -q tests/model
-	CHECK_SIMULATOR="$(CHECK_SIMULATOR)" python3 -m pytest -q tests/checks
+	CHECK_SIMULATOR="$(CHECK_SIMULATOR)" CHECK_TIMER="$(CHECK_TIMER)" python3 -m pytest -q tests/checks
 
 # EQUIVALENCE
 # The netlist is written from the database of the last stage that CI runs, so
@@ -357,17 +357,27 @@ FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 CHECK_LAYOUT := LAYOUT=$(abspath $(FLOW_RESULTS)/6_final.def) SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef)
 CHECK_MODELS := $(CELL_MODELS) $(MODEL_FILES)
 
+# A layout with spare cells gives their list in SPARE_LIST, and the checks
+# that look at every flop leave out exactly the instances it names. CHECK_ID
+# is the value that the layout's ID register reads.
+SPARE_LIST ?=
+CHECK_ID ?= 0x52574501
+CHECK_SPARES := SPARES=$(if $(SPARE_LIST),$(abspath $(SPARE_LIST)))
+SHIFT_SPARES := $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+
 checks: final $(CELL_MODELS)
 	@mkdir -p $(BUILD)/checks
 	@failed=0; \
 	run_check() { echo "+ $$*"; "$$@" || failed=$$((failed + 1)); }; \
-	run_check env $(CHECK_LAYOUT) CSV=$(abspath $(BUILD)/checks/clock_tree.csv) $(CHECK_TIMER) scripts/clock_tree.tcl; \
-	run_check env $(CHECK_LAYOUT) $(CHECK_TIMER) scripts/scan_timing.tcl; \
-	run_check env $(CHECK_LAYOUT) $(CHECK_TIMER) scripts/scan_enable.tcl; \
-	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(FLOW_RESULTS)/scan_chains.tsv \
+	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) CSV=$(abspath $(BUILD)/checks/clock_tree.csv) $(CHECK_TIMER) \
+	  scripts/clock_tree.tcl; \
+	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) $(CHECK_TIMER) scripts/scan_timing.tcl; \
+	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) $(CHECK_TIMER) scripts/scan_enable.tcl; \
+	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(FLOW_RESULTS)/scan_chains.tsv $(SHIFT_SPARES) \
 	  --models $(CHECK_MODELS) --work $(BUILD)/checks/scan_shift --simulator "$(CHECK_SIMULATOR)"; \
 	run_check python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) \
-	  --models $(CHECK_MODELS) --work $(BUILD)/checks/reset_xcheck --simulator "$(CHECK_SIMULATOR)"; \
+	  --models $(CHECK_MODELS) --work $(BUILD)/checks/reset_xcheck --simulator "$(CHECK_SIMULATOR)" \
+	  --expected-id $(CHECK_ID); \
 	run_check python3 scripts/vt_share.py $(FINAL_NETLIST); \
 	run_check python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) --routed $(FLOW_RESULTS)/5_route.def; \
 	run_check python3 scripts/check_route.py $(ROUTE_CHECK_INPUTS); \
@@ -378,12 +388,16 @@ checks: final $(CELL_MODELS)
 # Each timing check runs on a copy of the final layout in which one pin of the
 # first flop of a chain is taken off its net: the clock pin in chain 0
 # (clk_core) for the clock tree and in chain 8 (clk_cfg) for the shift paths,
-# and the scan enable pin in chain 0 for the scan_en tree. A check passes here
-# only when it fails and names that pin.
+# and the scan enable pin in chain 0 for the scan_en tree. The scan shift
+# check runs on a copy of the final netlist in which the first flop of chain 0
+# is taken out of its chain, its scan input tied low and the next flop's scan
+# input moved to its source, so that the chain still shifts. A check passes
+# here only when it fails and names that pin or flop. The spare list, if any,
+# is given to every run.
 FAULTS_DIR ?= $(BUILD)/check_faults
 
 .PHONY: check-faults
-check-faults: final
+check-faults: final $(CELL_MODELS)
 	@mkdir -p $(FAULTS_DIR)
 	@failed=0; \
 	expect_failure() { \
@@ -391,7 +405,7 @@ check-faults: final
 	  layout=$(abspath $(FAULTS_DIR))/$$1.def; log=$(FAULTS_DIR)/$$1.log; \
 	  if ! python3 tests/checks/disconnect_pin.py $(FLOW_RESULTS)/6_final.def $$layout "$$flop" $$3; then \
 	    failed=$$((failed + 1)); \
-	  elif env LAYOUT=$$layout SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	  elif env LAYOUT=$$layout SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) $(CHECK_SPARES) \
 	      CSV=$(abspath $(FAULTS_DIR))/$$1.csv $(CHECK_TIMER) scripts/$$1.tcl > $$log 2>&1; then \
 	    echo "FAIL $$1 passed without $$flop/$$3 (see $$log)"; failed=$$((failed + 1)); \
 	  elif grep "FAIL:" $$log | grep -F "$$flop/$$3" > /dev/null; then \
@@ -403,6 +417,18 @@ check-faults: final
 	expect_failure clock_tree 0 CLK; \
 	expect_failure scan_timing 8 CLK; \
 	expect_failure scan_enable 0 SE; \
+	flop=$$(awk -F'\t' '$$1 == 0 && $$2 == 0 {print $$3}' $(FLOW_RESULTS)/scan_chains.tsv); \
+	netlist=$(FAULTS_DIR)/scan_shift.v; log=$(FAULTS_DIR)/scan_shift.log; \
+	if ! python3 tests/checks/bypass_flop.py $(FINAL_NETLIST) $$netlist "$$flop"; then \
+	  failed=$$((failed + 1)); \
+	elif python3 scripts/scan_shift.py $$netlist --order $(FLOW_RESULTS)/scan_chains.tsv $(SHIFT_SPARES) \
+	    --models $(CHECK_MODELS) --work $(FAULTS_DIR)/scan_shift --simulator "$(CHECK_SIMULATOR)" > $$log 2>&1; then \
+	  echo "FAIL scan_shift passed with $$flop off its chain (see $$log)"; failed=$$((failed + 1)); \
+	elif grep "FAIL:" $$log | grep -F "$$flop" > /dev/null; then \
+	  echo "PASS scan_shift failed on $$flop"; grep "FAIL:" $$log; \
+	else \
+	  echo "FAIL scan_shift failed without naming $$flop (see $$log)"; failed=$$((failed + 1)); \
+	fi; \
 	echo "check-faults: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
