@@ -307,13 +307,13 @@ def main():
         left_out = [name for name in scan_flops if name in spares]
         scan_flops = [name for name in scan_flops if name not in spares]
         on_chains = {flop for flops, _, _ in chains for flop in flops}
+        if spares:
+            print(f"Spares: {len(left_out)} scan flops left out, {len(spares)} of {len(spares)} listed instances "
+                  f"found in the netlist")
         unchained = [name for name in scan_flops if name not in on_chains]
         if unchained:
             raise ChainError(f"{len(unchained)} of {len(scan_flops)} scan flops are on no chain "
                              f"(for example {', '.join(unchained[:5])})")
-        if spares:
-            print(f"Spares: {len(left_out)} scan flops left out, {len(spares)} of {len(spares)} listed instances "
-                  f"found in the netlist")
 
         if arguments.order:
             order = read_order(arguments.order)

@@ -132,6 +132,7 @@ def test_flop_taken_off_its_chain_fails_by_name(run_check, case, simulator):
     edit(case / "spare_cells.v", ".SI(link), .QN(scan_out[0])", ".SI(held_in[0]), .QN(scan_out[0])")
     status, output = scan_shift(run_check, case, simulator, case / "spare_cells.tsv")
     assert status != 0
+    assert "Spares: 1 scan flops left out, 4 of 4 listed instances found in the netlist" in output
     assert "SCAN SHIFT FAIL: 1 of 10 scan flops are on no chain (for example c0_first)" in output
 
 
