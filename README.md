@@ -104,7 +104,9 @@ These were found while running and testing the checks, and are not fixed:
 * `scripts/scan_shift.py` traces chains through buffers and inverters only,
   and its structure trace follows the scan input alone. Its testbench drives
   `clk_cfg` from the `clk_core` clock, and the nine-chain shape is written
-  into it.
+  into it. A spare list only takes the listed scan flops out of the count of
+  flops that must be on a chain, so a listed flop that is stitched is still
+  traced and shifted, and nothing reports it.
 * `scripts/scan_enable.tcl` takes `scan_en` as launched within the 2.5 ns
   test budget of each clock, with the crossed clock pairs false, and times
   it at the shift clocks only. Only its unconnected-pin fault is planted by
@@ -113,6 +115,13 @@ These were found while running and testing the checks, and are not fixed:
 * `scripts/clock_tree.tcl` takes a missing SRAM arrival as zero (the SRAM pin
   count then fails the check). `scripts/check_route.py` reads supply
   connections from the DEF's records, not from geometry.
+* The timing checks and `scripts/scan_shift.py` hold a listed spare instance
+  to its name and master only. Its type, place and orientation are read for
+  their form and not compared with the layout. Their tests time a small
+  netlist with parasitics written by the test, and the spare list has been
+  read with a DEF only on copies of release 1.0's layout, which holds no
+  spare cells. `scripts/check_floorplan.py` takes no spare list, and its scan
+  membership counts the flops of the placed DEF, which precedes the ECO.
 * The hand-off timing models are written from the flow's repair constraints
   (`scan_en` free, its setup false). The LEF abstract obstructs M1 to M8 over
   the whole outline and M9 outside a 1 um clearance around the supply straps.
@@ -128,7 +137,9 @@ These were found while running and testing the checks, and are not fixed:
   lemmas of survivor 3 are written twice, in the harness and in the
   arithmetic query, and nothing checks that the two agree.
 * `scripts/check_floorplan.py`, `scripts/check_route.py` and
-  `scripts/abstract_lef.py` each read DEF with a parser of their own, and `tools/mutant_equivalence.py` and
+  `scripts/abstract_lef.py` each read DEF with a parser of their own, the
+  spare list is read by `scripts/spare_list.py` and again by
+  `scripts/corner_session.tcl`, and `tools/mutant_equivalence.py` and
   `scripts/mutant_proof.py` each copy and patch the sources with their own
   function, so a fix to one copy does not reach the other.
 * Synthesis warns that in a four-state simulation from power-up the clock
@@ -181,6 +192,10 @@ hand-off views (`make views`, which reads each view back), runs the whole
 `signoff run signoff/ostrich_rwe.toml`, then the own checks (`make checks`)
 and their fault runs on the final layout (`make check-faults`).
 `SIGNOFF_FLAGS=--release` or `--record` is passed to the sign-off run.
+For a layout with spare cells, `SPARE_LIST` names the ECO's spare list,
+whose instances the clock-tree, shift, `scan_en` and scan shift checks and
+their fault runs leave out, and `CHECK_ID` gives the value that the layout's
+ID register reads (0x52574501, release 1.0's, by default).
 Stages rerun only when the content of their inputs changes. `build/` may be
 a link to a cache folder. `NUM_CORES` sets the thread count, and a layout
 repeats exactly at a fixed count (the figures here come from runs at 8).
