@@ -30,7 +30,31 @@ CELL_MODELS := $(BUILD)/sim/cells_lvt.v $(BUILD)/sim/cells_slvt.v
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
+
+# LAYOUT VARIANT
+# The views, the own checks and the picture take release 1.0's layout
+# (VARIANT=base) or the release 1.1 ECO's (VARIANT=eco).
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+VARIANT_FINAL := final
 VIEWS_DIR := $(BUILD)/views
+CHECKS_DIR := $(BUILD)/checks
+FAULTS_DIR ?= $(BUILD)/check_faults
+CHECK_SOURCES :=
+else ifeq ($(VARIANT),eco)
+VARIANT_FINAL := eco-final
+VIEWS_DIR := $(BUILD)/eco/views
+CHECKS_DIR := $(BUILD)/eco/checks
+FAULTS_DIR ?= $(BUILD)/eco/check_faults
+CHECK_SOURCES := eco-synth
+SPARE_LIST ?= $(BUILD)/flow/results/asap7/$(DESIGN)/eco/spares.tsv
+CHECK_ID ?= 0x52574502
+else
+$(error VARIANT is base or eco, not $(VARIANT))
+endif
+VARIANT_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/$(VARIANT)
+VARIANT_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/$(VARIANT)
+VARIANT_LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/$(VARIANT)
 
 include tools/tools.mk
 
@@ -105,9 +129,9 @@ final: route
 FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
 
 image:
-	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(abspath flow/image.tcl) \
+	QT_QPA_PLATFORM=offscreen $(VARIANT_FLOW) run RUN_SCRIPT=$(abspath flow/image.tcl) \
 	  RUN_LOG_NAME_STEM=image OPENROAD_EXE=$(shell command -v openroad)
-	newest=$$(ls -t $(FLOW_REPORTS)/*.png | head -n 1); \
+	newest=$$(ls -t $(VARIANT_REPORTS)/*.png | head -n 1); \
 	convert "$$newest" -resize 600x -strip PNG8:doc/layout.png; \
 	convert "$$newest" -resize 1200x -strip PNG8:doc/layout_large.png; \
 	echo "doc/layout.png and doc/layout_large.png from $$newest"
@@ -124,8 +148,7 @@ VIEW_FOLDER := $(VIEWS_DIR)/$(DESIGN)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_TYPICAL := TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB)'
-VIEW_STEM := $(FLOW_RESULTS)/6_views
-VIEW_FLOW_LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/base
+VIEW_STEM := $(VARIANT_RESULTS)/6_views
 
 flow_value = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 VIEW_SLOW_LIBS = $(call flow_value,SLOW_LIB_FILES)
@@ -146,30 +169,31 @@ VIEW_SDC_COMMAND = printf '%s\n' $(VIEW_MODES) | xargs -P 2 -I @mode@ env DESIGN
 	sh -c 'sta -no_splash -exit -threads $(VIEW_THREADS) scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_@mode@.log 2>&1'
 
 VIEW_COMMAND = rm -rf $(VIEW_FOLDER) && mkdir -p $(VIEW_FOLDER) && \
-	cp $(FLOW_RESULTS)/6_final.odb $(VIEW_STEM).odb && \
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_STEM).spef && \
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_STEM).sdc && \
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) $(VIEW_TYPICAL) && \
-	cp $(FLOW_RESULTS)/$(DESIGN)_$(corner).lib $(VIEW_FOLDER)/ && \
-	cp $(VIEW_FLOW_LOGS)/generate_abstract.log $(VIEWS_DIR)/abstract_$(corner).log && ) \
+	cp $(VARIANT_RESULTS)/6_final.odb $(VIEW_STEM).odb && \
+	cp $(VARIANT_RESULTS)/6_final.spef $(VIEW_STEM).spef && \
+	grep -v '^set_driving_cell' $(VARIANT_RESULTS)/6_final.sdc > $(VIEW_STEM).sdc && \
+	$(foreach corner,$(VIEW_CORNERS),$(VARIANT_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner) \
+	$(VIEW_TYPICAL) && cp $(VARIANT_RESULTS)/$(DESIGN)_$(corner).lib $(VIEW_FOLDER)/ && \
+	cp $(VARIANT_LOGS)/generate_abstract.log $(VIEWS_DIR)/abstract_$(corner).log && ) \
 	$(ABSTRACT_COMMAND) \
-	$(foreach view,gds v spef,&& cp $(FLOW_RESULTS)/6_final.$(view) $(VIEW_FOLDER)/$(DESIGN).$(view)) && \
+	$(foreach view,gds v spef,&& cp $(VARIANT_RESULTS)/6_final.$(view) $(VIEW_FOLDER)/$(DESIGN).$(view)) \
+	$(if $(SPARE_LIST),&& cp $(SPARE_LIST) $(VIEW_FOLDER)/$(DESIGN)_spares.tsv) && \
 	$(VIEW_SDC_COMMAND)
 
 # The flow's abstract obstructs every layer over the whole outline, the supply
 # pins included. It is rewritten with the M9 obstruction cut around the supply
 # straps and with the signal pins' partial metal areas from the routed DEF.
-ABSTRACT_COMMAND = python3 scripts/abstract_lef.py --lef $(FLOW_RESULTS)/$(DESIGN).lef \
-	--def $(FLOW_RESULTS)/6_final.def --tech-lef $(VIEW_TECH_LEF) --cell-lefs $(VIEW_CELL_LEFS) \
+ABSTRACT_COMMAND = python3 scripts/abstract_lef.py --lef $(VARIANT_RESULTS)/$(DESIGN).lef \
+	--def $(VARIANT_RESULTS)/6_final.def --tech-lef $(VIEW_TECH_LEF) --cell-lefs $(VIEW_CELL_LEFS) \
 	--design $(DESIGN) --out $(VIEW_FOLDER)/$(DESIGN).lef > $(VIEWS_DIR)/abstract_lef.log 2>&1
 
 VIEW_SCRIPTS := scripts/views_sdc.tcl scripts/views_design.tcl scripts/abstract_lef.py scripts/check_abstract.py \
 	scripts/check_floorplan.py
 
-views: final
-	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb def gds v sdc spef) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
+views: $(VARIANT_FINAL)
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(VARIANT_RESULTS)/6_final.,odb def gds v sdc spef) $(SPARE_LIST) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
 	$(FLOW_SETTINGS) $(VIEW_CORNERS) $(VIEW_MODES),$(VIEW_FOLDER)/$(DESIGN)_shift.sdc,$(VIEW_COMMAND))
-	@$(MAKE) --no-print-directory views-check
+	@$(MAKE) --no-print-directory views-check VARIANT=$(VARIANT)
 
 # VIEWS READ-BACK
 # The views are read as an integrator reads them: each mode's constraints with
@@ -182,7 +206,7 @@ VIEW_HOST := tests/cases/views/$(DESIGN)_host.v
 views-check:
 	@echo "views-check: reading back $(VIEW_FOLDER)"
 	@python3 scripts/views_readback.py --design $(DESIGN) --views $(VIEW_FOLDER) --logs $(VIEWS_DIR) \
-	  --work $(VIEWS_DIR)/readback --layout $(FLOW_RESULTS)/6_final.def --model-sdc $(VIEW_STEM).sdc \
+	  --work $(VIEWS_DIR)/readback --layout $(VARIANT_RESULTS)/6_final.def --model-sdc $(VIEW_STEM).sdc \
 	  --host $(VIEW_HOST) --host-top $(DESIGN)_host --tech-lef $(VIEW_TECH_LEF) --cell-lefs $(VIEW_CELL_LEFS) \
 	  --slow-libs $(VIEW_SLOW_LIBS) --typical-libs $(VIEW_TYPICAL_LIBS) --fast-libs $(VIEW_FAST_LIBS) \
 	  --timer 'sta -no_splash -exit' --layout-timer 'openroad -no_splash -exit' --threads $(NUM_CORES)
@@ -321,9 +345,9 @@ ROUTE_CHECK_INPUTS = --def $(FLOW_RESULTS)/5_route.def --lef $(FLOW_LEFS) \
 	--eco-log $(ECO_LOG) --pending signoff/pending
 
 .PHONY: route-check
-route-check: $(CI_STAGE)
-	@$(if $(ROUTED_DEF),,echo "route-check: CI_STAGE=$(CI_STAGE) ends before routing"; exit 1)
-	python3 scripts/check_route.py $(ROUTE_CHECK_INPUTS)
+route-check: $(if $(filter eco,$(VARIANT)),eco-final,$(CI_STAGE))
+	@$(if $(ROUTED_DEF)$(filter eco,$(VARIANT)),,echo "route-check: CI_STAGE=$(CI_STAGE) ends before routing"; exit 1)
+	python3 scripts/check_route.py $(CHECK_ROUTE_INPUTS)
 
 # SIGN-OFF
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
@@ -349,12 +373,27 @@ ci:
 	else \
 	  echo "ci: equivalence, floorplan-check and route-check not run"; failed=$$((failed + 3)); \
 	fi; \
+	if run_part eco-sources; then \
+	  signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco \
+	    || failed=$$((failed + 1)); \
+	  run_part eco-model || true; \
+	  run_part eco-unit || true; \
+	  run_part busy-checks || true; \
+	else \
+	  echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 4)); \
+	fi; \
+	if run_part eco-final; then \
+	  run_part eco-equivalence || true; \
+	  run_part route-check VARIANT=eco || true; \
+	else \
+	  echo "ci: eco-equivalence and the ECO's route-check not run"; failed=$$((failed + 2)); \
+	fi; \
 	echo "ci: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
 # Own checks of the targets that sign-off does not measure, on the final layout
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
-CHECK_LAYOUT := LAYOUT=$(abspath $(FLOW_RESULTS)/6_final.def) SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef)
+FINAL_NETLIST := $(VARIANT_RESULTS)/6_final.v
+CHECK_LAYOUT := LAYOUT=$(abspath $(VARIANT_RESULTS)/6_final.def) SPEF=$(abspath $(VARIANT_RESULTS)/6_final.spef)
 CHECK_MODELS := $(CELL_MODELS) $(MODEL_FILES)
 
 # A layout with spare cells gives their list in SPARE_LIST, and the checks
@@ -362,25 +401,27 @@ CHECK_MODELS := $(CELL_MODELS) $(MODEL_FILES)
 # is the value that the layout's ID register reads.
 SPARE_LIST ?=
 CHECK_ID ?= 0x52574501
-CHECK_SPARES := SPARES=$(if $(SPARE_LIST),$(abspath $(SPARE_LIST)))
-SHIFT_SPARES := $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+CHECK_SPARES = SPARES=$(if $(SPARE_LIST),$(abspath $(SPARE_LIST)))
+SHIFT_SPARES = $(if $(SPARE_LIST),--spares $(SPARE_LIST))
 
-checks: final $(CELL_MODELS)
-	@mkdir -p $(BUILD)/checks
+checks: $(VARIANT_FINAL) $(CHECK_SOURCES) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	run_check() { echo "+ $$*"; "$$@" || failed=$$((failed + 1)); }; \
-	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) CSV=$(abspath $(BUILD)/checks/clock_tree.csv) $(CHECK_TIMER) \
+	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) CSV=$(abspath $(CHECKS_DIR)/clock_tree.csv) $(CHECK_TIMER) \
 	  scripts/clock_tree.tcl; \
 	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) $(CHECK_TIMER) scripts/scan_timing.tcl; \
 	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) $(CHECK_TIMER) scripts/scan_enable.tcl; \
 	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(FLOW_RESULTS)/scan_chains.tsv $(SHIFT_SPARES) \
-	  --models $(CHECK_MODELS) --work $(BUILD)/checks/scan_shift --simulator "$(CHECK_SIMULATOR)"; \
-	run_check python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) \
-	  --models $(CHECK_MODELS) --work $(BUILD)/checks/reset_xcheck --simulator "$(CHECK_SIMULATOR)" \
+	  --models $(CHECK_MODELS) --work $(CHECKS_DIR)/scan_shift --simulator "$(CHECK_SIMULATOR)"; \
+	run_check python3 scripts/reset_xcheck.py --rtl $(CHECK_RTL_FILES) --netlist $(CHECK_SYNTH_NETLIST) \
+	  --netlist $(FINAL_NETLIST) --models $(CHECK_MODELS) --work $(CHECKS_DIR)/reset_xcheck --simulator "$(CHECK_SIMULATOR)" \
 	  --expected-id $(CHECK_ID); \
 	run_check python3 scripts/vt_share.py $(FINAL_NETLIST); \
-	run_check python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) --routed $(FLOW_RESULTS)/5_route.def; \
-	run_check python3 scripts/check_route.py $(ROUTE_CHECK_INPUTS); \
+	run_check python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_INPUTS) --routed $(CHECK_ROUTED_DEF); \
+	run_check python3 scripts/check_route.py $(CHECK_ROUTE_INPUTS); \
+	$(if $(SPARE_LIST),run_check python3 scripts/spare_field.py distance --def $(VARIANT_RESULTS)/6_final.def \
+	  --lef $(FLOW_LEFS) --spares $(SPARE_LIST) --max-um $(SPARE_DISTANCE_UM);) \
 	echo "checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -394,18 +435,17 @@ checks: final $(CELL_MODELS)
 # input moved to its source, so that the chain still shifts. A check passes
 # here only when it fails and names that pin or flop. The spare list, if any,
 # is given to every run.
-FAULTS_DIR ?= $(BUILD)/check_faults
 
 .PHONY: check-faults
-check-faults: final $(CELL_MODELS)
+check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	@mkdir -p $(FAULTS_DIR)
 	@failed=0; \
 	expect_failure() { \
 	  flop=$$(awk -F'\t' -v chain=$$2 '$$1 == chain && $$2 == 0 {print $$3}' $(FLOW_RESULTS)/scan_chains.tsv); \
 	  layout=$(abspath $(FAULTS_DIR))/$$1.def; log=$(FAULTS_DIR)/$$1.log; \
-	  if ! python3 tests/checks/disconnect_pin.py $(FLOW_RESULTS)/6_final.def $$layout "$$flop" $$3; then \
+	  if ! python3 tests/checks/disconnect_pin.py $(VARIANT_RESULTS)/6_final.def $$layout "$$flop" $$3; then \
 	    failed=$$((failed + 1)); \
-	  elif env LAYOUT=$$layout SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) $(CHECK_SPARES) \
+	  elif env LAYOUT=$$layout SPEF=$(abspath $(VARIANT_RESULTS)/6_final.spef) $(CHECK_SPARES) \
 	      CSV=$(abspath $(FAULTS_DIR))/$$1.csv $(CHECK_TIMER) scripts/$$1.tcl > $$log 2>&1; then \
 	    echo "FAIL $$1 passed without $$flop/$$3 (see $$log)"; failed=$$((failed + 1)); \
 	  elif grep "FAIL:" $$log | grep -F "$$flop/$$3" > /dev/null; then \
@@ -472,7 +512,7 @@ ECO_DESIGN_COMMAND = python3 -c 'import json, sys; \
 	design["model"] = "$(ECO_SOURCES)/" + design["model"]; \
 	json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2)'
 
-.PHONY: eco-sources eco-synth eco-final eco-unit eco-model busy-checks
+.PHONY: eco-sources eco-synth eco-final eco-unit eco-model busy-checks eco-equivalence eco-mutant-proofs
 
 eco-sources:
 	$(call run_stage,$(ECO_DIR)/sources.sha256,$(ECO_PATCH) $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),,\
@@ -505,6 +545,24 @@ eco-model: eco-sources
 busy-checks: eco-sources $(CELL_MODELS)
 	python3 scripts/busy_checks.py --rtl design.json --bench $(ECO_DESIGN) --out $(ECO_DIR)/busy-checks
 
+# The ECO's final netlist against the patched RTL, with the synthesis of the
+# patched copy as the reference.
+eco-equivalence: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence: RTL_FILES := $(ECO_RTL_FILES)
+
+eco-equivalence: eco-final eco-synth
+	@mkdir -p $(ECO_DIR)/equivalence
+	$(call WRITE_NETLIST,$(ECO_RESULTS)/6_final.odb,$(ECO_DIR)/equivalence/$(DESIGN).v)
+	$(call CHECK_EQUIVALENCE,$(ECO_DIR)/equivalence/$(DESIGN).v,$(ECO_DIR)/equivalence/run)
+
+# The survivor proofs again, on the patched copy, whose walker, solver and
+# output queue gained an output. The copy borrows the project's scripts.
+eco-mutant-proofs: eco-sources
+	ln -sfn $(abspath scripts) $(ECO_SOURCES)/scripts
+	ln -sfn $(abspath tools) $(ECO_SOURCES)/tools
+	$(MAKE) --no-print-directory -C $(ECO_SOURCES) -f $(abspath Makefile) mutant-proofs \
+	  BUILD=$(realpath $(ECO_DIR))/proofs NUM_CORES=$(NUM_CORES)
+
 # The ECO reads the start database and constraints under names of its own in
 # the variant's results folder, and the finishing steps then take its filled
 # database as the stock flow's last stage.
@@ -523,6 +581,27 @@ ECO_COMMAND = rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO
 eco-final: final
 	$(call run_stage,$(ECO_RESULTS)/6_final.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb sdc) $(ECO_SCRIPTS) scripts/spare_field.py scripts/check_floorplan.py $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(ECO_COMMAND))
+
+# What the views and own checks read for each variant. The ECO keeps release
+# 1.0's scan chains. Every logic cell must lie within SPARE_DISTANCE_UM of a
+# spare of each type (specification, ECO readiness).
+SPARE_DISTANCE_UM := 36
+
+ifeq ($(VARIANT),eco)
+VARIANT_FLOW = $(ECO_FLOW)
+CHECK_RTL_FILES = $(ECO_RTL_FILES)
+CHECK_SYNTH_NETLIST = $(ECO_SYNTH_NETLIST)
+CHECK_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
+CHECK_ROUTE_INPUTS = --def $(ECO_RESULTS)/6_final.def --lef $(FLOW_LEFS) \
+	--route-drc $(ECO_REPORTS)/6_eco_drc.rpt --eco-drc $(ECO_REPORTS)/6_eco_drc.rpt \
+	--eco-log $(ECO_LOGS)/6_eco.log --pending signoff/pending
+else
+VARIANT_FLOW = $(FLOW)
+CHECK_RTL_FILES = $(RTL_FILES)
+CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
+CHECK_ROUTED_DEF = $(FLOW_RESULTS)/5_route.def
+CHECK_ROUTE_INPUTS = $(ROUTE_CHECK_INPUTS)
+endif
 
 clean:
 	rm -rf $(BUILD)/*
