@@ -17,11 +17,11 @@ set tie_master TIELOx1_ASAP7_75t_L
 set tie_pin L
 
 # SPARE FIELD
-# A square grid over the core, one group at the centre of each pitch, where
-# the centre is not on a macro. A second group goes to the corner between four
-# pitches wherever the pitch square around that corner holds at least
-# 400 flops of the control units, which is where most metal
-# fixes of control logic will fall.
+# A square grid over the core, one group at the centre of each pitch. A centre
+# on a macro takes the nearest free space, in a pin channel or the band between
+# the macro rows. A second group goes to the corner between four pitches
+# wherever the pitch square around that corner holds at least 400 flops of the
+# control units, which is where most metal fixes of control logic will fall.
 set spare_columns 8
 set spare_rows 5
 set control_units {u_solver u_config u_cfg_port u_fetch u_walker}
@@ -32,32 +32,12 @@ set core_x [$core xMin]
 set core_y [$core yMin]
 set pitch [expr { ([$core xMax] - [$core xMin]) / $spare_columns }]
 
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc on_macro { x y } {
-  foreach box $::macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if { $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max } {
-      return 1
-    }
-  }
-  return 0
-}
-
 set groups {}
 for { set row 0 } { $row < $spare_rows } { incr row } {
   for { set column 0 } { $column < $spare_columns } { incr column } {
     set x [expr { $core_x + int(($column + 0.5) * $pitch) }]
     set y [expr { $core_y + int(($row + 0.5) * $pitch) }]
-    if { ![on_macro $x $y] } {
-      lappend groups [list [format "%02d_%02d" [expr { 2 * $column + 1 }] [expr { 2 * $row + 1 }]] $x $y]
-    }
+    lappend groups [list [format "%02d_%02d" [expr { 2 * $column + 1 }] [expr { 2 * $row + 1 }]] $x $y]
   }
 }
 
@@ -77,9 +57,7 @@ for { set row 0 } { $row < $spare_rows - 1 } { incr row } {
     if { [dict exists $control_count "$column $row"] && [dict get $control_count "$column $row"] >= $control_flops } {
       set x [expr { $core_x + int(($column + 1) * $pitch) }]
       set y [expr { $core_y + int(($row + 1) * $pitch) }]
-      if { ![on_macro $x $y] } {
-        lappend groups [list [format "%02d_%02d" [expr { 2 * $column + 2 }] [expr { 2 * $row + 2 }]] $x $y]
-      }
+      lappend groups [list [format "%02d_%02d" [expr { 2 * $column + 2 }] [expr { 2 * $row + 2 }]] $x $y]
     }
   }
 }
