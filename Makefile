@@ -472,15 +472,24 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	echo "check-faults: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off runs every check on the rebuilt layout, then the own checks, and
-# fails if either fails. SIGNOFF_FLAGS passes --record or --release on.
+# Sign-off runs every check on each rebuilt layout, release 1.0's and the
+# release 1.1 ECO's, then the own checks and their fault runs on it, and fails
+# if any fails. SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
+VARIANT_CONFIG = $(if $(filter eco,$(VARIANT)),$(ECO_CONFIG),$(SIGNOFF_CONFIG))
 
-signoff: final views
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-faults || status=1; \
+	$(MAKE) --no-print-directory signoff-layout VARIANT=base || status=1; \
+	$(MAKE) --no-print-directory signoff-layout VARIANT=eco || status=1; \
+	exit $$status
+
+.PHONY: signoff-layout
+signoff-layout: $(VARIANT_FINAL) $(CHECK_SOURCES) views
+	@status=0; \
+	signoff run $(VARIANT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-faults VARIANT=$(VARIANT) || status=1; \
 	exit $$status
 
 # RELEASE 1.1 ECO
