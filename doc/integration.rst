@@ -350,6 +350,42 @@ read and linked              the rewritten abstract reads without warnings in Op
 
 Release-1.0's own abstract fails the supply clearance and antenna checks.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.1 carries 46 groups of spare cells in the free space of release
+1.0's layout (specification, section ECO readiness): 414 spares of nine
+types and 92 tie cells. The hand-off folder holds their list,
+``ostrich_rwe_spares.tsv``, with each instance, master, type and place
+(lower left corner, um) and orientation. The same list is committed as
+``eco/ostrich_rwe_spares.tsv``. Every spare input is tied low, every output
+is open, and the spare flops are on no clock and no scan chain. The SoC sees
+no port or timing arc of them.
+
+A later fix in the metal layers alone goes as follows:
+
+1. Write the RTL change as a patch in ``eco/`` on the sources of the newest
+   release, and resynthesize the patched copy as the reference for
+   equivalence.
+2. Write the gate-level change as a change table that uses spares only:
+   each row moves a spare's input pin from its tie net to a logic net, or a
+   logic pin to a spare's output net. No cell is added, so the change table
+   adds no row of kind ``cell``. Pick each spare from the list by type and
+   by distance to the logic (every logic cell has a spare of each type
+   within 36 um).
+3. Start from the newest release's final database, take off the wires of
+   only the nets whose pins change (the tie nets included), and route them
+   again incrementally, with repair limited to resizing nothing and to no
+   new cell. The fill and every cell stay where they are.
+4. Sign off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` as well, which fails on any change below the metal, and
+   raise the low byte of ID through a spare if the fix is a release.
+
+A spare flop that a fix takes into use must get its clock from a leaf of
+the tree next to it, and the clock tree check then counts it, so such a fix
+must be timed for skew and hold. A used spare flop stays off the scan
+chains.
+
 Caveats
 -------
 

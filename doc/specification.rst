@@ -180,6 +180,21 @@ Two margins are set by the clock tree rather than by logic depth:
   first-stage registers the latest, because the tree builder balances gated
   branches against ungated ones only coarsely.
 
+The BUSY path of release 1.1 starts at nine state flops in three groups
+and ends at bit 4 of the read data register, which sits with the register
+port at the north of the east half. The solver's framing flops lie about
+25 um from it, ``fit_valid`` and the walker's two flops about 140 um away in
+the band, and the output head about 190 um away at the east edge. Each group
+is reduced next to its flops (an AND5, an AND3 and a buffer on the QN
+outputs), one NAND3 joins the three, and an AO31 at the register's input adds
+the STATUS decode. The path has the whole cycle, with no exception: 714 ps
+less 21 ps of uncertainty, the flop's clock-to-output of about 100 ps and
+26 ps of setup leave about 560 ps for three gates and at most 190 um of wire,
+against about 250 ps that these take unbuffered at SS. The old read data
+logic of bit 4 still ends about 60 ps before its register's setup, and the
+AO31 adds its 45 to 60 ps to that path. Both margins are given with the ECO's
+figures in the run record "Release 1.1".
+
 Memories
 --------
 
@@ -328,3 +343,56 @@ gates that can be added to it, and the RTL carries the same logic.
 * The reference model gives BUSY between transactions. It completes a crop
   when its closing beat is taken, so it holds the ROI open until the last quad
   is reported taken, and it has no cycles.
+
+The RTL, model, unit benches and testbench of release 1.1 are one patch,
+``eco/release-1.1.patch``, which make applies to a copy of release 1.0's
+sources (``make eco-sources``). The main tree keeps release 1.0's sources, so
+that make still rebuilds release 1.0's layout, and the layout change is an ECO
+on it (*Layout flow*, section Release 1.1 ECO).
+
+ECO readiness
+-------------
+
+Release 1.0 has no spare cells, so once its base layers are on masks no
+logic fix is possible. Release 1.1 places a field of spare cells in release
+1.0's free space, so that a later fix can be made in the metal layers alone.
+
+Each spare group holds nine spares and two tie cells:
+
+============= ========== ==============================================
+Spare         Type       Use in a metal fix
+============= ========== ==============================================
+NAND2x1       NAND2      gating, decode terms, with an inverter any AND
+NOR2x1        NOR2       the same in the other polarity
+INVx2         INV        polarity
+BUFx2         BUF        a tap or a short repeater
+BUFx4         BUF_STRONG a repeater on a long net, or a hold delay
+AOI21x1       AOI21      a 2:1 select or an added term in one stage
+OAI21x1       OAI21      the same in the other polarity
+XOR2x1        XOR2       compare, parity, a conditional inversion
+SDFHx1        SDFF       a missing pipeline stage or state bit
+TIELOx1 (two) TIELO      ties the gates' inputs and the flop's pins low
+============= ========== ==============================================
+
+* The groups stand on a square grid of 8 x 5 pitches of 27.864 um over the
+  core, one at the centre of each pitch. Where a centre falls on an SRAM the
+  group takes the nearest free space, in a pin channel or in the band between
+  the macro rows, where the channel registers and the pixel input logic sit.
+* The control units (solver, registers, register port, fetch unit and walker)
+  hold most of the state machines, where most metal fixes fall. Wherever the
+  pitch square around a grid corner holds at least 400 of their flops, one
+  more group stands at that corner. This adds six groups, in the solver and
+  register area and at the fetch unit, for 46 in all: 414 spares and 92 tie
+  cells, about 58 um2.
+* Each spare is placed in the fill nearest its group's point, so no cell of
+  release 1.0 moves. Every gate input of a group is tied low by one tie cell,
+  and the flop's clock, scan enable, scan input and data by the other, so
+  every spare output is a constant and a fix cuts one tie net. Every output
+  is left open. The spare flop is on no clock and on no scan chain.
+* Repair, resizing and Vt swaps leave the spares alone (they are held with
+  ``set_dont_touch``).
+* Every logic cell must lie within 36 um (Manhattan, centre to centre) of a
+  spare of each type. The own check ``scripts/spare_field.py distance``
+  measures this on the final layout, and the spare list
+  (``eco/ostrich_rwe_spares.tsv``, a view written by ``scripts/spare_field.py
+  list``) gives each spare's instance, type and place.
