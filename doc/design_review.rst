@@ -1,8 +1,10 @@
 Ostrich-RWE design review
 =========================
 
-The first table holds the faults that the plan's design review found, and the
-second the cases that a later reading of the plan raised. Every fault below
+The first table holds the faults that the plan's design review found, the
+second the cases that a later reading of the plan raised, and the third the
+faults found in the plan of release 1.1 (STATUS.BUSY, the new ID and the spare
+field, as an ECO on release 1.0's layout). Every fault below
 was fixed in the plan and the design, and the last column names the test or
 run that shows the fix holds. Runs of the testbench are named by their
 ``+test`` value.
@@ -70,4 +72,29 @@ Second review
 16 When a register write takes effect is undefined, and back-to-back ROIs    medium   Writes go to a pending set. A commit binds the whole set at the next ROI's bench ``config_change``
    leave no safe moment to change a channel's mean and scale                          first keypoint: its fit uses the new templates and its quads the new
                                                                                       constants
+== ========================================================================= ======== ========================================================================== =====================================================
+
+Release 1.1 review
+------------------
+
+== ========================================================================= ======== ========================================================================== =====================================================
+#  Failing case                                                              Severity Fix                                                                        Covered by
+== ========================================================================= ======== ========================================================================== =====================================================
+17 BUSY checks that only read 0 while idle and 1 somewhere inside a crop     high     Each of the five BUSY checks must see an exact read of 1, then an exact    make busy-checks: every BUSY check and the ID check
+   pass on release 1.0's RTL, where bit 4 always reads 0, if the expected             read of 0, and one exact read in a situation of its own, and counts its    fail on release 1.0 on their own errors (run record
+   values come from a window that is never exact                                      own errors. The new bench runs on release 1.0's RTL with the ID check set  "BUSY and ID checks on release 1.0")
+                                                                                      apart (+id)
+18 Beats thrown away after an eighth beat without landmark_last are neither  medium   They hold BUSY up to the edge that takes their landmark_last               bench protocol (check discard), unit bench busy_tb
+   an ROI nor idle, so BUSY was undefined between the end of the ROI before           (u_solver.discarding), and the ROI before them ends at its own last quad.  (two overflow cases, cycle by cycle)
+   them and their landmark_last                                                       The interface gives both collisions
+19 A spare flop has its clock and scan enable tied off, so the own clock     high     The ECO writes the spare list as a view, and each of these checks leaves   make checks VARIANT=eco and make check-faults
+   tree, shift timing, scan_en and scan membership checks would fail on each          out exactly the listed instances and prints how many. The reset check      VARIANT=eco, tests/checks (spare lists)
+   of the 46, and the reset check read the old ID                                     takes the layout's ID. Each keeps its fault run on a real flop
+20 Fill must be removed for every new cell, and repair and the router change medium   The ECO places each new cell in the fill nearest its logic and removes     sign-off frozen and goals on the ECO (run
+   more than the change table, so bounds of the change table alone would              only the fill it overlaps, moves no start cell, and holds start cells      release-1.1)
+   fail, and fill removal done by detailed placement would move start cells           during repair. The goals add the change table, the spare field, 20 cells
+                                                                                      of repair and 100 nets of rewiring by the router
+21 BUSY collects nine flops from the solver, the band and the east edge, up  medium   Each group is reduced next to its flops (AND5, AND3, a buffer at the       sign-off slack on the ECO, the path report through
+   to 190 um from the read data register, in one cycle                                output head), a NAND3 joins them and an AO31 enters bit 4's register. The  eco_read_4 (run release-1.1)
+                                                                                      specification's timing budget gives the path the whole cycle
 == ========================================================================= ======== ========================================================================== =====================================================
