@@ -379,8 +379,9 @@ ci:
 	  run_part eco-model || true; \
 	  run_part eco-unit || true; \
 	  run_part busy-checks || true; \
+	  run_part eco-mutant-proofs || true; \
 	else \
-	  echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 4)); \
+	  echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 5)); \
 	fi; \
 	if run_part eco-final; then \
 	  run_part eco-equivalence || true; \
