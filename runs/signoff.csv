@@ -15,3 +15,19 @@ ostrich_rwe,setup_slack_ns,0.024071
 ostrich_rwe,synth_cells,81921
 ostrich_rwe,timed_endpoints,62528
 ostrich_rwe,wire_length_um,637644
+ostrich_rwe_eco,bench_crop_cycles,3136
+ostrich_rwe_eco,bench_lanes,4
+ostrich_rwe_eco,cell_area_um2,15404.7
+ostrich_rwe_eco,core_area_um2,31056.1
+ostrich_rwe_eco,crop_overhead_cycles,0
+ostrich_rwe_eco,die_area_um2,32639.6
+ostrich_rwe_eco,excepted_endpoints,5020
+ostrich_rwe_eco,exceptions,8
+ostrich_rwe_eco,hold_slack_ns,0.007276
+ostrich_rwe_eco,max_delays_ns,0.714
+ostrich_rwe_eco,period_ns,0.714
+ostrich_rwe_eco,power_mw,228.539
+ostrich_rwe_eco,setup_slack_ns,0.02406
+ostrich_rwe_eco,synth_cells,83078
+ostrich_rwe_eco,timed_endpoints,62528
+ostrich_rwe_eco,wire_length_um,638525
