@@ -2,11 +2,12 @@ Runs
 ====
 
 Each record below covers a run that decided something. The newest full run
-is release-1.0-repeat, which rebuilt and signed off the release on a
-replaced machine from commit 4fe9bb1 (the same RTL, constraints, flow and
-sign-off configuration) and read every layout figure of release-1.0 again.
-The release run is release-1.0, the clean-checkout ``make signoff`` of
-commit 18f26f3. Its stages repeat full-pass-2 (commit 5e26f10) exactly up
+is release-1.1, the clean-checkout ``make signoff`` of commit c0ca362, which
+rebuilt release 1.0's layout and signed it off again with every figure of
+release-1.0, then ran the release 1.1 ECO on it and signed off the ECO'd
+layout. Release 1.0's release run is release-1.0, the clean-checkout ``make
+signoff`` of commit 18f26f3, repeated as release-1.0-repeat on a replaced
+machine from commit 4fe9bb1. Release-1.0's stages repeat full-pass-2 (commit 5e26f10) exactly up
 to the routed ECO, so the first stage table gives full-pass-2's figures with
 release-1.0's ECO and final rows beside them; the second keeps those of
 full-pass-1 (commit ea18f79), before the B1 recoding. Their figures come
@@ -27,12 +28,18 @@ Record                     Decision
 ``release-1.0.rst``        20 ps of setup kept by the routed ECO; clean-checkout release sign-off
 ``release-1.0-repeat.rst`` the release sign-off repeated from a clean checkout on a replaced machine
 ``busy-checks-on-1.0.rst`` each release 1.1 BUSY check and the ID check seen failing on release 1.0
+``release-1.1.rst``        the release 1.1 ECO and both layouts signed off from a clean checkout
 ========================== ==========================================================
 
-``signoff.csv`` holds the figures of the last recorded sign-off run (written by
-``signoff run --record``), and ``clock_tree.csv`` the insertion delay and skew
-of every ``clk_core`` flop and SRAM clock pin at each corner (written by
-``scripts/clock_tree.tcl`` in ``make checks``).
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+configuration (written by ``signoff run --record``: rows ``ostrich_rwe`` from
+the recording before release-1.0, rows ``ostrich_rwe_eco`` from run eco-record
+of release 1.1), and ``clock_tree.csv`` the insertion delay and skew
+over every ``clk_core`` flop and SRAM clock pin at each corner on release
+1.0's layout (written by ``scripts/clock_tree.tcl`` in ``make checks``, and
+written again unchanged in run release-1.1). On the ECO'd layout the same
+check reads 254.7 ps for the latest flop at SS and otherwise the same
+figures (run record "Release 1.1").
 
 Stage table, full-pass-2
 ------------------------

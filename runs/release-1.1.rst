@@ -1,0 +1,215 @@
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on release 1.0's routed layout: STATUS bit 4
+reads BUSY, ID reads 0x52574502, and 46 groups of spare cells stand in the
+free space for later fixes in metal only (specification, sections Release
+1.1 and ECO readiness). This record gives run release-1.1, the clean-checkout
+sign-off of both releases' layouts, and the ECO's own figures.
+
+Run release-1.1
+---------------
+
+Commit c0ca362 was cloned into a new folder beside the locked limits, with
+``build/`` an empty cache folder, and built and signed off with one call::
+
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS="--release -j 8"
+
+This rebuilt release 1.0's layout from its unchanged scripts (synthesis and
+the layout flow to GDS) and its views with their read-back, and ran the
+whole ``signoff run signoff/ostrich_rwe.toml --release -j 8``, the own checks
+and their fault runs on it. It then applied ``eco/release-1.1.patch`` to a
+copy of the sources, resynthesized the copy, ran the ECO on release 1.0's
+final database, wrote every view from the ECO'd layout and read it back, and
+ran ``signoff run signoff/ostrich_rwe_eco.toml --release -j 8``, the own
+checks and their fault runs on the ECO'd layout.
+
+The call took 1 hour 7 minutes 37 seconds of wall time on 15 cores and exited
+0, with a peak of 15.3 GB in one process. The two sign-off runs took 1,648 s
+(release 1.0's layout) and 1,549 s (the ECO'd layout); the ECO stage itself
+took under a minute. The sign-off command was version 1.6d.
+
+The ECO's figures in ``runs/signoff.csv`` were recorded before this run, by
+``signoff run signoff/ostrich_rwe_eco.toml --record -j 8`` on the files of
+commit 8d51513 (run eco-record, SIGNOFF PASS with 30 checks), and committed
+as c0ca362. The CI change of 350f217 between them touches nothing that
+sign-off reads. Release 1.0's rows are those of run release-1.0.
+
+Verdict
+-------
+
+Release 1.0's layout, ``signoff/ostrich_rwe.toml``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 265 s
+   PASS  drc          3 of 3 items passed, 1072 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 124107 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1271 s
+   PASS  sdc          23 of 23 items passed, 1648 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ostrich_rwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: 0 failed
+   check-faults: 0 failed
+
+The ECO'd layout, ``signoff/ostrich_rwe_eco.toml``::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 269 s
+   PASS  frozen       6 of 6 items passed, 212 s
+           note: clock_tree: frozen.except allows 46 changes
+   PASS  rtl          7 of 7 items passed, 756 s
+           note: not a full proof: 188 of 47506 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 1074 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+           note: 124217 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1275 s
+   PASS  sdc          23 of 23 items passed, 1549 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ostrich_rwe_eco: 31 passed; not applicable: antenna, levels, faults
+   views read-back: 0 failed
+   checks: 0 failed
+   check-faults: 0 failed
+
+Every check not shown passed in both runs. The views of both layouts read
+back with 0 failures.
+
+Sign-off figures
+----------------
+
+==================================== ============================= =============================
+Figure                               Release 1.0's layout          ECO'd layout (release 1.1)
+==================================== ============================= =============================
+Setup, ``func``, SS / TT / FF        +24.1 / +106.2 / +150.8 ps    +24.1 / +106.3 / +151.3 ps
+Hold, worst corner                   +7.2 ps (FF)                  +7.3 ps (FF)
+Setup and hold, ``shift``            +102.5 ps (SS), +7.2 ps (FF)  +82.7 ps (SS), +7.3 ps (FF)
+Synthesized cells                    81,921                        83,078 (the patched copy)
+Placed and routed cells              99,871                        100,389
+Wire length                          637,644 um                    638,525 um
+Static IR drop, VDD / VSS            0.81% / 1.01%                 0.81% / 1.01%
+Power, workload at TT                228.9 mW                      228.5 mW
+Coverage, lines / branches           99.70% / 98.98%               99.70% / 98.98%
+Mutants caught, all / control        90% (27 of 30) / 90% (18/20)  90% (27 of 30) / 90% (18/20)
+Router violations                    0                             0
+DRC (seed 0)                         0 judged; 124,107 stock       0 judged; 124,217 stock
+==================================== ============================= =============================
+
+Release 1.0's column equals run release-1.0 in every figure but the control
+mutants, where the command's own checker again proved mutant 106 equivalent,
+as in release-1.0-repeat. The synthesized cells of the ECO'd layout are
+those of the patched copy's own synthesis, which sign-off compares the ECO'd
+netlist with; the routed netlist holds release 1.0's cells plus the 518 that
+the ECO added.
+
+The ECO
+-------
+
+============================== ===========================================================
+Figure                         Value
+============================== ===========================================================
+Change table                   12 cells and 12 nets added, 3 pins moved
+Spare field                    46 groups, 414 spares and 92 tie cells
+Fill cells displaced           564: 17 by the change's cells, 547 by the spare field
+Start cells moved              0
+Repair                         no setup or hold violation; 0 cells added or resized
+Nets routed again              124 by the ECO; 179 changed in sign-off's count
+Router's timer after the ECO   +19.29 ps setup, +7.33 ps hold (release 1.0: +19.34, +7.33)
+Spare list                     ``eco/ostrich_rwe_spares.tsv`` equals the rebuilt list
+============================== ===========================================================
+
+Sign-off's goals, each a stated sum in ``signoff/ostrich_rwe_eco.toml``:
+
+================ ======== ========= ===============================================================
+Goal             Measured Bound     Sum
+================ ======== ========= ===============================================================
+cells_added      518      538       12 change + 414 spares + 92 ties + 20 repair
+cells_removed    0        0         the change removes no cell
+cells_resized    0        20        repair of new cells only
+cells_moved      0        0         no start cell moves
+nets_rerouted    179      244       12 new + 20 changed + 92 tie nets + 100 neighbours + 20 repair
+================ ======== ========= ===============================================================
+
+The 55 nets beyond the ECO's 124 are neighbours whose wires the detailed
+router touched. The frozen check found no change to placement, pins, pin
+order, outline or clock tree but the 46 spare flops, which its ``except``
+list names. Fill is not counted by that check.
+
+BUSY and the read data paths
+----------------------------
+
+The specification's timing budget gives the BUSY path the whole cycle and
+puts the old read data logic of bit 4 about 60 ps before its register's
+setup. Sign-off's timer at SS (``func``) reads:
+
+=========================================================== ============ ============
+Path to the read data register                              Release 1.0  Release 1.1
+=========================================================== ============ ============
+``u_solver.fit_valid`` to bit 4 (BUSY, worst BUSY source)   n/a          +295.8 ps
+``xfer_addr`` to bit 4 (714 ps crossing bound)              +128.0 ps    +90.7 ps
+``xfer_addr`` to bit 0 (ID decode)                          +113.3 ps    +82.7 ps
+``xfer_addr`` to bit 1 (ID decode)                          +146.9 ps    +103.7 ps
+``xfer_addr[6]`` to bit 17 (unchanged logic)                +102.5 ps    +89.7 ps
+=========================================================== ============ ============
+
+The router's timer after the ECO reads +287.6 ps on the BUSY path and
++69.1 ps on the address path to bit 4 (``6_eco_busy_path_after.rpt``). The
+address decode of the change loads the ``xfer_addr`` flops' outputs, so
+every path from them is slower, the unchanged bit 17 by 12.8 ps. These
+paths cross from ``clk_cfg`` to ``clk_core`` under the 714 ps bound with
+clock latency ignored, in both modes. In ``shift``, whose 10 ns clocks leave
+every other path far from its limit, they are the worst setup paths, so the
+worst ``shift`` setup fell from +102.5 ps to +82.7 ps.
+
+Own checks on the ECO'd layout
+------------------------------
+
+* Clock tree: insertion 204.1 to 254.7 ps and skew 50.5 ps at SS (36.2 at TT,
+  31.1 at FF), 14,856 flops and 32 SRAM clock pins; 46 listed spares left
+  out, 506 of 506 listed instances found.
+* Shift paths with ``scan_en`` free: 14,967 flops clocked, +201.2 ps setup
+  and +8.2 ps hold; 46 spares left out.
+* ``scan_en`` tree: +6,320.2 ps setup, +55.4 ps hold, worst slew 167.5 ps
+  against 320 ps; 46 spares left out.
+* Scan shift: 9 chains, 14,967 flops, every bit at ``scan_out`` after its
+  chain's length; 46 spare scan flops left out.
+* Reset X check: control outputs known after both resets and after each
+  alone in the patched RTL, its synthesis and the ECO'd netlist, ID read as
+  0x52574502.
+* Vt share: SLVT 0.26% of 100,389 cells.
+* Floorplan, routed design (router DRC 0, +19.29 ps, +7.33 ps) and spare
+  field: every one of 98,556 logic cells has a spare of each type within
+  29.7 to 31.2 um (limit 36 um); the mean distance is 12.6 to 12.9 um.
+* Fault runs: the clock tree, shift timing and ``scan_en`` checks each
+  failed on a layout with one real flop's pin taken off its net, and the
+  scan shift check on a netlist with one flop taken off its chain, each
+  naming that flop.
+
+On release 1.0's layout every own check read release-1.0's figures again.
+
+Mutants
+-------
+
+The draw on the patched copy has the same survivors as release 1.0's, but
+that the walker's ``~next_used`` mutant is numbered 24 there (23 in release
+1.0's draw), because the patch adds lines to the walker: survivors 3, 6 and
+24 of all modules and 108 and 109 of the control logic. One mutant fell in
+the new logic, number 10 (``u_output.quad_valid`` inverted in the OR of the
+three ``holding`` outputs), and was caught. ``make eco-mutant-proofs`` proves
+the survivors on the patched copy (run record "Mutant survivors"); it is not
+part of ``make signoff`` and runs in CI.
+
+Not checked
+-----------
+
+* DRC on the ECO'd layout was run on the 69 windows of seed 0 in this run;
+  further draws are given below where they were made.
+* Device-level LVS: the kit has no LVS deck.
+* The SRAM cells of the GDS are empty, so DRC and LVS saw none of their
+  shapes.
+* Sign-off's comparison of the ECO'd netlist with the patched RTL left 188 of
+  47,506 compare points to random cycles. ``make eco-equivalence`` proves
+  the ECO'd netlist equal to the patched copy's synthesis; it is not part of
+  ``make signoff`` and runs in CI.
