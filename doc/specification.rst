@@ -191,9 +191,12 @@ the STATUS decode. The path has the whole cycle, with no exception: 714 ps
 less 21 ps of uncertainty, the flop's clock-to-output of about 100 ps and
 26 ps of setup leave about 560 ps for three gates and at most 190 um of wire,
 against about 250 ps that these take unbuffered at SS. The old read data
-logic of bit 4 still ends about 60 ps before its register's setup, and the
-AO31 adds its 45 to 60 ps to that path. Both margins are given with the ECO's
-figures in the run record "Release 1.1".
+logic of bit 4 starts at the register port's address flops and is bounded by
+the 714 ps crossing delay; the AO31 and the new address decode's load on
+those flops add to it. In run release-1.1 sign-off reads, at SS, +295.8 ps on
+the BUSY path (from ``u_solver.fit_valid``) and +90.7 ps on the address path
+to bit 4, which had +128.0 ps on release 1.0's layout. The run record
+"Release 1.1" gives the other read data paths that the change slowed.
 
 Memories
 --------
