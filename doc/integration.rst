@@ -7,9 +7,15 @@ clock tree, power mesh and scan chains. Its ports, registers and the outcome
 of every collision are specified in *Ostrich-RWE interface*. These notes add
 what the SoC must provide around the block and what the hand-off views hold.
 
-Figures measured on a layout come from one run, named in the heading of the
-table or column that holds them. That run is release-1.0, the clean-checkout
-sign-off of release 1.0 (run record "Release 1.0: clean-checkout sign-off").
+These notes describe release 1.1, a functional ECO on release 1.0's layout
+that adds STATUS.BUSY, raises ID to 0x52574502 and places a field of spare
+cells. Its ports, pins, outline, supplies, clock tree and scan chains are
+release 1.0's, unchanged. Figures measured on a layout come from one run,
+named in the heading of the table or column that holds them. That run is
+release-1.1, the clean-checkout sign-off of both releases' layouts (run
+record "Release 1.1"), and its figures are those of the ECO'd layout, from
+which every hand-off view is built. Where release 1.0's layout reads
+otherwise, the text says so.
 
 Outline and layers
 ------------------
@@ -33,7 +39,7 @@ Clocks
 ------
 
 ========== =========================== ====== ================== ======================================
-Pin        Place, release-1.0          Layer  Period, func/shift Source
+Pin        Place, release-1.1          Layer  Period, func/shift Source
 ========== =========================== ====== ================== ======================================
 clk_core   south edge, x = 113.552 um  M7     714 ps / 10 ns     the source of the ISP's 350 MHz pixel
                                                                  clock, at four times its rate
@@ -49,23 +55,28 @@ insertion delay below. The specification caps it at 380 ps, with at most
 60 ps of skew, at every ``clk_core`` flop and SRAM clock pin.
 
 ======================================== ================== ================== ==================
-Figure, release-1.0                      SS                 TT                 FF
+Figure, release-1.1                      SS                 TT                 FF
 ======================================== ================== ================== ==================
 clk_core, earliest flop (14,856 pins)    204.1 ps           149.3 ps           119.0 ps
-clk_core, latest flop                    254.6 ps           185.5 ps           150.1 ps
+clk_core, latest flop                    254.7 ps           185.5 ps           150.1 ps
 clk_core, skew                           50.5 ps            36.2 ps            31.1 ps
 clk_core, SRAM clock pins (32)           225.7 to 246.8 ps  164.9 to 182.9 ps  130.8 to 147.1 ps
 clk_core, mean arrival at registers      223.6 ps           165.0 ps           132.3 ps
 clk_core, port registers from the mean   15.6 ps            12.9 ps            11.1 ps
-clk_cfg, mean arrival at registers       88.1 ps            64.6 ps            51.5 ps
+clk_cfg, mean arrival at registers       88.0 ps            64.5 ps            51.4 ps
 ======================================== ================== ================== ==================
 
 The first four rows come from the project's clock tree check. It times the
 extracted final layout from the ``clk_core`` pin with the BUFx4 driver of
 the constraints and takes the OCV derates off, since the limits apply to the
-tree as built. The last three rows are sign-off's. Every port budget counts
-from the mean arrival, and no ``clk_core`` port register (1,029 of them)
-lies further from it than the row of port registers gives.
+tree as built, and leaves out the 46 spare flops, which have no clock. The
+last three rows are sign-off's; the port registers' spread at TT and FF was
+read in release-1.0, and sign-off gives it at SS only. Every port budget
+counts from the mean arrival, and no ``clk_core`` port register (1,029 of
+them) lies further from it than the row of port registers gives. The ECO
+kept the clock tree's cells and connections (sign-off's frozen check), and
+every figure of the table differs from release 1.0's layout by at most
+0.1 ps.
 
 Resets
 ------
@@ -130,11 +141,12 @@ the others act in the cycle they arrive:
 * ``landmark_valid``, ``landmark_last`` and ``pixel_valid`` form their
   transfer with the registered ready.
 
-In release-1.0 the worst of these paths, ``landmark_valid`` to the clock gate
-that binds a committed register set, had 25.4 ps of setup slack at SS.
+In release-1.1 the worst of these paths, ``landmark_valid`` to the clock gate
+that binds a committed register set, had 25.1 ps of setup slack at SS (25.4 ps
+on release 1.0's layout).
 
 ================= ====== ======== ======= ===============================================
-Pins, release-1.0 Edge   Layers   Pins    Span along the edge (um)
+Pins, release-1.1 Edge   Layers   Pins    Span along the edge (um)
 ================= ====== ======== ======= ===============================================
 Landmarks         north  M5, M7   37      2.51 to 43.98
 ``irq``           north  M7       1       44.62
@@ -159,7 +171,7 @@ Supplies
 --------
 
 ======== ====== ======= ========== ========== =========================================
-Net      Layer  Straps  Width (um) Pitch (um) Strap centers, release-1.0
+Net      Layer  Straps  Width (um) Pitch (um) Strap centers, release-1.1
 ======== ====== ======= ========== ========== =========================================
 VDD      M9     21      1.6        10.8       x = 8.76 to 224.76 um, y = 2.151 to 141.489 um
 VSS      M9     21      1.6        10.8       x = 6.16 to 222.16 um, y = 2.151 to 141.489 um
@@ -177,9 +189,9 @@ obstructed, so the SoC runs no M9 signal over the block.
 The static IR drop was taken with the M9 straps as the only feed:
 
 ================================ ============================== ================== ================ ================
-Reading, release-1.0             Feed                           Power              VDD              VSS
+Reading, release-1.1             Feed                           Power              VDD              VSS
 ================================ ============================== ================== ================ ================
-Sign-off                         every M9 strap held at the     228.9 mW, TT,      0.81% (5.69 mV)  1.01% (7.09 mV)
+Sign-off                         every M9 strap held at the     228.5 mW, TT,      0.81% (5.70 mV)  1.01% (7.10 mV)
                                  supply along its whole length  workload
 Flow's own analysis              its own model of the sources   292 mW, SS,        2.42% (15.3 mV)  2.48% (15.6 mV)
                                  on the M9 mesh                 default activity
@@ -192,15 +204,15 @@ between the two levels. A feed that lands on every strap along its length
 keeps the block near the sign-off reading. A sparser feed moves it toward the
 flow's reading, which leaves the SoC about 0.5% of the supply.
 
-The workload's power at TT in release-1.0 was 228.9 mW, of which the SRAMs
-took 163.1 mW and leakage 2.2 mW. It is an estimate, because the SRAMs have
+The workload's power at TT in release-1.1 was 228.5 mW (228.9 mW on release
+1.0's layout), of which the SRAMs took 163.1 mW and leakage 2.2 mW. It is an estimate, because the SRAMs have
 only a typical view.
 
 Scan chains
 -----------
 
 ========= ==================================== ========= ================================
-Chain     Ports                                Clock     Flops, release-1.0
+Chain     Ports                                Clock     Flops, release-1.1
 ========= ==================================== ========= ================================
 0 to 7    ``scan_in[k]``, ``scan_out[k]``      clk_core  1,856 each, 1,857 in chains 3 and 7
 8         ``scan_in[8]``, ``scan_out[8]``      clk_cfg   117
@@ -209,7 +221,7 @@ Chain     Ports                                Clock     Flops, release-1.0
 * In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. In
   operation ``scan_en`` must be held at 0.
 * Every stage inverts, because the kit's scan flop has only QN. A chain of
-  odd length (3, 7 and 8 in release-1.0) therefore delivers the complement of
+  odd length (3, 7 and 8) therefore delivers the complement of
   each bit at its ``scan_out``.
 * Synchronizer and reset synchronizer flops are on no chain.
 * The layout flow writes the chain order to ``scan_chains.tsv`` in its results
@@ -255,6 +267,8 @@ Netlist          the routed netlist, with the scan chains stitched
 SPEF             parasitics of the final extraction (the kit has one set of RC rules)
 SDC, ``func``    the ``func`` constraints as the timer wrote them out, standing alone
 SDC, ``shift``   the ``shift`` constraints, written the same way
+Spare list       ``ostrich_rwe_spares.tsv``: each spare and tie cell with its master, type, place
+                 and orientation (section Spare cells and metal-only fixes)
 ================ ==========================================================================
 
 The SRAMs' single typical view serves every corner of the timing models.
@@ -267,7 +281,8 @@ macro again. The model writer leaves out path exceptions with ``-through`` or
 ``-to``, which can only make a model tighter.
 
 ``make views`` reads every view back, as an integrator would, and writes a
-summary (``readback.txt``) beside them. In release-1.0:
+summary (``readback.txt``) beside them. In release-1.1, for the views of the
+ECO'd layout:
 
 ======================== ==================================================================
 Read                     Result
@@ -276,13 +291,16 @@ Each mode's SDC          read with the routed netlist and its SPEF at SS, TT and
                          fresh OpenSTA session, with no warning; slacks equal the project's
                          constraints' (``func`` SS setup 19.4 ps, FF hold 7.3 ps), and the
                          timer writes the same file back
-Netlist and SPEF         14,967 scan flops; 593 drivers have no parasitics, none with a load
+Netlist and SPEF         15,013 scan flops, the 14,967 on the chains and the 46 spares; 1,007
+                         drivers have no parasitics, none with a load (414 more than on
+                         release 1.0's layout, as many as the spares' open outputs); 46
+                         register pins unclocked, as many as the spare flops
 LEF with each Liberty    linked in a host netlist in OpenROAD at each corner: 1,361 pins
                          agree, 860 setup and hold checks, 436 clock-to-output arcs
 Arcs missing             the 256 unread ``pixel_data`` bits and the 24 tied
                          ``fetch_data[63:40]`` bits have none, as designed
 Neighbor hold, SS        launched at the clock pin's edge with no delay outside, an input
-                         needs up to 169.6 ps of hold (``pixel_data[488]``), 128.5 ps at
+                         needs up to 169.7 ps of hold (``pixel_data[488]``), 128.5 ps at
                          TT and 104.3 ps at FF; a neighbor balanced to the insertion delay
                          above, as the budgets assume, launches about 224 ps later at SS
 LEF against the layout   outline, pin shapes and edges, and the 21 M9 straps of each rail
@@ -308,7 +326,7 @@ gives the abstract below. We therefore rewrite the flow's LEF with
   signals use M2 to M7 and its mesh M8, and the SoC routes nothing across it.
 * The M9 obstruction is cut around the 42 supply straps. The gap is the M9
   spacing that the technology LEF's table gives a strap of 1.6 um over a
-  parallel run above 1.8 um, 1.0 um, kept on every side. In release-1.0 the
+  parallel run above 1.8 um, 1.0 um, kept on every side. In release-1.1 the
   rest of M9 is 24 rectangles covering 43.6% of the outline.
 * The signal pins keep the flow's shapes, and each gets
   ``ANTENNAPARTIALMETALAREA`` on its own layer and on each higher layer that
@@ -319,7 +337,7 @@ through that layer and the layers below it, which is what the pin carries
 when that layer is made. The script takes the wires, patches and vias of
 the pin's net from the final DEF, with the technology LEF's wire widths and
 vias and the DEF's own non-default rules and vias, merges them layer by layer
-and follows the vias from the pin. In release-1.0 every one of the 1,361 pins
+and follows the vias from the pin. In release-1.1 every one of the 1,361 pins
 has a figure on its own layer (0.0072 um2 for a bare pin up to 2.27 um2 on M7
 for ``clk_core``, median 0.018 um2), and 313 pins also have one on a higher
 layer.
@@ -332,10 +350,10 @@ apply either. The script stops if a cell LEF ever carries such data, so the
 gap cannot pass unseen after a change of libraries. Cut areas and the metal
 of layers below a pin's own are not given.
 
-Release-1.0 was built before this rewrite. Its flow abstract and final DEF
-were run through the script afterwards, and ``make views-check`` read the
-result with release-1.0's other views, with 0 failures. The abstract check
-then reported:
+In release-1.1 the views of both layouts carry the rewritten abstract, and
+``make views-check`` read each back with 0 failures. For the ECO'd layout,
+whose port nets the ECO did not touch, the abstract check reported the same
+as for release 1.0's:
 
 ============================ ==============================================================
 Check                        Result
@@ -348,7 +366,8 @@ read and linked              the rewritten abstract reads without warnings in Op
                              links with each corner's model, 1,361 pins agreeing
 ============================ ==============================================================
 
-Release-1.0's own abstract fails the supply clearance and antenna checks.
+The abstract that release 1.0 was handed off with, written before this
+rewrite, fails the supply clearance and antenna checks.
 
 Spare cells and metal-only fixes
 --------------------------------
