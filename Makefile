@@ -530,9 +530,13 @@ eco-sources:
 	&& find $(ECO_SOURCES) -name __pycache__ -prune -exec rm -rf {} + \
 	&& patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH) && $(ECO_DESIGN_COMMAND))
 
-eco-synth: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-synth: SYNTH_NETLIST := $(ECO_SYNTH_NETLIST)
-eco-synth: RTL_FILES := $(ECO_RTL_FILES)
+# The ECO targets set the sources and synthesis folder for their own recipes
+# only: 'private' keeps a target's variables from its prerequisites, so that
+# release 1.0's synthesis and layout, which eco-final and eco-equivalence
+# need, are never rebuilt from the patched copy.
+eco-synth: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-synth: private SYNTH_NETLIST := $(ECO_SYNTH_NETLIST)
+eco-synth: private RTL_FILES := $(ECO_RTL_FILES)
 
 eco-synth: eco-sources
 	$(call run_stage,$(ECO_SYNTH_DIR)/synth.sha256,$(ECO_RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,\
@@ -540,10 +544,10 @@ eco-synth: eco-sources
 
 # The copy's unit benches and model tests, and the release 1.1 bench's BUSY
 # and ID checks run on release 1.0's RTL, where each must fail on its own.
-eco-unit: UNIT_BENCHES = $(sort $(wildcard $(ECO_SOURCES)/tests/unit/*_tb.sv))
-eco-unit: RTL_FILES := $(ECO_RTL_FILES)
-eco-unit: MODEL_FILES := $(addprefix $(ECO_SOURCES)/,$(MODEL_FILES))
-eco-unit: TIMESCALE := 1ps/1ps
+eco-unit: private UNIT_BENCHES = $(sort $(wildcard $(ECO_SOURCES)/tests/unit/*_tb.sv))
+eco-unit: private RTL_FILES := $(ECO_RTL_FILES)
+eco-unit: private MODEL_FILES := $(addprefix $(ECO_SOURCES)/,$(MODEL_FILES))
+eco-unit: private TIMESCALE := 1ps/1ps
 
 eco-unit: eco-sources $(CELL_MODELS)
 	@$(MAKE) --no-print-directory unit UNIT_BENCHES="$(UNIT_BENCHES)" RTL_FILES="$(RTL_FILES)" \
@@ -557,8 +561,8 @@ busy-checks: eco-sources $(CELL_MODELS)
 
 # The ECO's final netlist against the patched RTL, with the synthesis of the
 # patched copy as the reference.
-eco-equivalence: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-equivalence: RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
 
 eco-equivalence: eco-final eco-synth
 	@mkdir -p $(ECO_DIR)/equivalence
