@@ -80,7 +80,7 @@ Release 1.1 review
 == ========================================================================= ======== ========================================================================== =====================================================
 #  Failing case                                                              Severity Fix                                                                        Covered by
 == ========================================================================= ======== ========================================================================== =====================================================
-17 BUSY checks that only read 0 while idle and 1 somewhere inside a crop     high     Each of the five BUSY checks must see an exact read of 1, then an exact    make busy-checks: every BUSY check and the ID check
+17 BUSY checks that only read 0 while idle and 1 somewhere inside a crop     high     Each of the eight BUSY checks must see an exact read of 1, then an exact   make busy-checks: every BUSY check and the ID check
    pass on release 1.0's RTL, where bit 4 always reads 0, if the expected             read of 0, and one exact read in a situation of its own, and counts its    fail on release 1.0 on their own errors (run record
    values come from a window that is never exact                                      own errors. The new bench runs on release 1.0's RTL with the ID check set  "BUSY and ID checks on release 1.0")
                                                                                       apart (+id)

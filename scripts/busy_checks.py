@@ -8,14 +8,16 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# Runs that hold a BUSY check, with its name in the bench's messages.
+# Runs that hold BUSY checks, with their names in the bench's messages.
 BUSY_CHECKS = {
-    "+test=workload": "whole_roi",
-    "+test=backpressure +seed=1": "back_to_back",
-    "+test=backpressure +seed=2": "back_to_back",
-    "+test=core_reset": "core_reset",
-    "+test=protocol": "discard",
-    "+test=registers": "idle",
+    "+test=workload": ["whole_roi"],
+    "+test=backpressure +seed=1": ["back_to_back"],
+    "+test=backpressure +seed=2": ["back_to_back"],
+    "+test=core_reset": ["core_reset"],
+    "+test=cfg_reset": ["last_quads"],
+    "+test=read_in_core_reset": ["tile_wait"],
+    "+test=protocol": ["discard"],
+    "+test=registers": ["idle", "first_tile"],
 }
 
 ERROR_LINE = re.compile(r"^ERROR ")
@@ -35,21 +37,25 @@ def run_bench(plusargs, seed, log, files):
     return verdicts[-1], errors, summaries, ""
 
 
-def judge(verdict, errors, summaries, label, must_fail):
-    # A run that must fail passes this test only if all of its errors are its own check's. The bench prints
-    # twenty errors at most, so a BUSY check's count comes from its summary line.
+def judge(verdict, errors, summaries, labels, must_fail):
+    # A run that must fail passes this test only if all of its errors are its own checks'. The bench prints
+    # twenty errors at most, so the BUSY checks' count is the sum of their summary lines.
     if not must_fail:
         return verdict == "BENCH PASS", verdict
     total = re.fullmatch(r"BENCH FAIL \w+: (\d+) errors", verdict)
     if not total:
         return False, f"did not fail: {verdict}"
     total = int(total.group(1))
-    foreign = [line for line in errors if f": {label}:" not in line]
+    foreign = [line for line in errors if not any(f": {label}:" in line for label in labels)]
     if foreign:
         return False, f"failed on other errors: {foreign[0]}"
-    if label.startswith("BUSY"):
-        own = [int(found.group(1)) for found in map(re.compile(r".*, (\d+) errors$").match, summaries) if found]
-        own = own[-1] if own else -1
+    if labels[0].startswith("BUSY"):
+        counts = {}
+        for line in summaries:
+            found = re.match(r"^(BUSY \w+): .*, (\d+) errors$", line)
+            if found:
+                counts[found.group(1)] = int(found.group(2))
+        own = sum(counts.values()) if set(counts) == set(labels) else -1
     else:
         own = len(errors)
     if own != total:
@@ -81,26 +87,26 @@ def main():
     for index, plusargs in enumerate(runs, start=1):
         name = plusargs.replace("+", "").replace(" ", ",")
         if plusargs in BUSY_CHECKS:
-            check = BUSY_CHECKS[plusargs]
-            plan.append((plusargs, index, f"{plusargs} +id={arguments.old_id}", f"BUSY {check}", True,
+            labels = [f"BUSY {check}" for check in BUSY_CHECKS[plusargs]]
+            plan.append((plusargs, index, f"{plusargs} +id={arguments.old_id}", labels, True,
                          out / f"{name}.busy.log"))
         else:
-            plan.append((plusargs, index, plusargs, "ID", True, out / f"{name}.id.log"))
-            plan.append((plusargs, index, f"{plusargs} +id={arguments.old_id}", "none, ID set to the RTL's", False,
+            plan.append((plusargs, index, plusargs, ["ID"], True, out / f"{name}.id.log"))
+            plan.append((plusargs, index, f"{plusargs} +id={arguments.old_id}", ["none, ID set to the RTL's"], False,
                          out / f"{name}.control.log"))
 
     # RUNS
     unexpected = 0
     print(f"{'run':32} {'check':28} result")
-    for plusargs, seed, given, label, must_fail, log in plan:
+    for plusargs, seed, given, labels, must_fail, log in plan:
         verdict, errors, summaries, problem = run_bench(given, seed, log, files)
         if problem:
             good, text = False, problem
         else:
-            good, text = judge(verdict, errors, summaries, label, must_fail)
+            good, text = judge(verdict, errors, summaries, labels, must_fail)
         if not good:
             unexpected += 1
-        print(f"{plusargs:32} {label:28} {'as expected' if good else 'NOT AS EXPECTED'}: {text}")
+        print(f"{plusargs:32} {', '.join(labels):28} {'as expected' if good else 'NOT AS EXPECTED'}: {text}")
         for line in summaries + errors[:1]:
             print(f"{'':32} {'':28} {line}")
 

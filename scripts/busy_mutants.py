@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# BUSY TERMS
+# Each mutant drops one register from BUSY, or holds BUSY at 1, in a copy of
+# the release 1.1 RTL. A term that holds work alone for no more than a few
+# cycles leaves a gap that no register read can be placed in, so it is listed
+# as expected to survive, with its reason, and reported apart.
+SOLVER_TERMS = "assign holding = (beat_count != 3'd0) | discarding | roi_closed | fit_valid;"
+WALKER_TERMS = "assign holding = next_valid | quad_valid;"
+OUTPUT_TERMS = "    assign holding = quad_valid;"
+TOP_TERMS = "assign busy = solver_holding | walker_holding | output_holding;"
+
+MUTANTS = {
+    "beat_count": ("landmark_solver.sv", SOLVER_TERMS, "assign holding = discarding | roi_closed | fit_valid;"),
+    "discarding": ("landmark_solver.sv", SOLVER_TERMS, "assign holding = (beat_count != 3'd0) | roi_closed | fit_valid;"),
+    "roi_closed": ("landmark_solver.sv", SOLVER_TERMS, "assign holding = (beat_count != 3'd0) | discarding | fit_valid;"),
+    "fit_valid": ("landmark_solver.sv", SOLVER_TERMS, "assign holding = (beat_count != 3'd0) | discarding | roi_closed;"),
+    "next_valid": ("coordinate_walker.sv", WALKER_TERMS, "assign holding = quad_valid;"),
+    "walker_quad_valid": ("coordinate_walker.sv", WALKER_TERMS, "assign holding = next_valid;"),
+    "output_quad_valid": ("output_queue.sv", OUTPUT_TERMS, "    assign holding = 1'b0;"),
+    "busy_at_one": ("ostrich_rwe.sv", TOP_TERMS, "assign busy = 1'b1;"),
+}
+
+EXPECTED_SURVIVORS = {
+    "fit_valid": "fit_take is registered, so fit_valid holds alone for at most two cycles after the fit load; "
+                 "while the walker's next fit or the fetch sequence of the ROI before delays the take, the walker "
+                 "holds too, and no read can be placed on a two-cycle gap",
+    "next_valid": "the walker loads the fit into its quad loop as soon as next_valid is set, and quad_valid rises "
+                  "three cycles later and stays up while the first tile waits for blocks, so next_valid holds "
+                  "alone for at most three cycles",
+}
+
+
+def run_bench(plusargs, seed, log, files):
+    command = ["make", "--no-print-directory", "bench-run", f"BENCH_RUN_PLUSARGS={plusargs}",
+               f"BENCH_RUN_SEED={seed}", f"BENCH_RUN_LOG={log}", f"BENCH_FILES={' '.join(files)}"]
+    subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    lines = log.read_text(errors="replace").splitlines() if log.exists() else []
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    errors = [line for line in lines if line.startswith("ERROR ")]
+    return (verdicts[-1] if verdicts else None), errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the bench on copies of the release 1.1 RTL with one BUSY term dropped")
+    parser.add_argument("--sources", required=True, help="folder of the patched sources, with its design.json")
+    parser.add_argument("--out", default="build/busy-mutants", help="folder for the mutated copies and run logs")
+    parser.add_argument("mutants", nargs="*", help="mutants to run (all by default)")
+    arguments = parser.parse_args()
+
+    sources = (ROOT / arguments.sources).resolve()
+    design = json.loads((sources / "design.json").read_text())
+    runs = design["bench"]["plusargs"]
+    bench = [str(sources / name) for name in design["bench"]["files"]]
+    out = (ROOT / arguments.out).resolve()
+    names = arguments.mutants or list(MUTANTS)
+    unknown = [name for name in names if name not in MUTANTS]
+    if unknown:
+        print(f"FAIL: unknown mutants {', '.join(unknown)}")
+        return 1
+
+    # CONTROL
+    # The unmutated copy must pass every run, or no catch means anything.
+    failed = 0
+    plan = [("none", None)] + [(name, MUTANTS[name]) for name in names]
+    for name, mutant in plan:
+        work = out / name
+        shutil.rmtree(work, ignore_errors=True)
+        shutil.copytree(sources / "rtl", work / "rtl")
+        if mutant:
+            file, old, new = mutant
+            text = (work / "rtl" / file).read_text()
+            if text.count(old) != 1:
+                print(f"FAIL: {name}: the line to change is not in rtl/{file} exactly once")
+                failed += 1
+                continue
+            (work / "rtl" / file).write_text(text.replace(old, new))
+        files = [str(work / name_) if name_.startswith("rtl/") else str(sources / name_) for name_ in design["files"]]
+        caught = []
+        broken = []
+        for index, plusargs in enumerate(runs, start=1):
+            verdict, errors = run_bench(plusargs, index, work / f"run{index}.log", files + bench)
+            if verdict is None:
+                broken.append(plusargs)
+            elif verdict != "BENCH PASS":
+                caught.append((plusargs, errors[0] if errors else verdict))
+        if broken:
+            print(f"FAIL: {name}: no verdict in {', '.join(broken)} (logs in {work})")
+            failed += 1
+        elif mutant is None:
+            if caught:
+                print(f"FAIL: the unmutated copy fails {', '.join(run for run, _ in caught)}")
+                failed += 1
+            else:
+                print(f"PASS none: the unmutated copy passes all {len(runs)} runs")
+        elif caught:
+            late = " (listed as expected to survive)" if name in EXPECTED_SURVIVORS else ""
+            print(f"PASS {name}: caught in {len(caught)} of {len(runs)} runs{late}")
+            for plusargs, line in caught:
+                print(f"     {plusargs}: {line[:200]}")
+        elif name in EXPECTED_SURVIVORS:
+            print(f"MISS {name}: survived all {len(runs)} runs, as listed: {EXPECTED_SURVIVORS[name]}")
+        else:
+            print(f"FAIL {name}: survived all {len(runs)} runs")
+            failed += 1
+
+    print(f"busy-mutants: {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
