@@ -379,9 +379,10 @@ ci:
 	  run_part eco-model || true; \
 	  run_part eco-unit || true; \
 	  run_part busy-checks || true; \
+	  run_part busy-mutants || true; \
 	  run_part eco-mutant-proofs || true; \
 	else \
-	  echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 5)); \
+	  echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 6)); \
 	fi; \
 	if run_part eco-final; then \
 	  run_part eco-equivalence || true; \
@@ -522,7 +523,7 @@ ECO_DESIGN_COMMAND = python3 -c 'import json, sys; \
 	design["model"] = "$(ECO_SOURCES)/" + design["model"]; \
 	json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2)'
 
-.PHONY: eco-sources eco-synth eco-final eco-unit eco-model busy-checks eco-equivalence eco-mutant-proofs
+.PHONY: eco-sources eco-synth eco-final eco-unit eco-model busy-checks busy-mutants eco-equivalence eco-mutant-proofs
 
 eco-sources:
 	$(call run_stage,$(ECO_DIR)/sources.sha256,$(ECO_PATCH) $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),,\
@@ -558,6 +559,11 @@ eco-model: eco-sources
 
 busy-checks: eco-sources $(CELL_MODELS)
 	python3 scripts/busy_checks.py --rtl design.json --bench $(ECO_DESIGN) --out $(ECO_DIR)/busy-checks
+
+# Each register of BUSY dropped in turn from a copy of the patched RTL, and
+# BUSY held at 1: the bench must catch every one but the listed survivor.
+busy-mutants: eco-sources $(CELL_MODELS)
+	python3 scripts/busy_mutants.py --sources $(ECO_SOURCES) --out $(ECO_DIR)/busy-mutants
 
 # The ECO's final netlist against the patched RTL, with the synthesis of the
 # patched copy as the reference.

@@ -218,6 +218,15 @@ Unit                    Registers in ``holding``        Covers
 \                       ``issued[8]``, at two lanes     the cycles in which the head is empty between half-quad pairs
 ======================= =============================== ===========================================================
 
+The terms overlap. The walker loads a fit into its quad loop as soon as
+``next_valid`` is set, and its ``quad_valid`` rises three cycles later and
+stays up while the first tile waits for blocks, so ``next_valid`` alone holds
+an ROI for at most three cycles. ``fit_take`` is registered, so ``fit_valid``
+alone holds it for at most two. Both are still needed for BUSY to be exact in
+those cycles. The unit bench ``busy_tb`` compares ``busy`` with the ROIs seen
+at the ports in every cycle, and the top-level bench can see only terms that
+hold work alone for longer than a register read.
+
 The other state that an ROI passes through is covered by these registers and
 is left out, to keep the terms few:
 

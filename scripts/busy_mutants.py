@@ -2,6 +2,7 @@
 import argparse
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -10,9 +11,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # BUSY TERMS
 # Each mutant drops one register from BUSY, or holds BUSY at 1, in a copy of
-# the release 1.1 RTL. A term that holds work alone for no more than a few
-# cycles leaves a gap that no register read can be placed in, so it is listed
-# as expected to survive, with its reason, and reported apart.
+# the release 1.1 RTL, and runs the bench's twelve runs and the unit bench that
+# compares BUSY with the ports in every cycle. A term that holds work alone for
+# no more than a few cycles leaves a gap that no register read can be placed
+# in, so the bench is expected to miss it, with the reason listed; the unit
+# bench must still catch it.
 SOLVER_TERMS = "assign holding = (beat_count != 3'd0) | discarding | roi_closed | fit_valid;"
 WALKER_TERMS = "assign holding = next_valid | quad_valid;"
 OUTPUT_TERMS = "    assign holding = quad_valid;"
@@ -49,6 +52,24 @@ def run_bench(plusargs, seed, log, files):
     return (verdicts[-1] if verdicts else None), errors
 
 
+BUSY_MISMATCH = re.compile(r"busy \S+, expected \S+")
+
+
+def run_unit(bench, files, models, folder):
+    command = ["make", "--no-print-directory", "unit", f"UNIT_BENCHES={bench}", f"RTL_FILES={' '.join(files)}",
+               f"MODEL_FILES={' '.join(models)}", f"BUILD={folder}"]
+    finished = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    lines = finished.stdout.splitlines()
+    if "1 passed, 0 failed" in lines:
+        return "pass", ""
+    log = folder / "unit" / (pathlib.Path(bench).stem + ".log")
+    text = log.read_text(errors="replace").splitlines() if log.exists() else []
+    found = [line for line in text if BUSY_MISMATCH.search(line)]
+    if "0 passed, 1 failed" in lines and found:
+        return "fail", found[0]
+    return None, f"no BUSY mismatch named in {log}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the bench on copies of the release 1.1 RTL with one BUSY term dropped")
     parser.add_argument("--sources", required=True, help="folder of the patched sources, with its design.json")
@@ -60,6 +81,11 @@ def main():
     design = json.loads((sources / "design.json").read_text())
     runs = design["bench"]["plusargs"]
     bench = [str(sources / name) for name in design["bench"]["files"]]
+    unit_bench = sources / "tests" / "unit" / "busy_tb.sv"
+    models = [str(path) for path in sorted((sources / "models").glob("*.v"))]
+    if not unit_bench.exists():
+        print(f"FAIL: no unit bench {unit_bench}")
+        return 1
     out = (ROOT / arguments.out).resolve()
     names = arguments.mutants or list(MUTANTS)
     unknown = [name for name in names if name not in MUTANTS]
@@ -84,6 +110,8 @@ def main():
                 continue
             (work / "rtl" / file).write_text(text.replace(old, new))
         files = [str(work / name_) if name_.startswith("rtl/") else str(sources / name_) for name_ in design["files"]]
+        rtl = [str(work / name_) for name_ in design["files"] if name_.startswith("rtl/")]
+        unit, unit_line = run_unit(str(unit_bench), rtl, models, work / "unit-build")
         caught = []
         broken = []
         for index, plusargs in enumerate(runs, start=1):
@@ -92,24 +120,30 @@ def main():
                 broken.append(plusargs)
             elif verdict != "BENCH PASS":
                 caught.append((plusargs, errors[0] if errors else verdict))
-        if broken:
-            print(f"FAIL: {name}: no verdict in {', '.join(broken)} (logs in {work})")
+        unit_text = {"pass": "passes busy_tb", "fail": "caught by busy_tb"}.get(unit)
+        if broken or unit is None:
+            where = ", ".join(broken + ([] if unit else ["busy_tb: " + unit_line.strip()]))
+            print(f"FAIL {name}: no verdict in {where} (logs in {work})")
             failed += 1
         elif mutant is None:
-            if caught:
-                print(f"FAIL: the unmutated copy fails {', '.join(run for run, _ in caught)}")
+            if caught or unit == "fail":
+                print(f"FAIL none: the unmutated copy fails {', '.join([run for run, _ in caught] + (['busy_tb'] if unit == 'fail' else []))}")
                 failed += 1
             else:
-                print(f"PASS none: the unmutated copy passes all {len(runs)} runs")
+                print(f"PASS none: the unmutated copy passes all {len(runs)} runs and busy_tb")
         elif caught:
-            late = " (listed as expected to survive)" if name in EXPECTED_SURVIVORS else ""
-            print(f"PASS {name}: caught in {len(caught)} of {len(runs)} runs{late}")
+            late = " (listed as expected to survive them)" if name in EXPECTED_SURVIVORS else ""
+            print(f"PASS {name}: caught in {len(caught)} of {len(runs)} runs{late}, {unit_text}")
             for plusargs, line in caught:
                 print(f"     {plusargs}: {line[:200]}")
-        elif name in EXPECTED_SURVIVORS:
-            print(f"MISS {name}: survived all {len(runs)} runs, as listed: {EXPECTED_SURVIVORS[name]}")
+        elif unit == "fail" and name in EXPECTED_SURVIVORS:
+            print(f"PASS {name}: survived all {len(runs)} runs, as listed ({EXPECTED_SURVIVORS[name]}), {unit_text}")
+            print(f"     busy_tb: {unit_line.strip()[:200]}")
+        elif unit == "fail":
+            print(f"FAIL {name}: survived all {len(runs)} runs, although not listed, {unit_text}")
+            failed += 1
         else:
-            print(f"FAIL {name}: survived all {len(runs)} runs")
+            print(f"FAIL {name}: survived all {len(runs)} runs and busy_tb")
             failed += 1
 
     print(f"busy-mutants: {failed} failed")
