@@ -411,12 +411,13 @@ Caveats
 * The SRAMs have only a typical timing view. Every path through them is
   timed with a 10% derate and is an estimate, in sign-off and in the timing
   models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
-* DRC was sampled. In release-1.0 sign-off ran the deck on 69 of the die's
-  345 windows, drawn at random. In release-1.0-repeat, which rebuilt the same
-  layout, 32 draws with different seeds checked 309 distinct windows, all
-  clean. The other 36 windows were never checked. Sign-off does not judge
-  the markers in rules that stock blocks also break (124,107 in 15 rules in
-  release-1.0).
+* DRC was sampled. Sign-off runs the deck on 69 of the die's 345 windows,
+  drawn by seed. On the ECO'd layout 19 draws (seeds 0 to 18) were run, all
+  clean, and the windows that they reached were not counted. On release
+  1.0's layout 32 draws checked 309 distinct windows, all clean, and the other
+  36 were never checked (release-1.0-repeat). Sign-off does not judge the
+  markers in rules that stock blocks also break (124,217 in 15 rules in
+  release-1.1, seed 0).
 * The kit's register file has no layout, so each SRAM is an empty cell named
   ``fakeregfile_128x64`` in the GDS. DRC and LVS saw no SRAM geometry, and
   the SoC must place the real macro's layout there.

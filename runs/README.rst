@@ -2,7 +2,7 @@ Runs
 ====
 
 Each record below covers a run that decided something. The newest full run
-is release-1.1, the clean-checkout ``make signoff`` of commit c0ca362, which
+is release-1.1, the clean-checkout ``make signoff`` of commit e3a309a, which
 rebuilt release 1.0's layout and signed it off again with every figure of
 release-1.0, then ran the release 1.1 ECO on it and signed off the ECO'd
 layout. Release 1.0's release run is release-1.0, the clean-checkout ``make
