@@ -97,4 +97,8 @@ Release 1.1 review
 21 BUSY collects nine flops from the solver, the band and the east edge, up  medium   Each group is reduced next to its flops (AND5, AND3, a buffer at the       sign-off slack on the ECO, the path report through
    to 190 um from the read data register, in one cycle                                output head), a NAND3 joins them and an AO31 enters bit 4's register. The  eco_read_4 (run release-1.1)
                                                                                       specification's timing budget gives the path the whole cycle
+22 BUSY's seven registers overlap, so the bench's register reads passed with medium   Three checks hold one unit's work alone by stopping a port (tile_wait,     make busy-mutants: each register dropped in turn,
+   any one of the walker's or the output head's quad_valid, fit_valid or              last_quads, first_tile). fit_valid and next_valid hold an ROI alone for    and BUSY held at 1, is caught by the bench or by
+   next_valid dropped from BUSY                                                       at most two and three cycles, which no read can hit; the unit bench        busy_tb (run record "Release 1.1")
+                                                                                      busy_tb compares BUSY with the ports in every cycle
 == ========================================================================= ======== ========================================================================== =====================================================
