@@ -127,25 +127,27 @@ fail passed. It ended with ``4 of 16 runs as expected``.
 Each BUSY term alone
 --------------------
 
-``scripts/busy_mutants.py --sources .`` drops one term at a time from a copy
-of the release 1.1 RTL and runs all twelve runs. With the five checks alone,
-``next_valid``, the walker's ``quad_valid``, the output head's ``quad_valid``
-and ``fit_valid`` survived. With the three new checks the two ``quad_valid``
-terms are caught, each by its own check, and the probe ended with
-``busy-mutants: 0 failed``:
+``make busy-mutants`` (``scripts/busy_mutants.py``) drops one term at a time
+from a copy of the release 1.1 RTL and runs all twelve runs and the unit bench
+``busy_tb``, which compares BUSY with the ROIs seen at the ports in every
+cycle. With the five checks alone, ``next_valid``, the walker's
+``quad_valid``, the output head's ``quad_valid`` and ``fit_valid`` passed all
+twelve runs. With the three new checks the two ``quad_valid`` terms are
+caught, each by its own check, busy_tb catches every term, and the probe
+ended with ``busy-mutants: 0 failed``:
 
-================= ================================== ========================================
-Term dropped      Caught in                          Check
-================= ================================== ========================================
-beat_count        registers                          idle
-discarding        protocol                           discard
-roi_closed        workload, backpressure, core_reset whole_roi, back_to_back, core_reset
-fit_valid         none, listed                       at most two cycles alone
-next_valid        none, listed                       at most three cycles alone
-walker quad_valid read_in_core_reset                 tile_wait
-output quad_valid cfg_reset                          last_quads
-BUSY held at 1    all twelve runs                    every check, and the quiet STATUS reads
-================= ================================== ========================================
+================= ================================== ======================================== ==========
+Term dropped      Caught in                          Check                                    busy_tb
+================= ================================== ======================================== ==========
+beat_count        registers                          idle                                     caught
+discarding        protocol                           discard                                  caught
+roi_closed        workload, backpressure, core_reset whole_roi, back_to_back, core_reset      caught
+fit_valid         none, listed                       at most two cycles alone                 caught
+next_valid        none, listed                       at most three cycles alone               caught
+walker quad_valid read_in_core_reset                 tile_wait                                caught
+output quad_valid cfg_reset                          last_quads                               caught
+BUSY held at 1    all twelve runs                    every check, and the quiet STATUS reads  caught
+================= ================================== ======================================== ==========
 
 ``fit_valid`` and ``next_valid`` cannot be made the only holder for longer than
 a few cycles, so no read can be placed on them:
@@ -162,8 +164,8 @@ a few cycles, so no read can be placed on them:
   loss of both.
 
 A monitor bound to these registers over the twelve runs, outside the
-repository since the bench does not reach inside the design, measured at most 2 cycles with ``fit_valid`` alone and 3 with
-``next_valid`` alone, against 271 for the walker's ``quad_valid`` in tile_wait
+repository since the bench does not reach inside the design, measured at
+most 2 cycles with ``fit_valid`` alone and 3 with ``next_valid`` alone, against 271 for the walker's ``quad_valid`` in tile_wait
 and 175 for the output head in last_quads.
 
 Weaknesses
@@ -175,4 +177,11 @@ Weaknesses
 * back_to_back relies on the solver taking the next ROI's beats during the
   crop. Both seeds showed that, with 132 and 54 exact reads.
 * last_quads, tile_wait and first_tile rest on two or three exact reads each.
-* Sign-off's mutant and gate-level checks were not run on the new bench.
+* Sign-off's mutant check does not run busy_tb, so of the eight term
+  mutants above only those that the twelve runs catch would count there. In
+  run release-1.1 sign-off's mutant and gate-level checks passed on the new
+  bench (27 of 30 and 18 of 20 caught, 24 of 24 gate-level runs).
+* The measurement of how long each term holds alone was made outside the
+  repository and cannot be rebuilt from it.
+* ``make busy-checks``, which names release 1.0's RTL through the main
+  tree's design.json, gave the same 16 of 16 runs as expected.
