@@ -10,7 +10,7 @@ sign-off of both releases' layouts, and the ECO's own figures.
 Run release-1.1
 ---------------
 
-Commit c0ca362 was cloned into a new folder beside the locked limits, with
+Commit e3a309a was cloned into a new folder beside the locked limits, with
 ``build/`` an empty cache folder, and built and signed off with one call::
 
    make signoff NUM_CORES=8 SIGNOFF_FLAGS="--release -j 8"
@@ -24,16 +24,40 @@ final database, wrote every view from the ECO'd layout and read it back, and
 ran ``signoff run signoff/ostrich_rwe_eco.toml --release -j 8``, the own
 checks and their fault runs on the ECO'd layout.
 
-The call took 1 hour 7 minutes 37 seconds of wall time on 15 cores and exited
-0, with a peak of 15.3 GB in one process. The two sign-off runs took 1,648 s
-(release 1.0's layout) and 1,549 s (the ECO'd layout); the ECO stage itself
-took under a minute. The sign-off command was version 1.6d.
+The call took 1 hour 22 minutes 40 seconds of wall time on 15 cores and
+exited 0, with a peak of 12.5 GB in one process. The two sign-off runs took 1,995 s (release 1.0's
+layout) and 1,911 s (the ECO'd layout); the ECO stage itself took under a
+minute. The sign-off command was version 1.6d.
 
 The ECO's figures in ``runs/signoff.csv`` were recorded before this run, by
 ``signoff run signoff/ostrich_rwe_eco.toml --record -j 8`` on the files of
 commit 8d51513 (run eco-record, SIGNOFF PASS with 30 checks), and committed
-as c0ca362. The CI change of 350f217 between them touches nothing that
-sign-off reads. Release 1.0's rows are those of run release-1.0.
+as c0ca362. Release 1.0's rows are those of run release-1.0. No figure that
+the record check compares depends on what changed after c0ca362.
+
+A first run of the same call, release-1.1-rc1 from commit c0ca362, gave
+SIGNOFF PASS on both layouts with every own check, fault run and view
+read-back passing, and the same layout figures as below, in 1 hour 7 minutes
+37 seconds. Two findings after it led to the commits between c0ca362 and
+e3a309a. They change the testbench part of the patch, two scripts and the
+Makefile, and no RTL, script of the layout or sign-off configuration:
+
+* A probe that drops each register from BUSY in a copy of the patched RTL
+  found that the bench's twelve runs passed with the walker's or the output
+  head's ``quad_valid`` dropped, and with ``fit_valid`` or ``next_valid``
+  dropped. The bench gained three checks that hold one unit's work alone
+  (tile_wait, last_quads, first_tile), and the probe became ``make
+  busy-mutants``, run in CI. The other two drops leave gaps of at most two
+  and three cycles, which the unit bench ``busy_tb`` catches and no register
+  read can (run record "BUSY and ID checks on release 1.0").
+* CI on a clean clone of c0ca362 passed, but its ``make eco-equivalence`` run
+  after the ECO passed the patched sources to release 1.0's synthesis, which
+  then rebuilt release 1.0's layout from them (94,006 placed cells instead of
+  92,823), so CI's ECO equivalence and ECO route check judged an ECO on that
+  layout. The ECO targets' variables are now private. CI on a clean clone of
+  the fixed commit 367125c passed in 2,275 s, and its ECO route check read
+  release-1.1's +19.29 ps and +7.33 ps. ``make signoff`` never ran that target,
+  so release-1.1-rc1 was not affected.
 
 Verdict
 -------
@@ -41,12 +65,12 @@ Verdict
 Release 1.0's layout, ``signoff/ostrich_rwe.toml``::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  slack        42 of 42 items passed, 265 s
-   PASS  drc          3 of 3 items passed, 1072 s
+   PASS  slack        42 of 42 items passed, 319 s
+   PASS  drc          3 of 3 items passed, 1218 s
            note: the deck ran on 69 of the die's 345 windows; --seed draws others
            note: 124107 markers lie in 15 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 1271 s
-   PASS  sdc          23 of 23 items passed, 1648 s
+   PASS  mutants      2 of 2 items passed, 1457 s
+   PASS  sdc          23 of 23 items passed, 1994 s
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ostrich_rwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -57,16 +81,16 @@ The ECO'd layout, ``signoff/ostrich_rwe_eco.toml``::
 
    PASS  lock         1 of 1 items passed, 0 s
    PASS  rebuilt      1 of 1 items passed, 0 s
-   PASS  equiv        6 of 6 items passed, 269 s
-   PASS  frozen       6 of 6 items passed, 212 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  frozen       6 of 6 items passed, 347 s
            note: clock_tree: frozen.except allows 46 changes
-   PASS  rtl          7 of 7 items passed, 756 s
+   PASS  rtl          7 of 7 items passed, 1132 s
            note: not a full proof: 188 of 47506 compare points rest on 20000 random cycles
-   PASS  drc          3 of 3 items passed, 1074 s
+   PASS  drc          3 of 3 items passed, 1402 s
            note: the deck ran on 69 of the die's 345 windows; --seed draws others
            note: 124217 markers lie in 15 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed, 1275 s
-   PASS  sdc          23 of 23 items passed, 1549 s
+   PASS  mutants      2 of 2 items passed, 1624 s
+   PASS  sdc          23 of 23 items passed, 1911 s
    PASS  goals        11 of 11 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ostrich_rwe_eco: 31 passed; not applicable: antenna, levels, faults
@@ -75,7 +99,9 @@ The ECO'd layout, ``signoff/ostrich_rwe_eco.toml``::
    check-faults: 0 failed
 
 Every check not shown passed in both runs. The views of both layouts read
-back with 0 failures.
+back with 0 failures. The call ran beside sign-off DRC draws on
+release-1.1-rc1's layout (below), which is why its sign-off runs took longer
+than release-1.1-rc1's 1,648 s and 1,549 s.
 
 Sign-off figures
 ----------------
@@ -91,7 +117,7 @@ Placed and routed cells              99,871                        100,389
 Wire length                          637,644 um                    638,525 um
 Static IR drop, VDD / VSS            0.81% / 1.01%                 0.81% / 1.01%
 Power, workload at TT                228.9 mW                      228.5 mW
-Coverage, lines / branches           99.70% / 98.98%               99.70% / 98.98%
+Coverage, lines / branches           99.70% / 98.98%               99.70% / 99.19%
 Mutants caught, all / control        90% (27 of 30) / 90% (18/20)  90% (27 of 30) / 90% (18/20)
 Router violations                    0                             0
 DRC (seed 0)                         0 judged; 124,107 stock       0 judged; 124,217 stock
@@ -201,11 +227,37 @@ three ``holding`` outputs), and was caught. ``make eco-mutant-proofs`` proves
 the survivors on the patched copy (run record "Mutant survivors"); it is not
 part of ``make signoff`` and runs in CI.
 
+DRC draws on the ECO'd layout
+-----------------------------
+
+Sign-off's ``drc`` check draws 69 of the die's 345 windows by seed. While
+this record was written, it ran alone on the ECO'd layout of
+release-1.1-rc1, which is the same layout (the same change table and
+scripts on the same start), with seeds 1 to 18 (``signoff run
+signoff/ostrich_rwe_eco.toml --only drc --seed N -j 3``, each with its own
+output folder, two to four at a time). Every draw passed with no marker
+judged. Each set aside between 120,220 and 127,973 markers in 13 to 16
+rules that stock blocks break too, and took 844 to 1,035 s. Draws 19 to 31
+were not made. The windows that these 19 draws reached were not counted on
+this layout. On release 1.0's layout seeds 0 to 16 drew 292 of the 345
+windows and seeds 0 to 21 drew 306 (run record "Release 1.0 repeated on a
+replaced machine"); whether a seed draws the same windows on both layouts
+was not checked.
+
+CI
+--
+
+``.ci/run`` ran from a clean clone of e3a309a with an empty home folder at its
+default of 8 threads. It passed every part in 2,018 s (33.6 minutes), alone on
+the machine after this run, with ``busy-mutants: 0 failed``, 16 of 16 runs as
+expected in ``make busy-checks``, the ECO'd netlist equivalent to the patched
+copy's synthesis, and the ECO's route check at +19.29 ps setup and +7.33 ps
+hold, as in this run.
+
 Not checked
 -----------
 
-* DRC on the ECO'd layout was run on the 69 windows of seed 0 in this run;
-  further draws are given below where they were made.
+* DRC on the windows that none of the 19 draws on the ECO'd layout reached.
 * Device-level LVS: the kit has no LVS deck.
 * The SRAM cells of the GDS are empty, so DRC and LVS saw none of their
   shapes.
