@@ -561,7 +561,8 @@ busy-checks: eco-sources $(CELL_MODELS)
 	python3 scripts/busy_checks.py --rtl design.json --bench $(ECO_DESIGN) --out $(ECO_DIR)/busy-checks
 
 # Each register of BUSY dropped in turn from a copy of the patched RTL, and
-# BUSY held at 1: the bench must catch every one but the listed survivor.
+# BUSY held at 1: busy_tb must catch every one, and the bench every one but
+# the listed terms that hold work alone too briefly for a register read.
 busy-mutants: eco-sources $(CELL_MODELS)
 	python3 scripts/busy_mutants.py --sources $(ECO_SOURCES) --out $(ECO_DIR)/busy-mutants
 

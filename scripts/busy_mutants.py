@@ -7,6 +7,8 @@ import shutil
 import subprocess
 import sys
 
+from busy_checks import run_bench
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # BUSY TERMS
@@ -40,16 +42,6 @@ EXPECTED_SURVIVORS = {
                   "three cycles later and stays up while the first tile waits for blocks, so next_valid holds "
                   "alone for at most three cycles",
 }
-
-
-def run_bench(plusargs, seed, log, files):
-    command = ["make", "--no-print-directory", "bench-run", f"BENCH_RUN_PLUSARGS={plusargs}",
-               f"BENCH_RUN_SEED={seed}", f"BENCH_RUN_LOG={log}", f"BENCH_FILES={' '.join(files)}"]
-    subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    lines = log.read_text(errors="replace").splitlines() if log.exists() else []
-    verdicts = [line for line in lines if line.startswith("BENCH ")]
-    errors = [line for line in lines if line.startswith("ERROR ")]
-    return (verdicts[-1] if verdicts else None), errors
 
 
 BUSY_MISMATCH = re.compile(r"busy \S+, expected \S+")
@@ -115,7 +107,7 @@ def main():
         caught = []
         broken = []
         for index, plusargs in enumerate(runs, start=1):
-            verdict, errors = run_bench(plusargs, index, work / f"run{index}.log", files + bench)
+            verdict, errors, _, _ = run_bench(plusargs, index, work / f"run{index}.log", files + bench)
             if verdict is None:
                 broken.append(plusargs)
             elif verdict != "BENCH PASS":
