@@ -106,7 +106,7 @@ release-1.0 but where the record says otherwise.
 | Cells | about 85,000 placed | 83,078 synthesized from the patched copy (as sign-off counts them), 100,389 routed: release 1.0's 99,871 and 518 added | 81,921 synthesized, 92,823 placed, 99,871 routed |
 | Power, workload at TT | (recorded) | 228.5 mW | 228.9 mW |
 | Line and branch coverage | >= 90% | 99.70%, 99.19% | 99.70%, 98.98% |
-| Mutants caught, all and control logic | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20); the survivors are proved | 90%, 90% (18 of 20) |
+| Mutants caught, all and control logic | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20); the survivors are proved (`make eco-mutant-proofs`, in the CI run of e3a309a) | 90%, 90% (18 of 20); proved by `make mutant-proofs` in the same CI run |
 | ECO: start cells moved, cells removed, resized | 0, 0, <= 20 | 0, 0, 0 | n/a |
 | ECO: cells added, nets rerouted | <= 538, <= 244 | 518, 179 | n/a |
 | Spare of each type within reach of every logic cell (own check) | <= 36 um | 31.2 um at most, 12.6 to 12.9 um on average | n/a |
@@ -138,7 +138,7 @@ Closed in run release-1.1, from commit e3a309a:
   on release 1.1's in sign-off's bench and gate-level runs.
 * The BUSY terms: `make busy-mutants` drops each of BUSY's seven registers in
   turn from a copy of the patched RTL, and holds BUSY at 1, and every one of
-  these mutants is caught. The bench's register reads catch six of them; the
+  these mutants is caught (in the CI run of e3a309a). The bench's register reads catch six of them; the
   drops of `fit_valid` and `next_valid`, which hold an ROI alone for at most
   two and three cycles, are caught only by the unit bench `busy_tb`, which
   compares BUSY with the ports in every cycle.
@@ -150,7 +150,7 @@ None is a miss of a target, so `signoff/pending` holds no row:
 
 | Item | State |
 |---|---|
-| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows a seed. On release 1.0's layout 32 seeds drew 309 distinct windows, all clean (run release-1.0-repeat). On the ECO'd layout seeds 0 to 18 were drawn, all clean, and the windows they reached were not counted. A run of the flow's deck over the whole die did not finish (its latch-up rule alone ran over 45 minutes and 30 GB) |
+| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows a seed. On release 1.0's layout 32 seeds drew 309 distinct windows, all clean (run release-1.0-repeat). On the ECO'd layout seed 0 (run release-1.1) and seeds 1 to 18 (run alone on the same layout in release-1.1-rc1's build, commit c0ca362) were drawn, all clean, and the windows they reached were not counted. A run of the flow's deck over the whole die did not finish (its latch-up rule alone ran over 45 minutes and 30 GB) |
 | LVS | the kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins, and no device is extracted |
 | SRAM views | the kit's SRAM has a typical Liberty view only (derated 10% either way) and an empty GDS cell, so DRC and LVS see none of its shapes |
 | RTL comparison | sign-off leaves 188 of 47,506 compare points of the ECO'd netlist (187 of release 1.0's) to 20,000 random cycles; `make eco-equivalence` and `make equivalence` prove each routed netlist equal to its synthesis |
@@ -210,9 +210,10 @@ These were found while running and testing the checks, and are not fixed:
 * `scripts/check_floorplan.py`, `scripts/check_route.py` and
   `scripts/abstract_lef.py` each read DEF with a parser of their own, the
   spare list is read by `scripts/spare_list.py` and again by
-  `scripts/corner_session.tcl`, and `tools/mutant_equivalence.py` and
-  `scripts/mutant_proof.py` each copy and patch the sources with their own
-  function, so a fix to one copy does not reach the other.
+  `scripts/corner_session.tcl`, and `tools/mutant_equivalence.py`,
+  `scripts/mutant_proof.py` and `scripts/busy_mutants.py` each copy and patch
+  the sources with their own function, so a fix to one copy does not reach
+  the others.
 * BUSY's end at the last quad's transfer rests, at four lanes, on the
   argument of *Ostrich-RWE units* (section Activity), on the bench and on
   the unit bench `busy_tb`, not on a proof. At two lanes, where `u_output.issued[8]` joins BUSY, it was worked
