@@ -34,8 +34,10 @@ commit.
 
 Both runs were clean-checkout `make signoff NUM_CORES=8` runs with
 `SIGNOFF_FLAGS` holding `--release`, from an empty build folder. Commits
-after e3a309a change only records and documents (`git diff --stat e3a309a
-HEAD`).
+after e3a309a change records and documents, and make `scripts/busy_mutants.py`
+use the bench runner of `scripts/busy_checks.py` (commit 26d6ba1, `make
+busy-mutants` reads the same results); none touches what `make signoff`
+builds or judges (`git diff --stat e3a309a HEAD`).
 
 Release 1.0 stays buildable. Its RTL, constraints, flow scripts, testbench,
 model and sign-off configuration are the same at every later commit: `git
