@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Count the DRC windows that sign-off's drc check drew, over one or more runs.
+
+Sign-off's deck runs on a sample of the die's windows a seed, and writes one
+clipped GDS a window into each run's drc/ folder. This script reads those
+folders, places each window on the die's grid of windows by the centre of its
+clipped shapes, and prints, per run, the drc verdict and the windows drawn,
+then the distinct windows over all runs and those never drawn. It records
+coverage and judges no layout: the deck's verdict is sign-off's.
+
+It fails (exit 1) on a run folder without report.json, without a drc check
+that passed, without window files, with a window that it cannot place, or
+with two windows of one run on the same grid place, since each of these
+means that its count would be wrong.
+
+The grid comes from the die (the boundary shape that every window file
+carries) and the window count in the drc check's note: of the factor pairs
+of that count, the one whose windows are nearest to square.
+
+Needs the klayout Python module (the kit's Python, $PYTHON_EXE here).
+"""
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+LARGEST_SHAPE_BOX = 20.0  # um: layers whose clipped shapes span more (rails, straps) do not place a window
+
+
+class CountError(Exception):
+    pass
+
+
+def grid(die, count):
+    """The (columns, rows) of `count` windows over `die` (width, height), nearest to square."""
+    width, height = die
+    pairs = [(count // rows, rows) for rows in range(1, count + 1) if count % rows == 0]
+    return min(pairs, key=lambda pair: abs((width / pair[0]) / (height / pair[1]) - 1.0))
+
+
+def place(die, shape, centre):
+    """Grid place (column, row) of a window whose clipped shapes centre on `centre`."""
+    columns, rows = shape
+    x, y = centre
+    if not (0 <= x < die[0] and 0 <= y < die[1]):
+        raise CountError(f"window centre ({x:.3f}, {y:.3f}) lies outside the die")
+    return int(x // (die[0] / columns)), int(y // (die[1] / rows))
+
+
+def window_centre(path):
+    """Die size and the centre of a clipped window: the largest box of a layer whose shapes stay local."""
+    import klayout.db as database
+
+    layout = database.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    die = None
+    best = None
+    for index in layout.layer_indexes():
+        region = database.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.left == 0 and box.bottom == 0 and region.count() == 1:
+            if die is None or box.width() * box.height() > die[0] * die[1]:
+                die = (box.width(), box.height())
+            if box.width() > LARGEST_SHAPE_BOX or box.height() > LARGEST_SHAPE_BOX:
+                continue
+        if box.width() > LARGEST_SHAPE_BOX or box.height() > LARGEST_SHAPE_BOX:
+            continue
+        if best is None or box.area() > best.area():
+            best = box
+    if die is None:
+        raise CountError(f"{path}: no die boundary shape")
+    if best is None:
+        raise CountError(f"{path}: no layer with local shapes to place the window")
+    return die, (best.center().x, best.center().y)
+
+
+def read_run(folder):
+    """(drawn, total, die, centres) of one sign-off run folder."""
+    report_path = os.path.join(folder, "report.json")
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CountError(f"{folder}: cannot read report.json: {error}") from None
+    checks = report.get("checks", {})
+    drc = checks.get("drc") if isinstance(checks, dict) else None
+    if not drc:
+        raise CountError(f"{folder}: report.json has no drc check")
+    if drc.get("status") != "pass":
+        raise CountError(f"{folder}: drc check is {drc.get('status')}, not pass")
+    counts = [NOTE.search(note) for note in drc.get("notes", [])]
+    counts = [match for match in counts if match]
+    if len(counts) != 1:
+        raise CountError(f"{folder}: no single note on the windows drawn")
+    drawn, total = int(counts[0].group(1)), int(counts[0].group(2))
+    files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if len(files) != drawn:
+        raise CountError(f"{folder}: {len(files)} window files, the note says {drawn}")
+    centres = []
+    die = None
+    for path in files:
+        window_die, centre = window_centre(path)
+        if die is not None and window_die != die:
+            raise CountError(f"{path}: die {window_die} differs from {die}")
+        die = window_die
+        centres.append((os.path.basename(path), centre))
+    return drawn, total, die, centres
+
+
+def count(runs):
+    """Per run, the set of grid places; raises CountError on any doubt."""
+    places = {}
+    total = die = None
+    for folder, (drawn, run_total, run_die, centres) in runs:
+        if total is not None and (run_total, run_die) != (total, die):
+            raise CountError(f"{folder}: {run_total} windows on die {run_die}, others {total} on {die}")
+        total, die = run_total, run_die
+        shape = grid(die, total)
+        seen = {}
+        for name, centre in centres:
+            where = place(die, shape, centre)
+            if where in seen:
+                raise CountError(f"{folder}: {name} and {seen[where]} fall on grid place {where}")
+            seen[where] = name
+        places[folder] = set(seen)
+    return total, grid(die, total), places
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("runs", nargs="+", help="sign-off run folders (each with report.json and drc/)")
+    arguments = parser.parse_args()
+    try:
+        runs = [(folder, read_run(folder)) for folder in arguments.runs]
+        total, (columns, rows), places = count(runs)
+    except CountError as error:
+        print(f"DRC WINDOWS FAIL: {error}")
+        return 1
+    union = set()
+    for folder, seen in places.items():
+        new = len(seen - union)
+        union |= seen
+        print(f"{folder}: drc pass, {len(seen)} windows, {new} not drawn before")
+    never = sorted((column, row) for column in range(columns) for row in range(rows)
+                   if (column, row) not in union)
+    print(f"distinct windows: {len(union)} of {total} ({columns} columns x {rows} rows, "
+          f"column and row counted from the south-west corner)")
+    print("never drawn: " + (", ".join(f"({c},{r})" for c, r in never) if never else "none"))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
