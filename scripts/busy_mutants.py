@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 from busy_checks import run_bench
+from source_copy import SourceCopyError, copy_sources
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -92,15 +93,14 @@ def main():
     for name, mutant in plan:
         work = out / name
         shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree(sources / "rtl", work / "rtl")
-        if mutant:
-            file, old, new = mutant
-            text = (work / "rtl" / file).read_text()
-            if text.count(old) != 1:
-                print(f"FAIL: {name}: the line to change is not in rtl/{file} exactly once")
-                failed += 1
-                continue
-            (work / "rtl" / file).write_text(text.replace(old, new))
+        edit = ("rtl/" + mutant[0], mutant[1], mutant[2]) if mutant else None
+        try:
+            copy_sources([name_ for name_ in design["files"] if name_.startswith("rtl/")], str(work), edit=edit,
+                         base=str(sources))
+        except SourceCopyError as error:
+            print(f"FAIL: {name}: {error}")
+            failed += 1
+            continue
         files = [str(work / name_) if name_.startswith("rtl/") else str(sources / name_) for name_ in design["files"]]
         rtl = [str(work / name_) for name_ in design["files"] if name_.startswith("rtl/")]
         unit, unit_line = run_unit(str(unit_bench), rtl, models, work / "unit-build")

@@ -11,6 +11,8 @@ import subprocess
 import sys
 import time
 
+import source_copy
+
 GATE_CELL = "ICGx1_ASAP7_75t_L"
 GATE_BOX = f"""(* blackbox *)
 module {GATE_CELL} (output GCLK, input CLK, input ENA, input SE);
@@ -37,17 +39,10 @@ def parse_arguments():
 
 
 def copy_sources(sources, folder, patch):
-    os.makedirs(folder)
-    copies = []
-    for source in sources:
-        target = os.path.join(folder, source)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy(source, target)
-        copies.append(target)
-    if patch:
-        result = subprocess.run(["patch", "-p1", "-s", "-d", folder, "-i", os.path.abspath(patch)])
-        if result.returncode != 0:
-            sys.exit(f"mutant_proof: {patch} does not apply")
+    try:
+        copies = source_copy.copy_sources(sources, folder, patch=patch)
+    except source_copy.SourceCopyError as error:
+        sys.exit(f"mutant_proof: {error}")
     # Concurrent assertions are not read by the formal front end, and the
     # harness states what is checked.
     for copy in copies:
