@@ -8,6 +8,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.realpath(__file__)), "..", "scripts"))
+import source_copy  # noqa: E402
+
 GATE_BOX = """(* blackbox *)
 module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
 endmodule
@@ -35,15 +38,10 @@ def run(command, log, cwd=None):
 
 
 def copy_sources(sources, folder, patch=None):
-    copies = []
-    for source in sources:
-        target = os.path.join(folder, source)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy(source, target)
-        copies.append(target)
-    if patch and subprocess.run(["patch", "-p1", "-s", "-d", folder, "-i", os.path.abspath(patch)]).returncode != 0:
-        sys.exit(f"mutant_equivalence: {patch} does not apply")
-    return copies
+    try:
+        return source_copy.copy_sources(sources, folder, patch=patch)
+    except source_copy.SourceCopyError as error:
+        sys.exit(f"mutant_equivalence: {error}")
 
 
 def reference(top, libraries, sources, target):
