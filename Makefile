@@ -357,39 +357,65 @@ early: place
 
 # CI runs every part, so that one failure does not hide the others, and fails
 # at the end if any failed. The checks of the last stage are left out when the
-# flow does not reach it, rather than running the failing stage again.
+# flow does not reach it, rather than running the failing stage again. After
+# the inputs that both share (the patched copy of the sources and the cell
+# models), the layout parts and the simulation parts run side by side in two
+# lanes, each line marked with its lane; neither lane builds what the other
+# reads. Each part prints its time. A lane that ends without its count of
+# failed parts counts as failed.
+CI_DIR := $(BUILD)/ci
+
 ci:
-	@failed=0; \
-	run_part() { $(MAKE) --no-print-directory "$$@" || { echo "ci: $$* failed"; failed=$$((failed + 1)); return 1; }; }; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci || failed=$$((failed + 1)); \
-	run_part model || true; \
-	run_part unit || true; \
-	run_part mutant-proofs || true; \
-	run_part early || true; \
-	if run_part $(CI_STAGE); then \
-	  run_part equivalence || true; \
-	  run_part floorplan-check || true; \
-	  run_part route-check || true; \
-	else \
-	  echo "ci: equivalence, floorplan-check and route-check not run"; failed=$$((failed + 3)); \
-	fi; \
-	if run_part eco-sources; then \
-	  signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco \
-	    || failed=$$((failed + 1)); \
-	  run_part eco-model || true; \
-	  run_part eco-unit || true; \
-	  run_part busy-checks || true; \
-	  run_part busy-mutants || true; \
-	  run_part eco-mutant-proofs || true; \
-	else \
-	  echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 6)); \
-	fi; \
-	if run_part eco-final; then \
-	  run_part eco-equivalence || true; \
-	  run_part route-check VARIANT=eco || true; \
-	else \
-	  echo "ci: eco-equivalence and the ECO's route-check not run"; failed=$$((failed + 2)); \
-	fi; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	part() { local name="$$1" start=$$(date +%s); shift; \
+	  if "$$@"; then echo "ci: $$name passed in $$(( $$(date +%s) - start )) s"; \
+	  else echo "ci: $$name failed after $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); return 1; fi; }; \
+	run_part() { part "$$*" $(MAKE) --no-print-directory "$$@"; }; \
+	failed=0; shared=1; \
+	run_part eco-sources || shared=0; \
+	part "cell models" $(MAKE) --no-print-directory $(CELL_MODELS) || true; \
+	layout_lane() { failed=0; \
+	  run_part early || true; \
+	  if run_part $(CI_STAGE); then \
+	    run_part equivalence || true; \
+	    run_part floorplan-check || true; \
+	    run_part route-check || true; \
+	  else \
+	    echo "ci: equivalence, floorplan-check and route-check not run"; failed=$$((failed + 3)); \
+	  fi; \
+	  if run_part eco-final; then \
+	    if [ $$shared -eq 1 ]; then run_part eco-equivalence || true; \
+	    else echo "ci: eco-equivalence not run"; failed=$$((failed + 1)); fi; \
+	    run_part route-check VARIANT=eco || true; \
+	  else \
+	    echo "ci: eco-equivalence and the ECO's route-check not run"; failed=$$((failed + 2)); \
+	  fi; \
+	  echo $$failed > $(CI_DIR)/layout.failed; }; \
+	simulation_lane() { failed=0; \
+	  part "sign-off's lock, design, bench and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci \
+	    || true; \
+	  run_part model || true; \
+	  run_part unit || true; \
+	  run_part mutant-proofs || true; \
+	  if [ $$shared -eq 1 ]; then \
+	    part "the ECO sign-off's lock, design, bench and mutants" signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco \
+	      || true; \
+	    run_part eco-model || true; \
+	    run_part eco-unit || true; \
+	    run_part busy-checks || true; \
+	    run_part busy-mutants || true; \
+	    run_part eco-mutant-proofs || true; \
+	  else \
+	    echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 6)); \
+	  fi; \
+	  echo $$failed > $(CI_DIR)/simulation.failed; }; \
+	(layout_lane) 2>&1 | sed -u 's/^/layout: /' & \
+	(simulation_lane) 2>&1 | sed -u 's/^/simulation: /' & \
+	wait; \
+	for lane in layout simulation; do \
+	  if [ -s $(CI_DIR)/$$lane.failed ]; then failed=$$((failed + $$(cat $(CI_DIR)/$$lane.failed))); \
+	  else echo "ci: the $$lane lane ended without its count"; failed=$$((failed + 1)); fi; \
+	done; \
 	echo "ci: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
