@@ -588,9 +588,12 @@ busy-checks: eco-sources $(CELL_MODELS)
 
 # Each register of BUSY dropped in turn from a copy of the patched RTL, and
 # BUSY held at 1: busy_tb must catch every one, and the bench every one but
-# the listed terms that hold work alone too briefly for a register read.
+# the listed terms that hold work alone too briefly for a register read. The
+# same at two lanes, where the copy's package sets LANES to 2 and the output
+# head's term has two parts; its unmutated copy must pass every run there too.
 busy-mutants: eco-sources $(CELL_MODELS)
 	python3 scripts/busy_mutants.py --sources $(ECO_SOURCES) --out $(ECO_DIR)/busy-mutants
+	python3 scripts/busy_mutants.py --sources $(ECO_SOURCES) --lanes 2 --out $(ECO_DIR)/busy-mutants-2
 
 # The ECO's final netlist against the patched RTL, with the synthesis of the
 # patched copy as the reference.

@@ -35,6 +35,17 @@ MUTANTS = {
     "busy_at_one": ("ostrich_rwe.sv", TOP_TERMS, "assign busy = 1'b1;"),
 }
 
+# At two lanes the output head holds a quad over two issue cycles, and
+# issued[STAGES] joins its term. The copy's package is set to two lanes, and
+# that term's two parts are dropped in turn in place of the four-lane term.
+LANES_LINE = ("rwe_pkg.sv", "parameter int LANES = 4;", "parameter int LANES = 2;")
+OUTPUT_HALVES_TERMS = "    assign holding = issued[STAGES] | quad_valid;"
+TWO_LANE_MUTANTS = {name: mutant for name, mutant in MUTANTS.items() if name != "output_quad_valid"}
+TWO_LANE_MUTANTS.update({
+    "output_issued": ("output_queue.sv", OUTPUT_HALVES_TERMS, "    assign holding = quad_valid;"),
+    "output_halves_quad_valid": ("output_queue.sv", OUTPUT_HALVES_TERMS, "    assign holding = issued[STAGES];"),
+})
+
 EXPECTED_SURVIVORS = {
     "fit_valid": "fit_take is registered, so fit_valid holds alone for at most two cycles after the fit load; "
                  "while the walker's next fit or the fetch sequence of the ROI before delays the take, the walker "
@@ -42,6 +53,9 @@ EXPECTED_SURVIVORS = {
     "next_valid": "the walker loads the fit into its quad loop as soon as next_valid is set, and quad_valid rises "
                   "three cycles later and stays up while the first tile waits for blocks, so next_valid holds "
                   "alone for at most three cycles",
+    "output_issued": "at two lanes a quad takes two issue cycles and the output head can empty every other cycle, "
+                     "so issued[STAGES] holds alone only in single cycles between half-quad pairs, on which no "
+                     "read can be placed",
 }
 
 
@@ -67,8 +81,12 @@ def main():
     parser = argparse.ArgumentParser(description="Run the bench on copies of the release 1.1 RTL with one BUSY term dropped")
     parser.add_argument("--sources", required=True, help="folder of the patched sources, with its design.json")
     parser.add_argument("--out", default="build/busy-mutants", help="folder for the mutated copies and run logs")
+    parser.add_argument("--lanes", type=int, choices=(4, 2), default=4,
+                        help="gather lanes of the copies (the RTL's LANES; 2 edits the package)")
     parser.add_argument("mutants", nargs="*", help="mutants to run (all by default)")
     arguments = parser.parse_args()
+    mutants = MUTANTS if arguments.lanes == 4 else TWO_LANE_MUTANTS
+    base_edits = [] if arguments.lanes == 4 else [LANES_LINE]
 
     sources = (ROOT / arguments.sources).resolve()
     design = json.loads((sources / "design.json").read_text())
@@ -80,8 +98,8 @@ def main():
         print(f"FAIL: no unit bench {unit_bench}")
         return 1
     out = (ROOT / arguments.out).resolve()
-    names = arguments.mutants or list(MUTANTS)
-    unknown = [name for name in names if name not in MUTANTS]
+    names = arguments.mutants or list(mutants)
+    unknown = [name for name in names if name not in mutants]
     if unknown:
         print(f"FAIL: unknown mutants {', '.join(unknown)}")
         return 1
@@ -89,13 +107,13 @@ def main():
     # CONTROL
     # The unmutated copy must pass every run, or no catch means anything.
     failed = 0
-    plan = [("none", None)] + [(name, MUTANTS[name]) for name in names]
+    plan = [("none", None)] + [(name, mutants[name]) for name in names]
     for name, mutant in plan:
         work = out / name
         shutil.rmtree(work, ignore_errors=True)
-        edit = ("rtl/" + mutant[0], mutant[1], mutant[2]) if mutant else None
+        edits = [("rtl/" + file, old, new) for file, old, new in base_edits + ([mutant] if mutant else [])]
         try:
-            copy_sources([name_ for name_ in design["files"] if name_.startswith("rtl/")], str(work), edit=edit,
+            copy_sources([name_ for name_ in design["files"] if name_.startswith("rtl/")], str(work), edits=edits,
                          base=str(sources))
         except SourceCopyError as error:
             print(f"FAIL: {name}: {error}")
@@ -122,7 +140,7 @@ def main():
                 print(f"FAIL none: the unmutated copy fails {', '.join([run for run, _ in caught] + (['busy_tb'] if unit == 'fail' else []))}")
                 failed += 1
             else:
-                print(f"PASS none: the unmutated copy passes all {len(runs)} runs and busy_tb")
+                print(f"PASS none: the unmutated copy at {arguments.lanes} lanes passes all {len(runs)} runs and busy_tb")
         elif caught:
             late = " (listed as expected to survive them)" if name in EXPECTED_SURVIVORS else ""
             print(f"PASS {name}: caught in {len(caught)} of {len(runs)} runs{late}, {unit_text}")
@@ -138,7 +156,7 @@ def main():
             print(f"FAIL {name}: survived all {len(runs)} runs and busy_tb")
             failed += 1
 
-    print(f"busy-mutants: {failed} failed")
+    print(f"busy-mutants at {arguments.lanes} lanes: {failed} failed")
     return 1 if failed else 0
 
 

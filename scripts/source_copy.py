@@ -2,7 +2,7 @@
 
 The survivor proofs (scripts/mutant_proof.py and tools/mutant_equivalence.py)
 change a copy by a patch, and the BUSY term mutants (scripts/busy_mutants.py)
-by one edit of a line. All three take their copies from here, so that a fix
+by edits of single lines. All three take their copies from here, so that a fix
 to the copying reaches each of them.
 """
 import os
@@ -14,17 +14,18 @@ class SourceCopyError(Exception):
     pass
 
 
-def copy_sources(sources, folder, patch=None, edit=None, base="."):
+def copy_sources(sources, folder, patch=None, edits=(), base="."):
     """Copy each source, a path relative to `base`, to the same path under `folder`.
 
     The copy is then changed by `patch` (applied with -p1 inside `folder`) or
-    by `edit`, a (path, old, new) triple whose old text must occur exactly
-    once in that copied source. Returns the copies' paths in the order given.
-    Raises SourceCopyError when a source is missing, the patch does not apply
-    or the edit's text is not found exactly once.
+    by `edits`, (path, old, new) triples applied in turn, each of whose old
+    text must occur exactly once in that copied source. Returns the copies'
+    paths in the order given. Raises SourceCopyError when a source is
+    missing, the patch does not apply or an edit's text is not found exactly
+    once.
     """
-    if patch and edit:
-        raise ValueError("copy_sources takes a patch or an edit, not both")
+    if patch and edits:
+        raise ValueError("copy_sources takes a patch or edits, not both")
     copies = []
     for source in sources:
         target = os.path.join(folder, source)
@@ -40,8 +41,7 @@ def copy_sources(sources, folder, patch=None, edit=None, base="."):
         if result.returncode != 0:
             detail = (result.stdout + result.stderr).strip().splitlines()
             raise SourceCopyError(f"{patch} does not apply" + (f": {detail[0]}" if detail else ""))
-    if edit:
-        path, old, new = edit
+    for path, old, new in edits:
         target = os.path.join(folder, path)
         if target not in copies:
             raise SourceCopyError(f"{path} is not among the copied sources")

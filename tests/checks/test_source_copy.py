@@ -44,30 +44,36 @@ def test_patch_that_does_not_apply_fails(tree):
 
 
 def test_edit_changes_one_line(tree):
-    copy_sources(["rtl/unit.sv"], str(tree / "copy"), edit=("rtl/unit.sv", "assign y = a;", "assign y = 1'b1;"),
+    copy_sources(["rtl/unit.sv"], str(tree / "copy"), edits=[("rtl/unit.sv", "assign y = a;", "assign y = 1'b1;")],
                  base=str(tree / "src"))
     assert "assign y = 1'b1;" in (tree / "copy" / "rtl" / "unit.sv").read_text()
 
 
 def test_edit_whose_text_is_missing_fails(tree):
     with pytest.raises(SourceCopyError, match="exactly once"):
-        copy_sources(["rtl/unit.sv"], str(tree / "copy"), edit=("rtl/unit.sv", "assign y = b;", "x"),
+        copy_sources(["rtl/unit.sv"], str(tree / "copy"), edits=[("rtl/unit.sv", "assign y = b;", "x")],
                      base=str(tree / "src"))
 
 
 def test_edit_whose_text_occurs_twice_fails(tree):
     (tree / "src" / "rtl" / "unit.sv").write_text("assign y = a;\nassign y = a;\n")
     with pytest.raises(SourceCopyError, match="exactly once"):
-        copy_sources(["rtl/unit.sv"], str(tree / "copy"), edit=("rtl/unit.sv", "assign y = a;", "x"),
+        copy_sources(["rtl/unit.sv"], str(tree / "copy"), edits=[("rtl/unit.sv", "assign y = a;", "x")],
                      base=str(tree / "src"))
 
 
 def test_edit_of_a_file_not_copied_fails(tree):
     with pytest.raises(SourceCopyError, match="not among the copied sources"):
-        copy_sources(["rtl/pkg.sv"], str(tree / "copy"), edit=("rtl/unit.sv", "assign y = a;", "x"),
+        copy_sources(["rtl/pkg.sv"], str(tree / "copy"), edits=[("rtl/unit.sv", "assign y = a;", "x")],
                      base=str(tree / "src"))
 
 
 def test_missing_source_fails(tree):
     with pytest.raises(SourceCopyError, match="cannot copy rtl/none.sv"):
         copy_sources(["rtl/none.sv"], str(tree / "copy"), base=str(tree / "src"))
+
+
+def test_edits_apply_in_turn(tree):
+    copy_sources(["rtl/unit.sv"], str(tree / "copy"), base=str(tree / "src"),
+                 edits=[("rtl/unit.sv", "assign y = a;", "assign y = b;"), ("rtl/unit.sv", "assign y = b;", "assign y = c;")])
+    assert "assign y = c;" in (tree / "copy" / "rtl" / "unit.sv").read_text()
