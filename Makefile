@@ -361,8 +361,9 @@ early: place
 # the inputs that both share (the patched copy of the sources and the cell
 # models), the layout parts and the simulation parts run side by side in two
 # lanes, each line marked with its lane; neither lane builds what the other
-# reads. Each part prints its time. A lane that ends without its count of
-# failed parts counts as failed.
+# reads. The layout lane, which is the shorter, also runs release 1.0's
+# survivor proofs after its layout parts. Each part prints its time. A lane
+# that ends without its count of failed parts counts as failed.
 CI_DIR := $(BUILD)/ci
 
 ci:
@@ -390,13 +391,13 @@ ci:
 	  else \
 	    echo "ci: eco-equivalence and the ECO's route-check not run"; failed=$$((failed + 2)); \
 	  fi; \
+	  run_part mutant-proofs || true; \
 	  echo $$failed > $(CI_DIR)/layout.failed; }; \
 	simulation_lane() { failed=0; \
 	  part "sign-off's lock, design, bench and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci \
 	    || true; \
 	  run_part model || true; \
 	  run_part unit || true; \
-	  run_part mutant-proofs || true; \
 	  if [ $$shared -eq 1 ]; then \
 	    part "the ECO sign-off's lock, design, bench and mutants" signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco \
 	      || true; \
