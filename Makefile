@@ -420,6 +420,12 @@ ci:
 	echo "ci: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
+# The ECO's fill: sign-off's frozen check leaves fill out, so this own check
+# compares the ECO'd layout with its start: every start cell in place but the
+# fill that the ECO lists, each taken fill cell under an added cell, and new
+# fill only in the space that taken fill left.
+ECO_FILL_INPUTS = --start $(FLOW_RESULTS)/6_final.def --lef $(FLOW_LEFS) --displaced $(ECO_REPORTS)/6_eco_displaced.txt
+
 # Own checks of the targets that sign-off does not measure, on the final layout
 FINAL_NETLIST := $(VARIANT_RESULTS)/6_final.v
 CHECK_LAYOUT := LAYOUT=$(abspath $(VARIANT_RESULTS)/6_final.def) SPEF=$(abspath $(VARIANT_RESULTS)/6_final.spef)
@@ -451,6 +457,8 @@ checks: $(VARIANT_FINAL) $(CHECK_SOURCES) $(CELL_MODELS)
 	run_check python3 scripts/check_route.py $(CHECK_ROUTE_INPUTS); \
 	$(if $(SPARE_LIST),run_check python3 scripts/spare_field.py distance --def $(VARIANT_RESULTS)/6_final.def \
 	  --lef $(FLOW_LEFS) --spares $(SPARE_LIST) --max-um $(SPARE_DISTANCE_UM);) \
+	$(if $(filter eco,$(VARIANT)),run_check python3 scripts/spare_field.py fill $(ECO_FILL_INPUTS) \
+	  --def $(ECO_RESULTS)/6_final.def;) \
 	echo "checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -464,6 +472,19 @@ checks: $(VARIANT_FINAL) $(CHECK_SOURCES) $(CELL_MODELS)
 # input moved to its source, so that the chain still shifts. A check passes
 # here only when it fails and names that pin or flop. The spare list, if any,
 # is given to every run.
+
+# For the ECO'd layout, the fill check runs on a copy of its DEF from which
+# one start fill cell that the ECO kept is taken out, and must name it.
+ECO_FILL_FAULT = layout=$(FAULTS_DIR)/fill.def; log=$(FAULTS_DIR)/fill.log; \
+	if ! cell=$$(python3 tests/checks/remove_fill.py $(ECO_RESULTS)/6_final.def $$layout); then \
+	  failed=$$((failed + 1)); \
+	elif python3 scripts/spare_field.py fill $(ECO_FILL_INPUTS) --def $$layout > $$log 2>&1; then \
+	  echo "FAIL fill passed without $$cell (see $$log)"; failed=$$((failed + 1)); \
+	elif grep "^FAIL" $$log | grep -F "$$cell" > /dev/null; then \
+	  echo "PASS fill failed on $$cell"; grep "^FAIL" $$log; \
+	else \
+	  echo "FAIL fill failed without naming $$cell (see $$log)"; failed=$$((failed + 1)); \
+	fi;
 
 .PHONY: check-faults
 check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
@@ -498,6 +519,7 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	else \
 	  echo "FAIL scan_shift failed without naming $$flop (see $$log)"; failed=$$((failed + 1)); \
 	fi; \
+	$(if $(filter eco,$(VARIANT)),$(ECO_FILL_FAULT)) \
 	echo "check-faults: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
