@@ -20,6 +20,7 @@ of that count, the one whose windows are nearest to square.
 Needs the klayout Python module (the kit's Python, $PYTHON_EXE here).
 """
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -27,7 +28,8 @@ import re
 import sys
 
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
-LARGEST_SHAPE_BOX = 20.0  # um: layers whose clipped shapes span more (rails, straps) do not place a window
+SMALL_SHAPE_UM = 1.0  # shapes shorter than this in both directions place a window
+EDGE_MARGIN_UM = 1.0  # a window centre this near a grid line cannot be placed with confidence
 
 
 class CountError(Exception):
@@ -47,40 +49,52 @@ def place(die, shape, centre):
     x, y = centre
     if not (0 <= x < die[0] and 0 <= y < die[1]):
         raise CountError(f"window centre ({x:.3f}, {y:.3f}) lies outside the die")
-    return int(x // (die[0] / columns)), int(y // (die[1] / rows))
+    width, height = die[0] / columns, die[1] / rows
+    column, row = int(x // width), int(y // height)
+    near = [value for value, step, index in ((x, width, column), (y, height, row))
+            if min(value - index * step, (index + 1) * step - value) < EDGE_MARGIN_UM
+            and 0 < round(value / step) < (columns if step == width else rows)]
+    if near:
+        raise CountError(f"window centre ({x:.3f}, {y:.3f}) lies within {EDGE_MARGIN_UM:g} um of a grid line")
+    return column, row
 
 
 def window_centre(path):
-    """Die size and the centre of a clipped window: the largest box of a layer whose shapes stay local."""
+    """Die size and the centre of a clipped window.
+
+    The window's file holds every shape that touches the window, so long
+    wires and straps reach far past it. Short shapes (vias, pins and cell
+    parts under SMALL_SHAPE_UM in both directions) stay within about a cell of
+    its edges, and the middle of their bounding box is taken as its centre.
+    """
     import klayout.db as database
 
     layout = database.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = None
-    best = None
+    small = None
     for index in layout.layer_indexes():
         region = database.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if box.left == 0 and box.bottom == 0 and region.count() == 1:
+        if box.left == 0 and box.bottom == 0 and region.count() == 1 and box.width() > SMALL_SHAPE_UM:
             if die is None or box.width() * box.height() > die[0] * die[1]:
                 die = (box.width(), box.height())
-            if box.width() > LARGEST_SHAPE_BOX or box.height() > LARGEST_SHAPE_BOX:
-                continue
-        if box.width() > LARGEST_SHAPE_BOX or box.height() > LARGEST_SHAPE_BOX:
             continue
-        if best is None or box.area() > best.area():
-            best = box
+        for polygon in region.each():
+            shape = polygon.bbox().to_dtype(layout.dbu)
+            if shape.width() < SMALL_SHAPE_UM and shape.height() < SMALL_SHAPE_UM:
+                small = shape if small is None else small + shape
     if die is None:
         raise CountError(f"{path}: no die boundary shape")
-    if best is None:
-        raise CountError(f"{path}: no layer with local shapes to place the window")
-    return die, (best.center().x, best.center().y)
+    if small is None:
+        raise CountError(f"{path}: no short shapes to place the window by")
+    return die, (small.center().x, small.center().y)
 
 
-def read_run(folder):
+def read_run(folder, jobs=1):
     """(drawn, total, die, centres) of one sign-off run folder."""
     report_path = os.path.join(folder, "report.json")
     try:
@@ -104,8 +118,9 @@ def read_run(folder):
         raise CountError(f"{folder}: {len(files)} window files, the note says {drawn}")
     centres = []
     die = None
-    for path in files:
-        window_die, centre = window_centre(path)
+    with concurrent.futures.ProcessPoolExecutor(jobs) as pool:
+        results = list(pool.map(window_centre, files))
+    for path, (window_die, centre) in zip(files, results):
         if die is not None and window_die != die:
             raise CountError(f"{path}: die {window_die} differs from {die}")
         die = window_die
@@ -135,9 +150,10 @@ def count(runs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("runs", nargs="+", help="sign-off run folders (each with report.json and drc/)")
+    parser.add_argument("--jobs", type=int, default=1, help="window files read at once")
     arguments = parser.parse_args()
     try:
-        runs = [(folder, read_run(folder)) for folder in arguments.runs]
+        runs = [(folder, read_run(folder, arguments.jobs)) for folder in arguments.runs]
         total, (columns, rows), places = count(runs)
     except CountError as error:
         print(f"DRC WINDOWS FAIL: {error}")

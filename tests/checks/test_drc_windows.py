@@ -29,6 +29,8 @@ def test_places_on_grid():
     shape = drc_windows.grid(DIE, 345)
     assert drc_windows.place(DIE, shape, (93.85, 62.24)) == (9, 6)
     assert drc_windows.place(DIE, shape, (0.1, 143.5)) == (0, 14)
+    with pytest.raises(drc_windows.CountError, match="within 1 um of a grid line"):
+        drc_windows.place(DIE, shape, (9.5, 62.24))
     with pytest.raises(drc_windows.CountError, match="outside the die"):
         drc_windows.place(DIE, shape, (230.0, 10.0))
 
