@@ -254,6 +254,39 @@ expected in ``make busy-checks``, the ECO'd netlist equivalent to the patched
 copy's synthesis, and the ECO's route check at +19.29 ps setup and +7.33 ps
 hold, as in this run.
 
+Run release-pending: the pending row for the displaced fill
+-----------------------------------------------------------
+
+Sign-off's frozen check leaves fill out of the start's cells and fails an
+``except`` entry that names a fill cell as matching no change, so the fill
+that the ECO displaced cannot stand under ``except``. The item is open as the
+project's own row ``project:eco:frozen-fill`` of ``signoff/pending``, with a
+reason that starts with 'tool:', and the own check ``scripts/spare_field.py
+fill`` (``make checks VARIANT=eco``, added after run release-1.1) stands in.
+
+To see that a release passes with that row, commit dece4aa was cloned beside
+the locked limits, the row was added to its ``signoff/pending``, its
+``build/`` was pointed at run release-1.1's build folder, and
+``signoff run signoff/ostrich_rwe_eco.toml --release -j 4 --out FOLDER`` was
+run on run release-1.1's ECO'd layout while other runs shared the machine. It
+gave SIGNOFF PASS with 31 checks (not applicable: antenna, levels, faults) in
+2,583 s, with the figures of run release-1.1 (setup +24.06 ps, hold +7.28 ps,
+228.54 mW). Commit dece4aa has the sign-off configuration, RTL, patch,
+constraints, flow and ECO scripts of e3a309a.
+
+The fill check itself, run by ``make checks VARIANT=eco`` in this checkout's
+build, whose ECO'd DEF is byte for byte that of run release-1.1::
+
+   PASS start cells: 200557 of the start's cells kept in place, 0 moved, removed or changed
+   PASS fill taken out: 564 start fill cells taken out, 564 listed in .../6_eco_displaced.txt
+   PASS fill under new cells: 564 of 564 taken fill cells lay under one of 518 added cells
+   PASS fill put back: 510 of 510 new fill cells stand in space that taken fill left and no added cell covers
+
+In the same build ``make check-faults VARIANT=eco`` took the start fill cell
+``FILLER_0_1095``, which the ECO kept, out of a copy of the DEF, and the
+check failed naming it ("not listed" and "under none"). Every other own check
+and fault run passed there again with run release-1.1's figures.
+
 Not checked
 -----------
 

@@ -34,10 +34,19 @@ commit.
 
 Both runs were clean-checkout `make signoff NUM_CORES=8` runs with
 `SIGNOFF_FLAGS` holding `--release`, from an empty build folder. Commits
-after e3a309a change records and documents, and make `scripts/busy_mutants.py`
-use the bench runner of `scripts/busy_checks.py` (commit 26d6ba1, `make
-busy-mutants` reads the same results); none touches what `make signoff`
-builds or judges (`git diff --stat e3a309a HEAD`).
+after e3a309a change records, documents, CI and test scripts, and add one own
+check, the ECO's fill check (`scripts/spare_field.py fill`, commit 92d4282),
+which `make signoff` runs with the other own checks on the ECO'd layout. That
+script also writes the spare list in the ECO stage, so make runs the ECO once
+more after it changed; the rerun wrote the same DEF, byte for byte. The RTL,
+patch, constraints, flow and ECO scripts and the sign-off configurations are
+those of e3a309a (`git diff --stat e3a309a HEAD -- rtl eco constraints flow
+signoff design.json`), but for the pending list, which since commit
+53edd6b holds the project's own row for the displaced fill (see Closed
+and open). With that row, `signoff run signoff/ostrich_rwe_eco.toml --release
+-j 4` on run release-1.1's ECO'd layout gave SIGNOFF PASS with 31 checks (run
+release-pending in `runs/release-1.1.rst`, from a clone of commit dece4aa
+with the row added). Release 1.0's configuration was not run with the row.
 
 Release 1.0 stays buildable. Its RTL, constraints, flow scripts, testbench,
 model and sign-off configuration are the same at every later commit: `git
@@ -143,12 +152,19 @@ Closed in run release-1.1, from commit e3a309a:
   these mutants is caught (in the CI run of e3a309a). The bench's register reads catch six of them; the
   drops of `fit_valid` and `next_valid`, which hold an ROI alone for at most
   two and three cycles, are caught only by the unit bench `busy_tb`, which
-  compares BUSY with the ports in every cycle.
+  compares BUSY with the ports in every cycle. Since commit 8a08f6b it does
+  the same at two lanes, where the output head's term has two parts: the
+  unmutated copy passes all twelve runs and `busy_tb`, and each of the eight
+  drops and BUSY held at 1 are caught, the drop of `issued[8]` (which holds
+  alone only in single cycles) by `busy_tb` alone.
 * The LEF abstract's supply pins: M9 is open 1 um around every strap, and the
   read-back checks it.
 
-`signoff/pending` is empty. Open, with their figures from run release-1.1.
-None is a miss of a target, so `signoff/pending` holds no row:
+Open, with their figures from run release-1.1. None is a miss of a target.
+`signoff/pending` holds one row, the project's own `project:eco:frozen-fill`
+with a 'tool:' reason, for the displaced fill below; no sign-off check fails
+under it, and `signoff run --release` passes with it (run release-pending,
+below):
 
 | Item | State |
 |---|---|
@@ -158,7 +174,7 @@ None is a miss of a target, so `signoff/pending` holds no row:
 | RTL comparison | sign-off leaves 188 of 47,506 compare points of the ECO'd netlist (187 of release 1.0's) to 20,000 random cycles; `make eco-equivalence` and `make equivalence` prove each routed netlist equal to its synthesis |
 | IR drop | the flow's own analysis reads 2.42% and 2.48% against sign-off's 0.81% and 1.01%, depending on how the M9 straps are fed |
 | Clock skew | 50.5 ps of the 60 ps limit at SS, set by the lanes' gated groups |
-| Displaced fill | not under the frozen table's `except`, because sign-off's frozen check does not count fill (see Known weaknesses) |
+| Displaced fill | tool: sign-off's frozen check leaves fill out of the start's cells and fails an `except` entry that names a fill cell as matching no change, so the 564 fill cells that the ECO's cells and the spares displaced cannot stand under `except` as the ECO's plan asks. The own check `scripts/spare_field.py fill` stands in (in `make checks VARIANT=eco` since commit 92d4282, with a fault run in `make check-faults VARIANT=eco`): on run release-1.1's ECO'd layout every start cell is in place but the 564 fill cells that the ECO lists, each of these lies under one of the 518 added cells, and the 510 new fill cells stand only in the space that they left. The item stays open as the row `project:eco:frozen-fill` of `signoff/pending` |
 
 ## Known weaknesses
 
@@ -210,16 +226,17 @@ These were found while running and testing the checks, and are not fixed:
   lemmas of survivor 3 are written twice, in the harness and in the
   arithmetic query, and nothing checks that the two agree.
 * `scripts/check_floorplan.py`, `scripts/check_route.py` and
-  `scripts/abstract_lef.py` each read DEF with a parser of their own, the
-  spare list is read by `scripts/spare_list.py` and again by
-  `scripts/corner_session.tcl`, and `tools/mutant_equivalence.py`,
-  `scripts/mutant_proof.py` and `scripts/busy_mutants.py` each copy and patch
-  the sources with their own function, so a fix to one copy does not reach
-  the others.
-* BUSY's end at the last quad's transfer rests, at four lanes, on the
-  argument of *Ostrich-RWE units* (section Activity), on the bench and on
-  the unit bench `busy_tb`, not on a proof. At two lanes, where `u_output.issued[8]` joins BUSY, it was worked
-  out from the RTL only: no bench run at two lanes checked BUSY.
+  `scripts/abstract_lef.py` each read DEF with a parser of their own, and
+  the spare list is read by `scripts/spare_list.py` and again by
+  `scripts/corner_session.tcl`, so a fix to one reader does not reach the
+  others. (The three mutant scripts now share one copier of the sources,
+  `scripts/source_copy.py`.)
+* BUSY's end at the last quad's transfer rests on the argument of
+  *Ostrich-RWE units* (section Activity), on the bench and on the unit bench
+  `busy_tb`, not on a proof. At two lanes, where `u_output.issued[8]` joins
+  BUSY, it rests on `make busy-mutants`, which runs a copy of the patched
+  RTL with `LANES` set to 2 through the twelve bench runs and `busy_tb`; no
+  layout or sign-off run was made at two lanes.
 * The bench reads BUSY through the register port. A read's window spans about
   34 `clk_core` edges, so a BUSY that is wrong for a few cycles at a first
   beat or a `quad_last` is seen only when a window edge falls there, and the
@@ -232,8 +249,11 @@ These were found while running and testing the checks, and are not fixed:
 * Sign-off's frozen placement check does not count fill cells, and a fill
   name under its `except` fails as matching no change. The 564 fill cells
   that the ECO's cells and the spares displaced are therefore not listed
-  there. The ECO names them in its reports (`6_eco_displaced.txt`), and the
-  ECO's configuration says why.
+  there. The ECO names them in its reports (`6_eco_displaced.txt`), the
+  ECO's configuration says why, and the own fill check compares the layout
+  with that list. The fill check was added after run release-1.1 and was
+  run on its layout (the same DEF, byte for byte, in this checkout's build),
+  not within that run.
 * The ECO's change table was written by hand from the patched RTL. Its
   correctness rests on equivalence with the resynthesized patched copy
   (`make eco-equivalence` and sign-off's `equiv`) and on sign-off's `rtl`
@@ -283,12 +303,17 @@ and for release 1.1:
   the model's tests (`make eco-model`), the unit testbenches (`make
   eco-unit`), release 1.1's bench on release 1.0's RTL, where each BUSY check
   and the ID check must fail on its own (`make busy-checks`), the BUSY term
-  mutants (`make busy-mutants`), and the survivor proofs on the patched copy
-  (`make eco-mutant-proofs`),
+  mutants at four and at two lanes (`make busy-mutants`), and the survivor
+  proofs on the patched copy (`make eco-mutant-proofs`),
 * the ECO stage on release 1.0's routed database (`make eco-final`),
   equivalence of the ECO'd netlist with the resynthesized patched RTL (`make
   eco-equivalence`) and the routed-design check of the ECO's layout (`make
   route-check VARIANT=eco`).
+
+After the patched copy and the cell models, which both read, the layout
+parts (with release 1.0's survivor proofs at their end) and the simulation
+parts run side by side in two lanes; each line of the output starts with its
+lane's name, and each part prints its time.
 
 From a clean clone of commit e3a309a with an empty home folder, `.ci/run`
 passed every part in 33.6 minutes at its default of 8 threads, alone on the
