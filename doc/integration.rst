@@ -412,12 +412,13 @@ Caveats
   timed with a 10% derate and is an estimate, in sign-off and in the timing
   models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
 * DRC was sampled. Sign-off runs the deck on 69 of the die's 345 windows,
-  drawn by seed. On the ECO'd layout 19 draws (seeds 0 to 18) were run, all
-  clean, and the windows that they reached were not counted. On release
-  1.0's layout 32 draws checked 309 distinct windows, all clean, and the other
-  36 were never checked (release-1.0-repeat). Sign-off does not judge the
-  markers in rules that stock blocks also break (124,217 in 15 rules in
-  release-1.1, seed 0).
+  drawn by seed. On the ECO'd layout 43 draws reached 342 windows, all clean
+  (run record "DRC coverage of release 1.1"). The three never drawn, at the
+  east end of the south edge and in the north-east corner, hold only fill,
+  decap and tap cells and have had no DRC. On release 1.0's layout 32 draws
+  checked 309 distinct windows, all clean (release-1.0-repeat). Sign-off
+  does not judge the markers in rules that stock blocks also break (124,217
+  in 15 rules in release-1.1, seed 0).
 * The kit's register file has no layout, so each SRAM is an empty cell named
   ``fakeregfile_128x64`` in the GDS. DRC and LVS saw no SRAM geometry, and
   the SoC must place the real macro's layout there.

@@ -29,6 +29,7 @@ Record                     Decision
 ``release-1.0-repeat.rst`` the release sign-off repeated from a clean checkout on a replaced machine
 ``busy-checks-on-1.0.rst`` each release 1.1 BUSY check and the ID check seen failing on release 1.0
 ``release-1.1.rst``        the release 1.1 ECO and both layouts signed off from a clean checkout
+``drc-coverage-1.1.rst``   DRC draws on the ECO'd layout until 342 of 345 windows were reached
 ========================== ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each

@@ -239,7 +239,8 @@ output folder, two to four at a time). Every draw passed with no marker
 judged. Each set aside between 120,220 and 127,973 markers in 13 to 16
 rules that stock blocks break too, and took 844 to 1,035 s. Draws 19 to 31
 were not made. The windows that these 19 draws reached were not counted on
-this layout. On release 1.0's layout seeds 0 to 16 drew 292 of the 345
+this layout when this record was written; run record "DRC coverage of
+release 1.1" counts them (297 windows) and the draws made after. On release 1.0's layout seeds 0 to 16 drew 292 of the 345
 windows and seeds 0 to 21 drew 306 (run record "Release 1.0 repeated on a
 replaced machine"); whether a seed draws the same windows on both layouts
 was not checked.
@@ -291,6 +292,8 @@ Not checked
 -----------
 
 * DRC on the windows that none of the 19 draws on the ECO'd layout reached.
+  Later draws reached all but three of the 345 windows (run record "DRC
+  coverage of release 1.1").
 * Device-level LVS: the kit has no LVS deck.
 * The SRAM cells of the GDS are empty, so DRC and LVS saw none of their
   shapes.

@@ -168,7 +168,7 @@ below):
 
 | Item | State |
 |---|---|
-| DRC coverage | sign-off's deck runs on a sample of 69 of the 345 windows a seed. On release 1.0's layout 32 seeds drew 309 distinct windows, all clean (run release-1.0-repeat). On the ECO'd layout seed 0 (run release-1.1) and seeds 1 to 18 (run alone on the same layout in release-1.1-rc1's build, commit c0ca362) were drawn, all clean, and the windows they reached were not counted. A run of the flow's deck over the whole die did not finish (its latch-up rule alone ran over 45 minutes and 30 GB) |
+| DRC coverage | sign-off's deck runs on 69 of the 345 windows a seed. On release 1.1's ECO'd layout 43 draws (seed 0 in run release-1.1, seeds 1 to 18 on release-1.1-rc1's build of the same layout, 24 more on run release-1.1's build) reached 342 of the 345 windows, all clean, as counted by `scripts/drc_windows.py` (run record "DRC coverage of release 1.1", `runs/drc-coverage-1.1.rst`). The windows (21,0), (22,13) and (22,14), which hold only fill, decap and tap cells, were never drawn and have had no DRC. On release 1.0's layout 32 seeds drew 309 windows by an earlier count (run release-1.0-repeat). A run of the flow's deck over the whole die did not finish (its latch-up rule alone ran over 45 minutes and 30 GB) |
 | LVS | the kit has no LVS deck: sign-off traces the GDS's metal and vias to the cells' pins, and no device is extracted |
 | SRAM views | the kit's SRAM has a typical Liberty view only (derated 10% either way) and an empty GDS cell, so DRC and LVS see none of its shapes |
 | RTL comparison | sign-off leaves 188 of 47,506 compare points of the ECO'd netlist (187 of release 1.0's) to 20,000 random cycles; `make eco-equivalence` and `make equivalence` prove each routed netlist equal to its synthesis |
@@ -315,9 +315,14 @@ parts (with release 1.0's survivor proofs at their end) and the simulation
 parts run side by side in two lanes; each line of the output starts with its
 lane's name, and each part prints its time.
 
-From a clean clone of commit e3a309a with an empty home folder, `.ci/run`
-passed every part in 33.6 minutes at its default of 8 threads, alone on the
-machine of run release-1.1. Its routed designs read the same router slack as
+From a clean clone of commit 21af917 with an empty home folder, `.ci/run`
+passed every part in 1,365 s (22.8 minutes) at its default of 8 threads on
+the machine of run release-1.1, with a DRC window count of two processes
+beside it for its first ten minutes. The layout lane took 859 s (the release
+1.0 survivor proofs 432 s of it) and the simulation lane 1,364 s (the two
+partial sign-off runs 305 s and 294 s, the release 1.1 survivor proofs 486 s,
+the BUSY term mutants at both lane counts 228 s). Before the lanes, CI of
+e3a309a took 33.6 minutes. Its routed designs read the same router slack as
 run release-1.1 (release 1.0's +19.34 ps setup and +7.33 ps hold, the ECO's
 +19.29 ps and +7.33 ps).
 
