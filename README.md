@@ -153,10 +153,11 @@ Closed in run release-1.1, from commit e3a309a:
   drops of `fit_valid` and `next_valid`, which hold an ROI alone for at most
   two and three cycles, are caught only by the unit bench `busy_tb`, which
   compares BUSY with the ports in every cycle. Since commit 8a08f6b it does
-  the same at two lanes, where the output head's term has two parts: the
-  unmutated copy passes all twelve runs and `busy_tb`, and each of the eight
-  drops and BUSY held at 1 are caught, the drop of `issued[8]` (which holds
-  alone only in single cycles) by `busy_tb` alone.
+  the same at two lanes, where the output head's term has two parts (in the
+  CI run of 21af917): the unmutated copy passes all twelve runs and
+  `busy_tb`, and each of the eight drops and BUSY held at 1 are caught; the
+  drops of `fit_valid`, `next_valid` and `issued[8]` (which holds alone only
+  in single cycles) by `busy_tb` alone.
 * The LEF abstract's supply pins: M9 is open 1 um around every strap, and the
   read-back checks it.
 
