@@ -421,9 +421,11 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The ECO's fill: sign-off's frozen check leaves fill out, so this own check
-# compares the ECO'd layout with its start: every start cell in place but the
-# fill that the ECO lists, each taken fill cell under an added cell, and new
-# fill only in the space that taken fill left.
+# compares the ECO'd layout with its start: the fill that the ECO kept where it
+# stood, no start cell with a new master, the fill taken out exactly the fill
+# that the ECO lists, each taken fill cell under an added cell, and new fill
+# only in the space that taken fill left. Start cells other than fill moved or
+# removed are sign-off's frozen placement check.
 ECO_FILL_INPUTS = --start $(FLOW_RESULTS)/6_final.def --lef $(FLOW_LEFS) --displaced $(ECO_REPORTS)/6_eco_displaced.txt
 
 # Own checks of the targets that sign-off does not measure, on the final layout
@@ -457,7 +459,7 @@ checks: $(VARIANT_FINAL) $(CHECK_SOURCES) $(CELL_MODELS)
 	run_check python3 scripts/check_route.py $(CHECK_ROUTE_INPUTS); \
 	$(if $(SPARE_LIST),run_check python3 scripts/spare_field.py distance --def $(VARIANT_RESULTS)/6_final.def \
 	  --lef $(FLOW_LEFS) --spares $(SPARE_LIST) --max-um $(SPARE_DISTANCE_UM);) \
-	$(if $(filter eco,$(VARIANT)),run_check python3 scripts/spare_field.py fill $(ECO_FILL_INPUTS) \
+	$(if $(filter eco,$(VARIANT)),run_check python3 scripts/eco_fill.py $(ECO_FILL_INPUTS) \
 	  --def $(ECO_RESULTS)/6_final.def;) \
 	echo "checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -478,7 +480,7 @@ checks: $(VARIANT_FINAL) $(CHECK_SOURCES) $(CELL_MODELS)
 ECO_FILL_FAULT = layout=$(FAULTS_DIR)/fill.def; log=$(FAULTS_DIR)/fill.log; \
 	if ! cell=$$(python3 tests/checks/remove_fill.py $(ECO_RESULTS)/6_final.def $$layout); then \
 	  failed=$$((failed + 1)); \
-	elif python3 scripts/spare_field.py fill $(ECO_FILL_INPUTS) --def $$layout > $$log 2>&1; then \
+	elif python3 scripts/eco_fill.py $(ECO_FILL_INPUTS) --def $$layout > $$log 2>&1; then \
 	  echo "FAIL fill passed without $$cell (see $$log)"; failed=$$((failed + 1)); \
 	elif grep "^FAIL" $$log | grep -F "$$cell" > /dev/null; then \
 	  echo "PASS fill failed on $$cell"; grep "^FAIL" $$log; \

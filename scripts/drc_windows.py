@@ -3,12 +3,13 @@
 
 Sign-off's deck runs on a sample of the die's windows a seed, and writes one
 clipped GDS a window into each run's drc/ folder. This script reads those
-folders, places each window on the die's grid of windows by the centre of its
-clipped shapes, and prints, per run, the drc verdict and the windows drawn,
-then the distinct windows over all runs and those never drawn. It records
+folders, places each window on the die's grid of windows by the middle of the
+bounding box of its short shapes, and prints, per run, the drc verdict and
+the windows drawn, then the distinct windows over all runs and those never
+drawn. It records
 coverage and judges no layout: the deck's verdict is sign-off's.
 
-It fails (exit 1) on a run folder without report.json, without a drc check
+It fails (exit 1) on a run folder given twice, on one without report.json, without a drc check
 that passed, without window files, with a window that it cannot place, or
 with two windows of one run on the same grid place, since each of these
 means that its count would be wrong.
@@ -153,6 +154,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="window files read at once")
     arguments = parser.parse_args()
     try:
+        twice = sorted({folder for folder in arguments.runs if arguments.runs.count(folder) > 1})
+        if twice:
+            raise CountError(f"run folders given twice: {', '.join(twice)}")
         runs = [(folder, read_run(folder, arguments.jobs)) for folder in arguments.runs]
         total, (columns, rows), places = count(runs)
     except CountError as error:

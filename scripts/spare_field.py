@@ -3,7 +3,7 @@ import argparse
 import sys
 
 import spare_list
-from check_floorplan import InputError, Layout, Report, box, is_physical, read_lef_sizes
+from check_floorplan import InputError, Layout, Report, is_physical, read_lef_sizes
 
 # Types of the spare masters, by the master's name without its flavour
 SPARE_TYPES = {
@@ -114,99 +114,6 @@ def measure(arguments, report):
                      f"farthest {farthest:.1f} um ({farthest_name}), limit {arguments.max_um:g} um")
 
 
-# FILL
-# The ECO takes fill out only where a new cell stands, and fills again the
-# space that those cells leave. Sign-off's frozen check leaves fill out of the
-# start's cells, so this check stands in for that part of it.
-def is_fill(master_name):
-    return master_name.startswith(("FILLER", "DECAP"))
-
-
-EPSILON_UM = 1e-4  # places are whole database units; sizes add rounding
-
-
-def overlaps(first, second):
-    return (first[0] < second[2] - EPSILON_UM and second[0] < first[2] - EPSILON_UM
-            and first[1] < second[3] - EPSILON_UM and second[1] < first[3] - EPSILON_UM)
-
-
-def covered(span, intervals):
-    """Whether the union of the intervals covers span (low, high)."""
-    low, high = span
-    for start, end in sorted(intervals):
-        if start > low + EPSILON_UM:
-            return False
-        low = max(low, end)
-        if low >= high - EPSILON_UM:
-            return True
-    return low >= high - EPSILON_UM
-
-
-def fill(arguments, report):
-    masters, sites = read_lef_sizes(arguments.lef)
-    start = Layout(arguments.start, masters, sites, ["COMPONENTS"])
-    final = Layout(arguments.def_file, masters, sites, ["COMPONENTS"])
-    listed = []
-    for line in open(arguments.displaced):
-        listed.extend(line.split())
-
-    kept_moved = []
-    taken = []
-    for name, component in start.components.items():
-        after = final.components.get(name)
-        if is_fill(component["master"]):
-            if after is None:
-                taken.append(name)
-            elif (after["x"], after["y"], after["orient"]) != (component["x"], component["y"], component["orient"]):
-                kept_moved.append(name)
-        elif after is None or (after["x"], after["y"], after["orient"], after["master"]) != \
-                (component["x"], component["y"], component["orient"], component["master"]):
-            kept_moved.append(name)
-    report.check("start cells", not kept_moved,
-                 f"{len(start.components) - len(taken)} of the start's cells kept in place, "
-                 f"{len(kept_moved)} moved, removed or changed" + (f": {', '.join(kept_moved[:5])}" if kept_moved else ""))
-
-    extra = sorted(set(taken) - set(listed))
-    unknown = sorted(set(listed) - set(taken))
-    report.check("fill taken out", not extra and not unknown,
-                 f"{len(taken)} start fill cells taken out, {len(listed)} listed in {arguments.displaced}"
-                 + (f"; not listed: {', '.join(extra[:5])}" if extra else "")
-                 + (f"; listed but still in place or unknown: {', '.join(unknown[:5])}" if unknown else ""))
-
-    added = [name for name in final.components if name not in start.components]
-    new_cells = {}
-    new_fill = []
-    for name in added:
-        component = final.components[name]
-        if component["x"] is None:
-            continue
-        if is_fill(component["master"]):
-            new_fill.append(name)
-        else:
-            new_cells.setdefault(component["y"], []).append(box(component, masters))
-    bare = [name for name in taken
-            if not any(overlaps(box(start.components[name], masters), cell)
-                       for cell in new_cells.get(start.components[name]["y"], []))]
-    report.check("fill under new cells", not bare,
-                 f"{len(taken) - len(bare)} of {len(taken)} taken fill cells lay under one of "
-                 f"{sum(len(cells) for cells in new_cells.values())} added cells"
-                 + (f"; under none: {', '.join(bare[:5])}" if bare else ""))
-
-    freed = {}
-    for name in taken:
-        left, bottom, right, _ = box(start.components[name], masters)
-        freed.setdefault(bottom, []).append((left, right))
-    outside = []
-    for name in new_fill:
-        left, bottom, right, top = box(final.components[name], masters)
-        on_cell = any(overlaps((left, bottom, right, top), cell) for cell in new_cells.get(bottom, []))
-        if on_cell or not covered((left, right), freed.get(bottom, [])):
-            outside.append(name)
-    report.check("fill put back", not outside,
-                 f"{len(new_fill) - len(outside)} of {len(new_fill)} new fill cells stand in space that taken "
-                 f"fill left and no added cell covers" + (f"; elsewhere: {', '.join(outside[:5])}" if outside else ""))
-
-
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -219,11 +126,6 @@ def main():
     distance.add_argument("--lef", nargs="+", required=True)
     distance.add_argument("--spares", required=True)
     distance.add_argument("--max-um", type=float, required=True)
-    filled = commands.add_parser("fill", help="fill that an ECO took out and put back, against its start layout")
-    filled.add_argument("--start", required=True, help="the ECO's start layout (DEF)")
-    filled.add_argument("--def", dest="def_file", required=True, help="the ECO's final layout (DEF)")
-    filled.add_argument("--lef", nargs="+", required=True)
-    filled.add_argument("--displaced", required=True, help="the ECO's list of the fill cells that it took out")
     arguments = parser.parse_args()
     if arguments.command == "list":
         try:
@@ -234,7 +136,7 @@ def main():
 
     report = Report()
     try:
-        (fill if arguments.command == "fill" else measure)(arguments, report)
+        measure(arguments, report)
     except InputError as error:
         report.check("inputs", False, str(error))
     except OSError as error:

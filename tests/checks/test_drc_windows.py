@@ -80,3 +80,9 @@ def test_missing_report_fails_from_the_command_line(run_check, tmp_path):
     status, output = run_check("drc_windows.py", tmp_path)
     assert status == 1
     assert "DRC WINDOWS FAIL" in output and "cannot read report.json" in output
+
+
+def test_folder_given_twice_fails(run_check, tmp_path):
+    status, output = run_check("drc_windows.py", tmp_path, tmp_path)
+    assert status == 1
+    assert "DRC WINDOWS FAIL: run folders given twice" in output
