@@ -262,8 +262,8 @@ Sign-off's frozen check leaves fill out of the start's cells and fails an
 ``except`` entry that names a fill cell as matching no change, so the fill
 that the ECO displaced cannot stand under ``except``. The item is open as the
 project's own row ``project:eco:frozen-fill`` of ``signoff/pending``, with a
-reason that starts with 'tool:', and the own check ``scripts/spare_field.py
-fill`` (``make checks VARIANT=eco``, added after run release-1.1) stands in.
+reason that starts with 'tool:', and the own check ``scripts/eco_fill.py``
+(``make checks VARIANT=eco``, added after run release-1.1) stands in.
 
 To see that a release passes with that row, commit dece4aa was cloned beside
 the locked limits, the row was added to its ``signoff/pending``, its
@@ -275,10 +275,15 @@ gave SIGNOFF PASS with 31 checks (not applicable: antenna, levels, faults) in
 228.54 mW). Commit dece4aa has the sign-off configuration, RTL, patch,
 constraints, flow and ECO scripts of e3a309a.
 
-The fill check itself, run by ``make checks VARIANT=eco`` in this checkout's
-build, whose ECO'd DEF is byte for byte that of run release-1.1::
+The fill check itself (``scripts/eco_fill.py`` as of commit 8d06c9a, which
+leaves start cells other than fill to sign-off's frozen placement check; its
+first version, a subcommand of ``spare_field.py`` in 92d4282, also compared
+their places and passed with 200,557 start cells in place), run by ``make
+checks VARIANT=eco`` in this checkout's build, whose ECO'd DEF is byte for
+byte that of run release-1.1::
 
-   PASS start cells: 200557 of the start's cells kept in place, 0 moved, removed or changed
+   PASS kept fill: 96038 of the 96038 start fill cells that the ECO kept stand where they stood
+   PASS start masters: 0 start cells other than fill with a new master
    PASS fill taken out: 564 start fill cells taken out, 564 listed in .../6_eco_displaced.txt
    PASS fill under new cells: 564 of 564 taken fill cells lay under one of 518 added cells
    PASS fill put back: 510 of 510 new fill cells stand in space that taken fill left and no added cell covers

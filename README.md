@@ -35,12 +35,12 @@ commit.
 Both runs were clean-checkout `make signoff NUM_CORES=8` runs with
 `SIGNOFF_FLAGS` holding `--release`, from an empty build folder. Commits
 after e3a309a change records, documents, CI and test scripts, and add one own
-check, the ECO's fill check (`scripts/spare_field.py fill`, commit 92d4282),
-which `make signoff` runs with the other own checks on the ECO'd layout. That
-script also writes the spare list in the ECO stage, so make runs the ECO once
-more after it changed; the rerun wrote the same DEF, byte for byte. The RTL,
-patch, constraints, flow and ECO scripts and the sign-off configurations are
-those of e3a309a (`git diff --stat e3a309a HEAD -- rtl eco constraints flow
+check, the ECO's fill check (`scripts/eco_fill.py`, first in commit 92d4282,
+in its own script since 8d06c9a), which `make signoff` runs with the other
+own checks on the ECO'd layout. The RTL, patch, constraints, flow and ECO
+scripts (with `scripts/spare_field.py`, which writes the spare list in the
+ECO stage) and the sign-off configurations are those of e3a309a (`git diff
+--stat e3a309a HEAD -- rtl eco constraints flow scripts/spare_field.py
 signoff design.json`), but for the pending list, which since commit
 53edd6b holds the project's own row for the displaced fill (see Closed
 and open). With that row, `signoff run signoff/ostrich_rwe_eco.toml --release
@@ -161,7 +161,8 @@ Closed in run release-1.1, from commit e3a309a:
 * The LEF abstract's supply pins: M9 is open 1 um around every strap, and the
   read-back checks it.
 
-Open, with their figures from run release-1.1. None is a miss of a target.
+Open, with their figures from run release-1.1 where the row names no other
+run or commit. None is a miss of a target.
 `signoff/pending` holds one row, the project's own `project:eco:frozen-fill`
 with a 'tool:' reason, for the displaced fill below; no sign-off check fails
 under it, and `signoff run --release` passes with it (run release-pending,
@@ -175,7 +176,7 @@ below):
 | RTL comparison | sign-off leaves 188 of 47,506 compare points of the ECO'd netlist (187 of release 1.0's) to 20,000 random cycles; `make eco-equivalence` and `make equivalence` prove each routed netlist equal to its synthesis |
 | IR drop | the flow's own analysis reads 2.42% and 2.48% against sign-off's 0.81% and 1.01%, depending on how the M9 straps are fed |
 | Clock skew | 50.5 ps of the 60 ps limit at SS, set by the lanes' gated groups |
-| Displaced fill | tool: sign-off's frozen check leaves fill out of the start's cells and fails an `except` entry that names a fill cell as matching no change, so the 564 fill cells that the ECO's cells and the spares displaced cannot stand under `except` as the ECO's plan asks. The own check `scripts/spare_field.py fill` stands in (in `make checks VARIANT=eco` since commit 92d4282, with a fault run in `make check-faults VARIANT=eco`): on run release-1.1's ECO'd layout every start cell is in place but the 564 fill cells that the ECO lists, each of these lies under one of the 518 added cells, and the 510 new fill cells stand only in the space that they left. The item stays open as the row `project:eco:frozen-fill` of `signoff/pending` |
+| Displaced fill | tool: sign-off's frozen check leaves fill out of the start's cells and fails an `except` entry that names a fill cell as matching no change, so the 564 fill cells that the ECO's cells and the spares displaced cannot stand under `except` as the ECO's plan asks. The own check `scripts/eco_fill.py` stands in (in `make checks VARIANT=eco` since commit 92d4282, in this form since 8d06c9a, with a fault run in `make check-faults VARIANT=eco`): on run release-1.1's ECO'd layout the 96,038 fill cells that the ECO kept stand where they stood, no start cell has a new master, the 564 taken out are those that the ECO lists, each of these lies under one of the 518 added cells, and the 510 new fill cells stand only in the space that they left (start cells other than fill are sign-off's frozen placement check). The item stays open as the row `project:eco:frozen-fill` of `signoff/pending` |
 
 ## Known weaknesses
 
