@@ -161,7 +161,13 @@ nets_rerouted    179      244       12 new + 20 changed + 92 tie nets + 100 neig
 The 55 nets beyond the ECO's 124 are neighbours whose wires the detailed
 router touched. The frozen check found no change to placement, pins, pin
 order, outline or clock tree but the 46 spare flops, which its ``except``
-list names. Fill is not counted by that check.
+list names. Fill lies outside that check by its definition: ``placement``
+judges that no start cell was moved or removed and leaves fill out, and
+``base_layers``, the keep that counts fill, is not held by a functional ECO.
+The 564 displaced fill cells are listed in the ECO's report
+(``6_eco_displaced.txt``) and compared with the layout by the own check
+``scripts/eco_fill.py`` (below). In release 1.2, a metal-only ECO,
+``base_layers`` judges the fill.
 
 BUSY and the read data paths
 ----------------------------
@@ -258,12 +264,21 @@ hold, as in this run.
 Run release-pending: the pending row for the displaced fill
 -----------------------------------------------------------
 
-Sign-off's frozen check leaves fill out of the start's cells and fails an
-``except`` entry that names a fill cell as matching no change, so the fill
-that the ECO displaced cannot stand under ``except``. The item is open as the
-project's own row ``project:eco:frozen-fill`` of ``signoff/pending``, with a
-reason that starts with 'tool:', and the own check ``scripts/eco_fill.py``
-(``make checks VARIANT=eco``, added after run release-1.1) stands in.
+After run release-1.1 the displaced fill was taken for a fault of the
+sign-off command, since its frozen check leaves fill out of the start's
+cells and fails an ``except`` entry that names a fill cell as matching no
+change. It was kept open as the project's own row
+``project:eco:frozen-fill`` of ``signoff/pending`` (commit 53edd6b), with the
+own check ``scripts/eco_fill.py`` (``make checks VARIANT=eco``, added after
+run release-1.1) standing in.
+
+The row was later removed, because it described no fault. By the command's
+definition the ``placement`` keep judges that no start cell was moved or
+removed and leaves fill out, and ``base_layers`` is the keep that counts
+fill, so an ``except`` entry that names fill under ``placement`` matches
+nothing, as it should. The displaced fill lies outside release 1.1's
+placement freeze, is listed in the ECO's report and is compared by
+``scripts/eco_fill.py``. The pending list is again empty, as at e3a309a.
 
 To see that a release passes with that row, commit dece4aa was cloned beside
 the locked limits, the row was added to its ``signoff/pending``, its

@@ -41,12 +41,14 @@ own checks on the ECO'd layout. The RTL, patch, constraints, flow and ECO
 scripts (with `scripts/spare_field.py`, which writes the spare list in the
 ECO stage) and the sign-off configurations are those of e3a309a (`git diff
 --stat e3a309a HEAD -- rtl eco constraints flow scripts/spare_field.py
-signoff design.json`), but for the pending list, which since commit
-53edd6b holds the project's own row for the displaced fill (see Closed
-and open). With that row, `signoff run signoff/ostrich_rwe_eco.toml --release
--j 4` on run release-1.1's ECO'd layout gave SIGNOFF PASS with 31 checks (run
-release-pending in `runs/release-1.1.rst`, from a clone of commit dece4aa
-with the row added). Release 1.0's configuration was not run with the row.
+signoff design.json`). From commit 53edd6b the pending list held a row of
+the project's own for the displaced fill, and `signoff run
+signoff/ostrich_rwe_eco.toml --release -j 4` on run release-1.1's ECO'd
+layout gave SIGNOFF PASS with 31 checks with it (run release-pending in
+`runs/release-1.1.rst`, from a clone of commit dece4aa with the row added).
+The row was removed again, because it described no fault of the sign-off
+command (see Closed and open), and the pending list is empty, as at e3a309a.
+Release 1.0's configuration was not run with the row.
 
 Release 1.0 stays buildable. Its RTL, constraints, flow scripts, testbench,
 model and sign-off configuration are the same at every later commit: `git
@@ -160,13 +162,23 @@ Closed in run release-1.1, from commit e3a309a:
   in single cycles) by `busy_tb` alone.
 * The LEF abstract's supply pins: M9 is open 1 um around every strap, and the
   read-back checks it.
+* The displaced fill. Sign-off's frozen `placement` keep judges that no start
+  cell was moved or removed and leaves fill out by its definition; the keep
+  that counts fill is `base_layers`, which a functional ECO cannot hold. So
+  the 564 fill cells that the ECO's cells and the spares displaced lie outside
+  release 1.1's placement freeze, and an `except` entry that names fill there
+  matches nothing, as it should. The ECO lists them in its report
+  (`6_eco_displaced.txt`), and the own check `scripts/eco_fill.py` compares
+  the layout with that list (in `make checks VARIANT=eco` since commit
+  92d4282, in this form since 8d06c9a, with a fault run in `make check-faults
+  VARIANT=eco`): on run release-1.1's ECO'd layout the 96,038 fill cells that
+  the ECO kept stand where they stood, no start cell has a new master, the 564
+  taken out are those that the ECO lists, each of these lies under one of the
+  518 added cells, and the 510 new fill cells stand only in the space that
+  they left. In release 1.2, a metal-only ECO, `base_layers` judges the fill.
 
 Open, with their figures from run release-1.1 where the row names no other
-run or commit. None is a miss of a target.
-`signoff/pending` holds one row, the project's own `project:eco:frozen-fill`
-with a 'tool:' reason, for the displaced fill below; no sign-off check fails
-under it, and `signoff run --release` passes with it (run release-pending,
-below):
+run or commit. None is a miss of a target, and `signoff/pending` is empty:
 
 | Item | State |
 |---|---|
@@ -176,7 +188,6 @@ below):
 | RTL comparison | sign-off leaves 188 of 47,506 compare points of the ECO'd netlist (187 of release 1.0's) to 20,000 random cycles; `make eco-equivalence` and `make equivalence` prove each routed netlist equal to its synthesis |
 | IR drop | the flow's own analysis reads 2.42% and 2.48% against sign-off's 0.81% and 1.01%, depending on how the M9 straps are fed |
 | Clock skew | 50.5 ps of the 60 ps limit at SS, set by the lanes' gated groups |
-| Displaced fill | tool: sign-off's frozen check leaves fill out of the start's cells and fails an `except` entry that names a fill cell as matching no change, so the 564 fill cells that the ECO's cells and the spares displaced cannot stand under `except` as the ECO's plan asks. The own check `scripts/eco_fill.py` stands in (in `make checks VARIANT=eco` since commit 92d4282, in this form since 8d06c9a, with a fault run in `make check-faults VARIANT=eco`): on run release-1.1's ECO'd layout the 96,038 fill cells that the ECO kept stand where they stood, no start cell has a new master, the 564 taken out are those that the ECO lists, each of these lies under one of the 518 added cells, and the 510 new fill cells stand only in the space that they left (start cells other than fill are sign-off's frozen placement check). The item stays open as the row `project:eco:frozen-fill` of `signoff/pending` |
 
 ## Known weaknesses
 
@@ -248,14 +259,9 @@ These were found while running and testing the checks, and are not fixed:
   one unit's work alone (tile_wait, last_quads, first_tile) rest on two or
   three exact reads each. The reference model gives BUSY between
   transactions and has no cycles.
-* Sign-off's frozen placement check does not count fill cells, and a fill
-  name under its `except` fails as matching no change. The 564 fill cells
-  that the ECO's cells and the spares displaced are therefore not listed
-  there. The ECO names them in its reports (`6_eco_displaced.txt`), the
-  ECO's configuration says why, and the own fill check compares the layout
-  with that list. The fill check was added after run release-1.1 and was
-  run on its layout (the same DEF, byte for byte, in this checkout's build),
-  not within that run.
+* The own fill check (`scripts/eco_fill.py`) was added after run
+  release-1.1 and was run on its layout (the same DEF, byte for byte, in
+  this checkout's build), not within that run.
 * The ECO's change table was written by hand from the patched RTL. Its
   correctness rests on equivalence with the resynthesized patched copy
   (`make eco-equivalence` and sign-off's `equiv`) and on sign-off's `rtl`
