@@ -5,7 +5,9 @@ Ostrich-RWE is delivered to chip integration as one hard macro,
 ``ostrich_rwe``, in ASAP7 at 1.40 GHz (SS, 0.63 V, 100 C). It has its own
 clock tree, power mesh and scan chains. Its ports, registers and the outcome
 of every collision are specified in *Ostrich-RWE interface*. These notes add
-what the SoC must provide around the block and what the hand-off views hold.
+what the SoC must provide around the block and what the hand-off views hold,
+and give the releases, their sign-off state and the known weaknesses of the
+project's own checks.
 
 These notes describe release 1.1, a functional ECO on release 1.0's layout
 that adds STATUS.BUSY, raises ID to 0x52574502 and places a field of spare
@@ -405,6 +407,133 @@ the tree next to it, and the clock tree check then counts it, so such a fix
 must be timed for skew and hold. A used spare flop stays off the scan
 chains.
 
+Releases
+--------
+
+A clone of the project carries no tag, so each release is named by its
+commit: release 1.0 is 18f26f3 and release 1.1 is e3a309a. Each was signed
+off by a clean-checkout ``make signoff NUM_CORES=8`` with ``SIGNOFF_FLAGS``
+holding ``--release``, from an empty build folder. Release 1.0 was signed
+off in run release-1.0 and again in release-1.0-repeat (commit 4fe9bb1).
+Release 1.1 was signed off in run release-1.1, which also signed off release
+1.0's layout again.
+
+Release 1.1 changed the following from release 1.0:
+
+* ``STATUS[4]`` reads BUSY. It is 1 from the first landmark beat that the
+  engine takes until the ``quad_last`` of that ROI is taken, and over beats
+  thrown away after a framing error up to their ``landmark_last``, and 0 when
+  idle. It is read-only, not sticky and raises no interrupt
+  (*Ostrich-RWE interface*, section Busy).
+* ``ID`` reads 0x52574502. Its low byte is the layout revision.
+* BUSY is the OR of nine state registers that release 1.0 already had, built
+  from gates only, so no register, clock tree branch or scan chain changed.
+* The changes of the RTL, model, unit benches and testbench are one patch,
+  ``eco/release-1.1.patch``, which make applies to a copy of the sources
+  (``make eco-sources``). The main tree keeps release 1.0's sources.
+* The layout change is a scripted ECO on release 1.0's routed database
+  (``make eco-final``, flow variant ``eco``): 12 cells and 3 pin moves from
+  the change table ``eco/change.tsv``, placed in the free space beside the
+  logic they join, with no start cell moved.
+* 46 spare groups (414 spares of nine types and 92 tie cells) stand on a
+  27.864 um grid and at the control units, with every logic cell within
+  31.2 um of a spare of each type (section Spare cells and metal-only
+  fixes).
+* The LEF abstract opens M9 around every supply strap and gives the signal
+  pins their partial metal areas (section LEF abstract). The views of
+  release 1.1 come from the ECO'd layout.
+* The ECO has its own sign-off configuration,
+  ``signoff/ostrich_rwe_eco.toml``, with release 1.0's placement, pins, pin
+  order, outline and clock tree frozen, and goals that bound the cells
+  added, removed, resized and moved and the nets rerouted.
+
+Commits after e3a309a change records, documents, CI and test scripts, and
+add one own check, the ECO's fill check (``scripts/eco_fill.py``, first in
+commit 92d4282 and in its own script since 8d06c9a), which ``make signoff``
+runs with the other own checks on the ECO'd layout. The RTL, patch,
+constraints, flow and ECO scripts (with ``scripts/spare_field.py``, which
+writes the spare list in the ECO stage) and the sign-off configurations are
+those of e3a309a, as ``git diff --stat e3a309a HEAD -- rtl eco constraints
+flow scripts/spare_field.py signoff design.json`` shows.
+
+From commit 53edd6b the pending list held a row of the project's own for the
+displaced fill. With it, ``signoff run signoff/ostrich_rwe_eco.toml
+--release -j 4`` on run release-1.1's ECO'd layout gave SIGNOFF PASS with 31
+checks (run release-pending, from a clone of commit dece4aa with the row
+added). Release 1.0's configuration was not run with the row. The row was
+removed again, because it described no fault of the sign-off command
+(section Sign-off state), and the pending list is empty, as at e3a309a.
+
+Release 1.0 stays buildable. Its RTL, constraints, flow scripts, testbench,
+model and sign-off configuration are the same at every later commit: ``git
+diff 18f26f3 HEAD -- rtl constraints flow tb model models design.json
+signoff/ostrich_rwe.toml signoff/ostrich_rwe.limits.toml`` changes only the
+notes of *Layout flow*. ``make final NUM_CORES=8`` therefore rebuilds its
+layout at any commit, and ``make signoff-layout VARIANT=base NUM_CORES=8``
+signs it off with its views and own checks. Run release-1.1 did so and read
+release-1.0's figures again. Release 1.0 as released, with its own view
+recipe, is ``git checkout 18f26f3`` followed by ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release``.
+
+Sign-off state
+--------------
+
+Run release-1.1 (commit e3a309a) gave SIGNOFF PASS with ``--release`` on
+both layouts: release 1.0's with its own configuration (29 checks) and the
+ECO'd layout with ``signoff/ostrich_rwe_eco.toml`` (31 checks, among them
+the frozen table and equivalence with the patched copy's synthesis and with
+the patched RTL). Every own check and fault run passed on both layouts,
+every view of both read back with 0 failures, and both met every target of
+the specification (run record "Release 1.1"). The figures below come from
+that run unless another run or commit is named.
+
+* The ECO's goals were met: no start cell moved, none removed or resized,
+  518 cells added and 179 nets rerouted, within bounds written as stated
+  sums.
+* The spare field is placed, measured (every logic cell within 31.2 um of a
+  spare of each type) and listed (``eco/ostrich_rwe_spares.tsv``, equal to
+  the list that the run rebuilt).
+* The BUSY and ID checks were each seen to fail on release 1.0's RTL on
+  their own (run record "BUSY and ID checks on release 1.0", and ``make
+  busy-checks`` in CI), and pass on release 1.1's in sign-off's bench and
+  gate-level runs.
+* ``make busy-mutants`` drops each of BUSY's seven registers in turn from a
+  copy of the patched RTL, and holds BUSY at 1, and every one of these
+  mutants was caught in the CI run of e3a309a. The bench's register reads
+  catch six of them. The drops of ``fit_valid`` and ``next_valid``, which
+  hold an ROI alone for at most two and three cycles, are caught only by the
+  unit bench ``busy_tb``, which compares BUSY with the ports in every cycle.
+  The same is done at two lanes since commit 8a08f6b (run record "BUSY and
+  ID checks on release 1.0", section Each BUSY term alone).
+* The LEF abstract's M9 is open 1 um around every supply strap, and the
+  read-back checks it.
+* The displaced fill needs no entry in the ECO's frozen table. Sign-off's
+  ``placement`` keep judges that no start cell was moved or removed and
+  leaves fill out by its definition, and the keep that counts fill is
+  ``base_layers``, which a functional ECO cannot hold. The 564 fill cells
+  that the ECO's cells and the spares displaced therefore lie outside
+  release 1.1's placement freeze, and an ``except`` entry that names fill
+  there matches nothing, as it should. The ECO lists them in its report
+  (``6_eco_displaced.txt``), and the own check ``scripts/eco_fill.py``
+  compares the layout with that list (in ``make checks VARIANT=eco`` since
+  commit 92d4282, in this form since 8d06c9a, with a fault run in ``make
+  check-faults VARIANT=eco``). On run release-1.1's ECO'd layout the 96,038
+  fill cells that the ECO kept stand where they stood, no start cell has a
+  new master, the 564 taken out are those that the ECO lists, each of these
+  lies under one of the 518 added cells, and the 510 new fill cells stand
+  only in the space that they left. Start cells other than fill are
+  sign-off's frozen placement check. In release 1.2, a metal-only ECO,
+  ``base_layers`` judges the fill.
+* Sign-off's size check holds the synthesized cell count to at most 1.5
+  times the limits' ``cells`` figure of 170,000, which is set at twice the
+  specification's estimate because synthesis settings alone move the count
+  by about half. The specification's planned size, about 85,000 placed
+  cells, compares with 92,823 placed cells on release 1.0's layout and
+  100,389 routed cells on release 1.1's.
+
+No item of the pending list is open, and none of the open items under
+Caveats below is a miss of a target.
+
 Caveats
 -------
 
@@ -418,7 +547,10 @@ Caveats
   decap and tap cells and have had no DRC. On release 1.0's layout 32 draws
   checked 309 distinct windows, all clean (release-1.0-repeat). Sign-off
   does not judge the markers in rules that stock blocks also break (124,217
-  in 15 rules in release-1.1, seed 0).
+  in 15 rules in release-1.1, seed 0). A run of the flow's deck over the
+  whole die did not finish, because its latch-up rule alone ran for over 45
+  minutes and grew to 30 GB (run record "Release 1.0 repeated on a replaced
+  machine").
 * The kit's register file has no layout, so each SRAM is an empty cell named
   ``fakeregfile_128x64`` in the GDS. DRC and LVS saw no SRAM geometry, and
   the SoC must place the real macro's layout there.
@@ -427,3 +559,88 @@ Caveats
   with their LEF pins.
 * The two IR-drop readings above differ by a factor of about 2.5. Which one
   applies depends on how the SoC feeds the M9 straps.
+* Sign-off's comparison of the routed netlist with the RTL leaves 188 of
+  47,506 compare points of the ECO'd netlist (187 of release 1.0's) to
+  20,000 random cycles. ``make eco-equivalence`` and ``make equivalence``
+  prove each routed netlist equal to its synthesis.
+* The clock skew is 50.5 ps of the 60 ps limit at SS. It is set by the
+  lanes' gated groups (*Ostrich-RWE specification*, section Timing budget).
+
+Known weaknesses
+----------------
+
+These weaknesses of the project's own checks and proofs were found while
+running and testing them, and are not fixed:
+
+* ``scripts/check_floorplan.py`` reads the kit's LEF files from its own list
+  rather than the flow's settings, and takes the core as the bounding box of
+  the rows. An error that it does not name is reported as a bad input with
+  the exception's text, so a fault of the script itself would read as one.
+* ``scripts/reset_xcheck.py`` applies each reset alone and both together,
+  with idle traffic only and a read of ID as its only register access. In
+  its register-port scenario the core leaves reset while the port is still
+  unknown, a state that the specification does not define.
+* ``scripts/scan_shift.py`` traces chains through buffers and inverters
+  only, and its structure trace follows the scan input alone. Its testbench
+  drives ``clk_cfg`` from the ``clk_core`` clock, and the nine-chain shape
+  is written into it. A spare list only takes the listed scan flops out of
+  the count of flops that must be on a chain, so a listed flop that is
+  stitched is still traced and shifted, and nothing reports it.
+* ``scripts/scan_enable.tcl`` takes ``scan_en`` as launched within the
+  2.5 ns test budget of each clock, with the crossed clock pairs false, and
+  times it at the shift clocks only. Only its unconnected-pin fault is
+  planted by ``make check-faults``. Its slew, inversion, parasitics and
+  slack failures were seen on hand-made inputs.
+* ``scripts/clock_tree.tcl`` takes a missing SRAM arrival as zero (the SRAM
+  pin count then fails the check). ``scripts/check_route.py`` reads supply
+  connections from the DEF's records, not from geometry.
+* The timing checks and ``scripts/scan_shift.py`` hold a listed spare
+  instance to its name and master only. Its type, place and orientation are
+  read for their form and not compared with the layout. Their tests time a
+  small netlist with parasitics written by the test. On a whole layout with
+  spares the list has been read only on the ECO'd layout (run release-1.1,
+  where each check found all 506 listed instances).
+  ``scripts/check_floorplan.py`` takes no spare list, and its scan
+  membership counts the flops of the placed DEF, which precedes the ECO.
+* ``scripts/abstract_lef.py`` and ``scripts/check_abstract.py`` share one
+  reader of the technology LEF and one lookup of the M9 spacing, so a fault
+  there would pass the check. The route reader of
+  ``scripts/abstract_lef.py`` stops on any DEF statement that it does not
+  know, which a changed router could bring.
+* ``scripts/check_floorplan.py``, ``scripts/check_route.py`` and
+  ``scripts/abstract_lef.py`` each read DEF with a parser of their own, and
+  the spare list is read by ``scripts/spare_list.py`` and again by
+  ``scripts/corner_session.tcl``, so a fix to one reader does not reach the
+  others. The three mutant scripts share one copier of the sources,
+  ``scripts/source_copy.py``.
+* The proofs of survivors 23 (24 in release 1.1's draw) and 108 check a
+  property of the original, and the step from it to an unchanged output was
+  reasoned from the RTL. The lemmas of survivor 3 are written twice, in the
+  harness and in the arithmetic query, and nothing checks that the two
+  agree.
+* BUSY's end at the last quad's transfer rests on the argument of
+  *Ostrich-RWE units* (section Activity), on the bench and on the unit bench
+  ``busy_tb``, not on a proof. At two lanes, where ``u_output.issued[8]``
+  joins BUSY, it rests on ``make busy-mutants``, which runs a copy of the
+  patched RTL with ``LANES`` set to 2 through the twelve bench runs and
+  ``busy_tb``. No layout or sign-off run was made at two lanes.
+* The bench reads BUSY through the register port. A read's window spans
+  about 34 ``clk_core`` edges, so a BUSY that is wrong for a few cycles at a
+  first beat or a ``quad_last`` is seen only when a window edge falls there,
+  and the drops of ``fit_valid`` and ``next_valid`` from BUSY pass all
+  twelve runs. Only the unit bench ``busy_tb``, which reads BUSY inside the
+  design, checks every cycle, and sign-off's mutant check does not run it.
+  The bench's three checks of one unit's work alone (tile_wait, last_quads,
+  first_tile) rest on two or three exact reads each. The reference model
+  gives BUSY between transactions and has no cycles.
+* The own fill check (``scripts/eco_fill.py``) was added after run
+  release-1.1 and was run on its layout (the same DEF, byte for byte, in a
+  later checkout's build), not within that run.
+* The ECO's change table was written by hand from the patched RTL. Its
+  correctness rests on equivalence with the resynthesized patched copy
+  (``make eco-equivalence`` and sign-off's ``equiv``) and on sign-off's
+  ``rtl`` comparison, which leaves 188 of 47,506 points to random cycles.
+* Synthesis warns that in a four-state simulation from power-up the clock
+  gates of the pending register set see an unknown enable until the
+  register port's first access. The four-state reset check and the
+  gate-level runs of sign-off both pass.

@@ -42,6 +42,70 @@ written again unchanged in run release-1.1). On the ECO'd layout the same
 check reads 254.7 ps for the latest flop at SS and otherwise the same
 figures (run record "Release 1.1").
 
+Making the runs
+---------------
+
+CI runs ``make ci``, which ``.ci/run`` calls with an empty home folder after
+installing the Python test runner and ``patch``. For release 1.0's sources
+it runs:
+
+* ``signoff run --only lock,design,bench,mutants`` (the testbench, twelve
+  runs, and the mutants drawn from the RTL),
+* the reference model's tests and the own checks' fault tests (``make
+  model``),
+* the unit testbenches (``make unit``),
+* the proofs of the mutant survivors, each with a control that must fail
+  (``make mutant-proofs``),
+* the layout flow at full size through detailed routing, and the ECO stage,
+* ``signoff run --early`` on the placed design (``make early``),
+* equivalence of the routed netlist with the RTL (``make equivalence``),
+* the floorplan and scan check (``make floorplan-check``) and the
+  routed-design check (``make route-check``: router DRC, slack against
+  ``signoff/pending``, macro legality, supply connections).
+
+For release 1.1 it runs:
+
+* the patched copy of the sources (``make eco-sources``), and on it
+  ``signoff run signoff/ostrich_rwe_eco.toml --only
+  lock,design,bench,mutants``, the model's tests (``make eco-model``), the
+  unit testbenches (``make eco-unit``), release 1.1's bench on release 1.0's
+  RTL, where each BUSY check and the ID check must fail on its own (``make
+  busy-checks``), the BUSY term mutants at four and at two lanes (``make
+  busy-mutants``), and the survivor proofs on the patched copy (``make
+  eco-mutant-proofs``),
+* the ECO stage on release 1.0's routed database (``make eco-final``),
+  equivalence of the ECO'd netlist with the resynthesized patched RTL
+  (``make eco-equivalence``) and the routed-design check of the ECO's layout
+  (``make route-check VARIANT=eco``).
+
+After the patched copy and the cell models, which both read, the layout
+parts (with release 1.0's survivor proofs at their end) and the simulation
+parts run side by side in two lanes. Each line of the output starts with its
+lane's name, and each part prints its time. CI's times are given in the
+record of the release that they belong to (run record "Release 1.1",
+section CI).
+
+``make signoff`` rebuilds every result from a clean checkout: release 1.0's
+layout to GDS, the ECO, and each layout's hand-off views (``make views``,
+which reads each view back). It then signs off each layout in turn (``make
+signoff-layout VARIANT=base``, then ``VARIANT=eco``): the whole ``signoff
+run`` with that layout's configuration, the own checks (``make checks``) and
+their fault runs (``make check-faults``). ``SIGNOFF_FLAGS=--release`` or
+``--record`` is passed to the sign-off runs. For the ECO'd layout the own
+checks read the spare list, leave out its instances and say how many, and
+the reset check expects ID 0x52574502 (``SPARE_LIST`` and ``CHECK_ID``,
+which ``VARIANT=eco`` sets). Stages rerun only when the content of their
+inputs changes, and ``build/`` may be a link to a cache folder.
+``NUM_CORES`` sets the thread count, and a layout repeats exactly at a fixed
+count. The figures of these records come from runs at 8.
+
+Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
+``route``, ``final``, ``eco-final``, ``views``, ``views-check``, ``image``,
+``bench``, ``unit``, ``model``, ``early``, ``mutant-proofs``,
+``eco-equivalence``, ``eco-mutant-proofs``, ``busy-checks`` and
+``busy-mutants``. ``views``, ``image``, ``checks``, ``check-faults`` and
+``route-check`` take ``VARIANT=eco``.
+
 Stage table, full-pass-2
 ------------------------
 

@@ -149,6 +149,14 @@ output quad_valid cfg_reset                          last_quads                 
 BUSY held at 1    all twelve runs                    every check, and the quiet STATUS reads  caught
 ================= ================================== ======================================== ==========
 
+Since commit 8a08f6b ``make busy-mutants`` also runs copies of the patched
+RTL with ``LANES`` set to 2, where the output head's term has two parts
+(``u_output.quad_valid`` and ``u_output.issued[8]``). In the CI run of
+21af917 the unmutated copy passed all twelve runs and ``busy_tb``, and each
+of the eight drops and BUSY held at 1 were caught. The drops of
+``fit_valid``, ``next_valid`` and ``issued[8]`` (which holds alone only in
+single cycles) were caught by ``busy_tb`` alone.
+
 ``fit_valid`` and ``next_valid`` cannot be made the only holder for longer than
 a few cycles, so no read can be placed on them:
 

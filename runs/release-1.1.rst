@@ -259,7 +259,19 @@ default of 8 threads. It passed every part in 2,018 s (33.6 minutes), alone on
 the machine after this run, with ``busy-mutants: 0 failed``, 16 of 16 runs as
 expected in ``make busy-checks``, the ECO'd netlist equivalent to the patched
 copy's synthesis, and the ECO's route check at +19.29 ps setup and +7.33 ps
-hold, as in this run.
+hold, as in this run. Its survivor proofs (``make mutant-proofs`` and ``make
+eco-mutant-proofs``) passed.
+
+CI later ran its layout parts and simulation parts in two lanes. From a
+clean clone of commit 21af917 with an empty home folder, ``.ci/run`` passed
+every part in 1,365 s (22.8 minutes) at its default of 8 threads on the
+machine of run release-1.1, with a DRC window count of two processes beside
+it for its first ten minutes. The layout lane took 859 s (the release 1.0
+survivor proofs 432 s of it) and the simulation lane 1,364 s (the two partial
+sign-off runs 305 s and 294 s, the release 1.1 survivor proofs 486 s, the
+BUSY term mutants at both lane counts 228 s). Its routed designs read the
+same router slack as run release-1.1 and CI of e3a309a (release 1.0's
++19.34 ps setup and +7.33 ps hold, the ECO's +19.29 ps and +7.33 ps).
 
 Run release-pending: the pending row for the displaced fill
 -----------------------------------------------------------
