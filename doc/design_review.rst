@@ -4,7 +4,9 @@ Ostrich-RWE design review
 The first table holds the faults that the plan's design review found, the
 second the cases that a later reading of the plan raised, and the third the
 faults found in the plan of release 1.1 (STATUS.BUSY, the new ID and the spare
-field, as an ECO on release 1.0's layout). Every fault below
+field, as an ECO on release 1.0's layout). The fourth holds those found in the
+plan of release 1.2 (the IDLE interrupt enable and the new ID, as a metal-only
+ECO on release 1.1's layout). Every fault below
 was fixed in the plan and the design, and the last column names the test or
 run that shows the fix holds. Runs of the testbench are named by their
 ``+test`` value.
@@ -101,4 +103,28 @@ Release 1.1 review
    any one of the walker's or the output head's quad_valid, fit_valid or              last_quads, first_tile). fit_valid and next_valid hold an ROI alone for    and BUSY held at 1, is caught by the bench or by
    next_valid dropped from BUSY                                                       at most two and three cycles, which no read can hit; the unit bench        busy_tb (run record "Release 1.1")
                                                                                       busy_tb compares BUSY with the ports in every cycle
+== ========================================================================= ======== ========================================================================== =====================================================
+
+Release 1.2 review
+------------------
+
+== ========================================================================= ======== ========================================================================== =====================================================
+#  Failing case                                                              Severity Fix                                                                        Covered by
+== ========================================================================= ======== ========================================================================== =====================================================
+23 The ECO stitches a spare scan flop into a chain by metal, so every later  high     The ECO writes release 1.2's chain order file from its change table, and   make checks VARIANT=metal (scan shift) and make
+   flop of that chain moves one place, and the scan shift check and the               the own checks and fault runs of release 1.2's layout read that file       check-faults VARIANT=metal
+   chain order handed off with the views, both release 1.0's, are stale from
+   that place on
+24 irq high in every cycle in which IDLE is set and BUSY is 0 needs BUSY's   medium   The IDLE term takes bit 4's next state and BUSY as it stood before the     the irq unit bench, which compares irq with its
+   next state, which needs the D inputs of BUSY's nine registers across the           edge, so irq follows BUSY one cycle late. The interface states that rule   definition in every cycle, and the bench's IDLE
+   die, and leaves no time for spare gates                                                                                                                       checks
+25 A clock pin on a gated leaf of the register unit loads the new flop only  medium   The flop joins the ungated clk_core leaf of irq and irq_enable. Rewiring   the ECO's sign-off timing in func and shift at SS and
+   when that leaf's gate opens, so a write of bit 4 could be lost                     that leaf moves the clock arrival at every sink on it, so every path at    FF, and the leaf's figures in the run record
+                                                                                      those sinks is timed again
+26 The spares that the change takes can leave a logic cell further from the  medium   The reach is measured on the free list of release 1.2, which the ECO       make checks VARIANT=metal (spare distance)
+   nearest free spare of a type than the reach rule allows (36 um), for               writes, and not on release 1.1's spare list
+   later fixes
+27 CI runs sign-off's lock, design, bench and mutants but not its coverage,  medium   CI runs sign-off's coverage for release 1.2's configuration                CI's run of sign-off's coverage on release 1.2's
+   which is required in CI from RTL freeze on, so a landing that loses                                                                                           configuration
+   coverage passes CI
 == ========================================================================= ======== ========================================================================== =====================================================
