@@ -1,8 +1,9 @@
 Ostrich-RWE interface
 =====================
 
-This is what a user sees at the pins and in the registers. It is written to
-be verified against. Numbers are given in the arithmetic note where they are
+This is what a user sees at the pins and in the registers of release 1.2. It
+is written to be verified against, and its last section gives what changed
+from release 1.1. Numbers are given in the arithmetic note where they are
 part of the computation.
 
 Ports
@@ -110,10 +111,10 @@ Address   Name           Type  Reset   Content
 0x24-0x27 SCALE[c]       RW    none    pending scale of channel c, [15:0] signed Q8.8
 0x30      CONTROL        RW    0       [0] COMMIT: write 1 to request a commit; reads 1 until the commit is bound
 0x31      STATUS         W1C   0       [0] DONE, [1] SCALE, [2] DEGENERATE, [3] PROTOCOL, sticky; [4] BUSY, read-only
-0x32      IRQ_ENABLE     RW    0       [3:0] enables for the STATUS bits
+0x32      IRQ_ENABLE     RW    0       [3:0] enables for the STATUS bits; [4] IDLE, enables irq while the engine is idle
 0x33      CROP_COUNT     RO    0       [15:0] ROIs whose last quad was taken, wrapping
 0x34      FIT_COUNT      RO    0       [15:0] fits solved, wrapping
-0x3F      ID             RO    const   0x52574502
+0x3F      ID             RO    const   0x52574503
 ========= ============== ===== ======= ==============================================================
 
 Writes go to the pending set. A commit binds the whole pending set (templates
@@ -130,12 +131,12 @@ though both sets keep their contents.
 STATUS bits 3:0 are set by events: DONE when a quad with ``quad_last`` is
 taken, SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a
 landmark framing error. Writing 1 clears a bit. An event in the same cycle as
-the clear wins. ``irq`` is high while any of these bits and its enable are both
-set.
+the clear wins. ``irq`` follows these bits and their enables as section
+Interrupt gives.
 
-The low byte of ID is the layout revision. Release 1.0 reads 0x52574501, this
-release reads 0x52574502, and every later ECO release raises the low byte by
-one.
+The low byte of ID is the layout revision. Release 1.0 reads 0x52574501,
+release 1.1 reads 0x52574502 and this release reads 0x52574503. Every later
+ECO release raises the low byte by one.
 
 Busy
 ----
@@ -155,9 +156,29 @@ held.
   core takes the read. A read taken at the edge of an ROI's first beat
   therefore reads 0 if nothing else was held, and a read taken at the edge of
   its last quad reads 1.
-* BUSY is not sticky, writes to bit 4 are ignored, and it raises no interrupt.
-  IRQ_ENABLE keeps its four bits.
+* BUSY is not sticky, and writes to STATUS bit 4 are ignored. BUSY has no
+  enable of its own, but IRQ_ENABLE bit 4 raises ``irq`` while BUSY is 0
+  (Interrupt).
 * A core reset empties the engine, so BUSY reads 0 after it.
+
+Interrupt
+---------
+
+``irq`` is a level, driven by a flop on ``clk_core``. At every ``clk_core``
+edge it is set to 1 if a STATUS bit n (n = 0 to 3) and IRQ_ENABLE bit n are
+both 1, or if IRQ_ENABLE bit 4 is 1 and BUSY is 0, and to 0 otherwise.
+STATUS bits 3:0 and IRQ_ENABLE bits 4:0 are taken with the values that they
+take at that edge, the writes and events of the edge included. BUSY is taken
+as it stood before that edge, which is the value that a read taken at that
+edge returns (Busy). A core reset sets ``irq`` and every IRQ_ENABLE bit to 0.
+
+The term of bit 4 (IDLE) therefore follows BUSY one cycle late. ``irq``
+rises from it at the edge after the one at which BUSY falls, and falls at the
+edge after the one that takes the first beat of the next ROI. When BUSY falls
+at the edge that takes an ROI's last quad, ``irq`` rises at the edge at which
+DONE is set. The term is a level, with
+no STATUS bit. It is cleared by writing 0 to IRQ_ENABLE bit 4, and a write to
+STATUS does not clear it.
 
 Collisions
 ----------
@@ -186,6 +207,14 @@ STATUS read while discarded beats are taken               BUSY reads 1, also aft
 STATUS read at the edge that ends the discarded beats     BUSY reads 1, and 0 from the next edge if no ROI is held
 Write of 1 to STATUS bit 4                                No effect; bits 3:0 are cleared as written
 STATUS read that overlaps a core reset                    ``cfg_rdata`` holds BUSY as it stood when the core took the read, which may be 1
+IRQ_ENABLE bit 4 written to 1 while the engine is idle    ``irq`` is 1 from the edge that performs the write
+IRQ_ENABLE bit 4 written to 1 while BUSY is 1             ``irq`` stays 0 from the IDLE term until the edge after the one at which BUSY falls
+Bit 4 set at the edge that takes a first beat, while idle ``irq`` is 1 for one cycle from the IDLE term: it rises at that edge and falls at the next
+Bit 4 written to 0 at the edge at which BUSY falls        The write's next state wins: bit 4 is 0 from that edge, and ``irq`` does not rise from the IDLE term
+Bit 4 written to 0 at the edge after BUSY falls           The write's next state wins: bit 4 is 0 from that edge, and ``irq`` does not rise from the IDLE term
+W1C write to STATUS while ``irq`` is high from IDLE       Bits 3:0 are cleared as written, and ``irq`` stays 1
+Core reset with IRQ_ENABLE bit 4 set                      Bit 4 and ``irq`` are 0 from the fourth ``clk_core`` edge after ``rst_core_n`` falls, and ``irq`` stays 0 after the reset, though the engine is idle, until bit 4 is written 1 again
+Register-port reset during a write of IRQ_ENABLE          Done once or not at all, as every access: bit 4 keeps its old value or takes the written one, ``irq`` follows it from the edge that performs the write, and ``cfg_ack`` is 0. The reset reaches neither bit 4 nor ``irq``
 ========================================================= =================================================================
 
 Resets
@@ -193,7 +222,7 @@ Resets
 
 ``rst_core_n`` resets the whole ``clk_core`` domain: the solver, the fetch unit,
 the slot state, the walker, the lanes' valid bits, the output queue, status,
-control and counters. Beats, requests, blocks and quads in flight are lost. The
+the interrupt enable (bit 4 included), ``irq``, control and counters. Beats, requests, blocks and quads in flight are lost. The
 pixel memory's return path, the landmark source and the tensor buffer must be
 reset in the same event, because a returned block carries no tag. Templates and
 constants, pending and active, keep their values. The reset asserts on the
@@ -204,3 +233,18 @@ logic behind them takes traffic.
 ``rst_cfg_n`` resets only the register port's ``clk_cfg`` side. An access in
 flight is abandoned, a core access already started completes inside the core,
 and ``cfg_ack`` is 0 after the reset.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes three things, and every other port, register, rule and
+collision is as in release 1.1:
+
+* IRQ_ENABLE has a fifth bit, IDLE (bit 4), which reads back as written and
+  resets to 0. No STATUS bit is added.
+* ``irq`` follows the rule of section Interrupt, whose IDLE term is new. In
+  release 1.1 ``irq`` was the OR of STATUS bits 3:0 with their enables alone.
+* ID reads 0x52574503.
+
+The last eight collision rows, from the IDLE enable written while the engine
+is idle on, are new.

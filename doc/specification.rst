@@ -11,7 +11,9 @@ steers bank words to the gather lanes, which interpolate bilinearly and
 normalize each channel.
 
 The block is one flat hard macro, ``ostrich_rwe``, in ASAP7, closed at
-1.40 GHz at SS, 0.63 V, 100 C.
+1.40 GHz at SS, 0.63 V, 100 C. This specification describes release 1.2,
+which is release 1.0's design with the changes of releases 1.1 and 1.2
+(sections Release 1.1 and Release 1.2).
 
 The numbers of the computation are defined in *Ostrich-RWE arithmetic*. What is
 seen at the pins and in the registers is in *Ostrich-RWE interface*. The unit
@@ -284,8 +286,8 @@ Test
 
 Flops become SDFH scan flops after the floorplan and are stitched by location
 after the first global placement, in eight chains on ``clk_core`` (1,856 or
-1,857 flops each) and one on ``clk_cfg`` (index 8, 117 flops), 14,967 flops in
-all. Chains invert, because SDFH has only QN. Synchronizer and
+1,857 flops each in releases 1.0 and 1.1) and one on ``clk_cfg`` (index 8, 117
+flops), 14,967 flops in all. Chains invert, because SDFH has only QN. Synchronizer and
 reset-synchronizer flops stay out of the chains, so no chain ends on a
 synchronizer stage. A scan shift simulation flushes every chain.
 
@@ -399,3 +401,50 @@ TIELOx1 (two) TIELO      ties the gates' inputs and the flop's pins low
   measures this on the final layout, and the spare list
   (``eco/ostrich_rwe_spares.tsv``, a view written by ``scripts/spare_field.py
   list``) gives each spare's instance, type and place.
+
+Release 1.2
+-----------
+
+Release 1.2 changes two things that software sees. IRQ_ENABLE gains bit 4
+(IDLE), which raises ``irq`` while the engine is idle, and ID reads
+0x52574503. *Ostrich-RWE interface* gives the rule of ``irq`` in its section
+Interrupt and the new collisions. No STATUS bit is added. Throughput,
+latency, the streams, STATUS and the other registers are as in release 1.1.
+
+Release 1.2 is a metal-only ECO on release 1.1's layout. Every gate and the
+flop that the change needs are spares of release 1.1's field (ECO
+readiness), wired in the metal layers. No cell is added, moved or resized,
+and the fill stays where it stood. Sign-off's frozen
+table therefore keeps ``base_layers``, which counts fill.
+
+* Bit 4 is one new register bit, a spare scan flop. It takes the write data
+  bit when IRQ_ENABLE is written, holds otherwise, and is cleared by the
+  core reset with the other enable bits. Its output also enters the
+  IRQ_ENABLE read data.
+* The IDLE term enters the D input of the ``irq`` flop, inside its reset,
+  with bit 4's next state and BUSY as it stands before the edge. BUSY's next
+  state would need the D inputs of its nine registers across the die, which
+  leaves no time for spare gates, and an OR behind the ``irq`` flop would
+  make ``irq`` a combinational output outside its 285 ps budget. ``irq``
+  therefore follows BUSY one cycle late, as the interface states.
+* BUSY, which fed only the read data in release 1.1, now also feeds the
+  ``irq`` flop, so the paths from its nine registers gain that endpoint.
+* The new flop's clock pin joins the ungated ``clk_core`` leaf that clocks
+  ``irq`` and the other enable bits. Most of the register unit's flops are
+  behind clock gates, and a flop on a gated leaf would load only when that
+  gate opens. Rewiring the leaf moves the clock arrival at every sink on it,
+  so every path at those sinks is timed again in ``func`` and ``shift`` at SS
+  and FF.
+* The new flop is stitched into one core chain by metal. Every later flop of
+  that chain moves one place. Since every stage inverts, the chain's length
+  changes from odd to even or back, and with it whether its ``scan_out``
+  delivers each bit or its complement. The ECO writes release 1.2's chain
+  order from its change table. The own scan checks and their fault runs
+  read that order, and it is handed off with the views.
+* The spares that the change takes are no longer free, so the reach rule of
+  ECO readiness (36 um) is measured on release 1.2's list of free spares.
+
+The RTL, model, unit benches and testbench of release 1.2 are a patch in
+``eco/``, which make applies after release 1.1's patch to a copy of the
+sources. The main tree still holds release 1.0's sources, and the layout of
+release 1.1 is rebuilt as before, so that the ECO can start from it.

@@ -3,7 +3,9 @@ Ostrich-RWE units
 
 The engine is built from the units below, one module per file in ``rtl/``. The
 top level ``ostrich_rwe`` connects them and ORs the units' ``holding`` outputs
-into ``busy`` (Activity). Edges are counted from the walker
+into ``busy`` (Activity). These notes describe release 1.2, whose sources are
+release 1.0's with the patches of releases 1.1 and 1.2. Release 1.2 changes
+only ``config_registers`` (the interrupt enable's bit 4, ``irq`` and ID). Edges are counted from the walker
 register (edge 0, stage W) as in the pipeline table of the specification. All
 control state named here takes the synchronous domain reset (``reset``, active
 high) on the domain's ungated clock. Datapath registers take none.
@@ -67,9 +69,16 @@ Register port
     accepted. At that edge, if a commit is pending, the pending templates and
     constants are copied to the active set and the commit flag clears.
     ``constants`` is the active constant set. ``event_*`` are one-cycle pulses
-    that set status bits, and ``irq`` is a flop. ``busy`` enters only the read
-    data, as bit 4 at STATUS, so ``xfer_rdata`` takes it at the edge that
-    performs the read.
+    that set status bits. The interrupt enable has five bits, all reset by
+    ``reset`` and written together. ``irq`` is a flop whose next state is
+    formed, inside its reset, from the next states of status bits 3:0 and of
+    the five enable bits and from ``busy`` as it stands, by the rule of the
+    interface description (Interrupt). ``busy`` enters the read data, as bit
+    4 at STATUS, so ``xfer_rdata`` takes it at the edge that performs the
+    read, and ``irq``'s next state. In the layout, enable bit 4 is a spare
+    flop on the ungated clock leaf of ``irq`` and the other enable bits. In
+    release 1.1 the enable had four bits and ``busy`` entered only the read
+    data.
 
 Landmark solver
 ---------------
@@ -202,7 +211,8 @@ Activity
 
 Each unit that holds ROI work has a combinational output ``holding``, the OR of
 registers that the unit already has. ``busy`` is the OR of the three, and it
-feeds nothing but the STATUS read data. No register was added for it. The
+feeds the STATUS read data and, from release 1.2, the next state of ``irq``.
+No register was added for it. The
 hand-offs of an ROI and the register that holds it across each are:
 
 ======================= =============================== ===========================================================
