@@ -140,11 +140,12 @@ def drc_markers(path):
     return collections.Counter(marker.strip() for marker in markers)
 
 
-def eco_slack(path):
+def eco_slack(path, stage="after repair"):
+    marker = f"ECO: {stage}"
     lines = open(path).read().splitlines()
-    if "ECO: after repair" not in lines:
-        raise InputError(f"{path} has no line 'ECO: after repair'")
-    block = lines[len(lines) - lines[::-1].index("ECO: after repair"):]
+    if marker not in lines:
+        raise InputError(f"{path} has no line '{marker}'")
+    block = lines[len(lines) - lines[::-1].index(marker):]
     figures = {}
     for key in ("worst slack max", "worst slack min", "tns max"):
         found = [line for line in block if line.startswith(key + " ")]
@@ -154,7 +155,7 @@ def eco_slack(path):
             figures[key] = math.nan
         # An infinite slack means that nothing was timed.
         if not math.isfinite(figures[key]):
-            raise InputError(f"{path} has no finite '{key}' after 'ECO: after repair'")
+            raise InputError(f"{path} has no finite '{key}' after '{marker}'")
     return figures
 
 
@@ -254,6 +255,7 @@ def main():
     parser.add_argument("--route-drc", required=True, help="detailed route's DRC report")
     parser.add_argument("--eco-drc", required=True, help="ECO's DRC report")
     parser.add_argument("--eco-log", required=True)
+    parser.add_argument("--eco-stage", default="after repair", help="the ECO log's line that the slack follows")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -285,7 +287,7 @@ def main():
         unknown = {component["master"] for component in components.values()} - set(masters)
         if unknown:
             raise InputError(f"{len(unknown)} masters in no LEF, such as {sorted(unknown)[0]}")
-        figures = eco_slack(arguments.eco_log)
+        figures = eco_slack(arguments.eco_log, arguments.eco_stage)
 
         check_drc(report, "detailed route DRC", arguments.route_drc)
         check_drc(report, "ECO DRC", arguments.eco_drc)
