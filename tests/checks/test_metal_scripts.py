@@ -239,6 +239,31 @@ def test_bad_layout_fails(run_check, tmp_path, change, expected):
     assert not (tmp_path / "spares.tsv").exists()
 
 
+# SPARE USE
+def test_spare_use_gives_each_spare_and_its_reach(run_check, tmp_path):
+    nets = tie_nets()
+    nets["spare_01_01_tielo_net"].remove(("spare_01_01_inv", "A"))
+    nets["logic_out"].append(("spare_01_01_inv", "A"))
+    definition, cells_lef = spare_layout(tmp_path, nets)
+    table = tmp_path / "change.tsv"
+    table.write_text("# kind\tname\tmaster\tconnections\n"
+                     "spare\tspare_01_01_inv\tINVx2_ASAP7_75t_L\tA=pin:logic_0/Y Y=net:eco_out\n")
+    status, output = run_check("spare_use.py", "--def", definition, "--lef", cells_lef, "--table", table)
+    assert status == 0, output
+    rows = [line.split("\t") for line in output.splitlines() if line.startswith("spare_")]
+    # logic_0 stands four cells east of the inverter, 2.16 um centre to centre
+    assert rows == [["spare_01_01_inv", "01_01", "1.9", "1.2", "1", "2.2", "logic_0/Y"]]
+
+
+def test_spare_use_without_spares_fails(run_check, tmp_path):
+    definition, cells_lef = spare_layout(tmp_path, tie_nets())
+    table = tmp_path / "change.tsv"
+    table.write_text("move\tlogic_0/A\t-\tnet:eco_out\n")
+    status, output = run_check("spare_use.py", "--def", definition, "--lef", cells_lef, "--table", table)
+    assert status == 1
+    assert "FAIL spare use:" in output and "uses no spare" in output
+
+
 # LAYERS TOUCHED
 ROUTED = """VERSION 5.8 ;
 DESIGN ostrich_rwe ;
