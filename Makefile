@@ -33,7 +33,8 @@ FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
 
 # LAYOUT VARIANT
 # The views, the own checks and the picture take release 1.0's layout
-# (VARIANT=base) or the release 1.1 ECO's (VARIANT=eco).
+# (VARIANT=base), the release 1.1 ECO's (VARIANT=eco) or the release 1.2
+# metal-only ECO's (VARIANT=metal).
 VARIANT ?= base
 ifeq ($(VARIANT),base)
 VARIANT_FINAL := final
@@ -49,9 +50,19 @@ FAULTS_DIR ?= $(BUILD)/eco/check_faults
 CHECK_SOURCES := eco-synth
 SPARE_LIST ?= $(BUILD)/flow/results/asap7/$(DESIGN)/eco/spares.tsv
 CHECK_ID ?= 0x52574502
+else ifeq ($(VARIANT),metal)
+VARIANT_FINAL := metal-final
+VIEWS_DIR := $(BUILD)/metal/views
+CHECKS_DIR := $(BUILD)/metal/checks
+FAULTS_DIR ?= $(BUILD)/metal/check_faults
+CHECK_SOURCES := metal-synth
+SPARE_LIST ?= $(BUILD)/flow/results/asap7/$(DESIGN)/metal/spares.tsv
+CHECK_ID ?= 0x52574503
+CHAIN_ORDER ?= $(BUILD)/flow/results/asap7/$(DESIGN)/metal/scan_chains.tsv
 else
-$(error VARIANT is base or eco, not $(VARIANT))
+$(error VARIANT is base, eco or metal, not $(VARIANT))
 endif
+CHAIN_ORDER ?= $(FLOW_RESULTS)/scan_chains.tsv
 VARIANT_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/$(VARIANT)
 VARIANT_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/$(VARIANT)
 VARIANT_LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/$(VARIANT)
@@ -178,6 +189,7 @@ VIEW_COMMAND = rm -rf $(VIEW_FOLDER) && mkdir -p $(VIEW_FOLDER) && \
 	$(ABSTRACT_COMMAND) \
 	$(foreach view,gds v spef,&& cp $(VARIANT_RESULTS)/6_final.$(view) $(VIEW_FOLDER)/$(DESIGN).$(view)) \
 	$(if $(SPARE_LIST),&& cp $(SPARE_LIST) $(VIEW_FOLDER)/$(DESIGN)_spares.tsv) && \
+	cp $(CHAIN_ORDER) $(VIEW_FOLDER)/$(DESIGN)_scan_chains.tsv && \
 	$(VIEW_SDC_COMMAND)
 
 # The flow's abstract obstructs every layer over the whole outline, the supply
@@ -191,7 +203,7 @@ VIEW_SCRIPTS := scripts/views_sdc.tcl scripts/views_design.tcl scripts/abstract_
 	scripts/check_floorplan.py
 
 views: $(VARIANT_FINAL)
-	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(VARIANT_RESULTS)/6_final.,odb def gds v sdc spef) $(SPARE_LIST) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
+	$(call run_stage,$(VIEWS_DIR)/views.sha256,$(addprefix $(VARIANT_RESULTS)/6_final.,odb def gds v sdc spef) $(SPARE_LIST) $(CHAIN_ORDER) $(FLOW_INPUTS) $(VIEW_SCRIPTS) Makefile,\
 	$(FLOW_SETTINGS) $(VIEW_CORNERS) $(VIEW_MODES),$(VIEW_FOLDER)/$(DESIGN)_shift.sdc,$(VIEW_COMMAND))
 	@$(MAKE) --no-print-directory views-check VARIANT=$(VARIANT)
 
@@ -345,8 +357,8 @@ ROUTE_CHECK_INPUTS = --def $(FLOW_RESULTS)/5_route.def --lef $(FLOW_LEFS) \
 	--eco-log $(ECO_LOG) --pending signoff/pending
 
 .PHONY: route-check
-route-check: $(if $(filter eco,$(VARIANT)),eco-final,$(CI_STAGE))
-	@$(if $(ROUTED_DEF)$(filter eco,$(VARIANT)),,echo "route-check: CI_STAGE=$(CI_STAGE) ends before routing"; exit 1)
+route-check: $(if $(filter eco metal,$(VARIANT)),$(VARIANT)-final,$(CI_STAGE))
+	@$(if $(ROUTED_DEF)$(filter eco metal,$(VARIANT)),,echo "route-check: CI_STAGE=$(CI_STAGE) ends before routing"; exit 1)
 	python3 scripts/check_route.py $(CHECK_ROUTE_INPUTS)
 
 # SIGN-OFF
@@ -358,12 +370,14 @@ early: place
 # CI runs every part, so that one failure does not hide the others, and fails
 # at the end if any failed. The checks of the last stage are left out when the
 # flow does not reach it, rather than running the failing stage again. After
-# the inputs that both share (the patched copy of the sources and the cell
+# the inputs that both share (the patched copies of the sources and the cell
 # models), the layout parts and the simulation parts run side by side in two
 # lanes, each line marked with its lane; neither lane builds what the other
 # reads. The layout lane, which is the shorter, also runs release 1.0's
-# survivor proofs after its layout parts. Each part prints its time. A lane
-# that ends without its count of failed parts counts as failed.
+# survivor proofs after its layout parts. Sign-off's coverage runs for every
+# release, its mutants for release 1.2 only; those of releases 1.0 and 1.1 run
+# in make signoff. Each part prints its time. A lane that ends without its
+# count of failed parts counts as failed.
 CI_DIR := $(BUILD)/ci
 
 ci:
@@ -374,6 +388,7 @@ ci:
 	run_part() { part "$$*" $(MAKE) --no-print-directory "$$@"; }; \
 	failed=0; shared=1; \
 	run_part eco-sources || shared=0; \
+	run_part metal-sources || shared=0; \
 	part "cell models" $(MAKE) --no-print-directory $(CELL_MODELS) || true; \
 	layout_lane() { failed=0; \
 	  run_part early || true; \
@@ -388,26 +403,38 @@ ci:
 	    if [ $$shared -eq 1 ]; then run_part eco-equivalence || true; \
 	    else echo "ci: eco-equivalence not run"; failed=$$((failed + 1)); fi; \
 	    run_part route-check VARIANT=eco || true; \
+	    if run_part metal-final; then \
+	      if [ $$shared -eq 1 ]; then run_part metal-equivalence || true; \
+	      else echo "ci: metal-equivalence not run"; failed=$$((failed + 1)); fi; \
+	      run_part route-check VARIANT=metal || true; \
+	    else \
+	      echo "ci: metal-equivalence and release 1.2's route-check not run"; failed=$$((failed + 2)); \
+	    fi; \
 	  else \
-	    echo "ci: eco-equivalence and the ECO's route-check not run"; failed=$$((failed + 2)); \
+	    echo "ci: eco-equivalence, the ECO's route-check and release 1.2's stage not run"; failed=$$((failed + 5)); \
 	  fi; \
 	  run_part mutant-proofs || true; \
 	  echo $$failed > $(CI_DIR)/layout.failed; }; \
 	simulation_lane() { failed=0; \
-	  part "sign-off's lock, design, bench and mutants" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci \
+	  part "sign-off's lock, design, bench and coverage" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/ci \
 	    || true; \
 	  run_part model || true; \
 	  run_part unit || true; \
 	  if [ $$shared -eq 1 ]; then \
-	    part "the ECO sign-off's lock, design, bench and mutants" signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco \
+	    part "the ECO sign-off's lock, design, bench and coverage" signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/ci-eco \
 	      || true; \
 	    run_part eco-model || true; \
 	    run_part eco-unit || true; \
 	    run_part busy-checks || true; \
 	    run_part busy-mutants || true; \
 	    run_part eco-mutant-proofs || true; \
+	    part "release 1.2's sign-off lock, design, bench, coverage and mutants" signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-metal \
+	      || true; \
+	    run_part metal-model || true; \
+	    run_part metal-unit || true; \
+	    run_part idle-checks || true; \
 	  else \
-	    echo "ci: the release 1.1 sources' checks not run"; failed=$$((failed + 6)); \
+	    echo "ci: the release 1.1 and 1.2 sources' checks not run"; failed=$$((failed + 10)); \
 	  fi; \
 	  echo $$failed > $(CI_DIR)/simulation.failed; }; \
 	(layout_lane) 2>&1 | sed -u 's/^/layout: /' & \
@@ -449,7 +476,7 @@ checks: $(VARIANT_FINAL) $(CHECK_SOURCES) $(CELL_MODELS)
 	  scripts/clock_tree.tcl; \
 	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) $(CHECK_TIMER) scripts/scan_timing.tcl; \
 	run_check env $(CHECK_LAYOUT) $(CHECK_SPARES) $(CHECK_TIMER) scripts/scan_enable.tcl; \
-	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(FLOW_RESULTS)/scan_chains.tsv $(SHIFT_SPARES) \
+	run_check python3 scripts/scan_shift.py $(FINAL_NETLIST) --order $(CHAIN_ORDER) $(SHIFT_SPARES) \
 	  --models $(CHECK_MODELS) --work $(CHECKS_DIR)/scan_shift --simulator "$(CHECK_SIMULATOR)"; \
 	run_check python3 scripts/reset_xcheck.py --rtl $(CHECK_RTL_FILES) --netlist $(CHECK_SYNTH_NETLIST) \
 	  --netlist $(FINAL_NETLIST) --models $(CHECK_MODELS) --work $(CHECKS_DIR)/reset_xcheck --simulator "$(CHECK_SIMULATOR)" \
@@ -493,7 +520,7 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	@mkdir -p $(FAULTS_DIR)
 	@failed=0; \
 	expect_failure() { \
-	  flop=$$(awk -F'\t' -v chain=$$2 '$$1 == chain && $$2 == 0 {print $$3}' $(FLOW_RESULTS)/scan_chains.tsv); \
+	  flop=$$(awk -F'\t' -v chain=$$2 '$$1 == chain && $$2 == 0 {print $$3}' $(CHAIN_ORDER)); \
 	  layout=$(abspath $(FAULTS_DIR))/$$1.def; log=$(FAULTS_DIR)/$$1.log; \
 	  if ! python3 tests/checks/disconnect_pin.py $(VARIANT_RESULTS)/6_final.def $$layout "$$flop" $$3; then \
 	    failed=$$((failed + 1)); \
@@ -509,11 +536,11 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	expect_failure clock_tree 0 CLK; \
 	expect_failure scan_timing 8 CLK; \
 	expect_failure scan_enable 0 SE; \
-	flop=$$(awk -F'\t' '$$1 == 0 && $$2 == 0 {print $$3}' $(FLOW_RESULTS)/scan_chains.tsv); \
+	flop=$$(awk -F'\t' '$$1 == 0 && $$2 == 0 {print $$3}' $(CHAIN_ORDER)); \
 	netlist=$(FAULTS_DIR)/scan_shift.v; log=$(FAULTS_DIR)/scan_shift.log; \
 	if ! python3 tests/checks/bypass_flop.py $(FINAL_NETLIST) $$netlist "$$flop"; then \
 	  failed=$$((failed + 1)); \
-	elif python3 scripts/scan_shift.py $$netlist --order $(FLOW_RESULTS)/scan_chains.tsv $(SHIFT_SPARES) \
+	elif python3 scripts/scan_shift.py $$netlist --order $(CHAIN_ORDER) $(SHIFT_SPARES) \
 	    --models $(CHECK_MODELS) --work $(FAULTS_DIR)/scan_shift --simulator "$(CHECK_SIMULATOR)" > $$log 2>&1; then \
 	  echo "FAIL scan_shift passed with $$flop off its chain (see $$log)"; failed=$$((failed + 1)); \
 	elif grep "FAIL:" $$log | grep -F "$$flop" > /dev/null; then \
@@ -525,16 +552,17 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	echo "check-faults: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off runs every check on each rebuilt layout, release 1.0's and the
-# release 1.1 ECO's, then the own checks and their fault runs on it, and fails
-# if any fails. SIGNOFF_FLAGS passes --record or --release on.
+# Sign-off runs every check on each rebuilt layout, release 1.0's, the release
+# 1.1 ECO's and the release 1.2 ECO's, then the own checks and their fault runs
+# on it, and fails if any fails. SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
-VARIANT_CONFIG = $(if $(filter eco,$(VARIANT)),$(ECO_CONFIG),$(SIGNOFF_CONFIG))
+VARIANT_CONFIG = $(if $(filter eco,$(VARIANT)),$(ECO_CONFIG),$(if $(filter metal,$(VARIANT)),$(METAL_CONFIG),$(SIGNOFF_CONFIG)))
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layout VARIANT=base || status=1; \
 	$(MAKE) --no-print-directory signoff-layout VARIANT=eco || status=1; \
+	$(MAKE) --no-print-directory signoff-layout VARIANT=metal || status=1; \
 	exit $$status
 
 .PHONY: signoff-layout
@@ -567,12 +595,13 @@ ECO_SCRIPTS := $(sort $(wildcard eco/*.tcl)) eco/change.tsv
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 SPARE_VIEW := eco/$(DESIGN)_spares.tsv
 
-ECO_DESIGN_COMMAND = python3 -c 'import json, sys; \
-	design = json.load(open("$(ECO_SOURCES)/design.json")); \
-	design["files"] = ["$(ECO_SOURCES)/" + name for name in design["files"]]; \
-	design["bench"]["files"] = ["$(ECO_SOURCES)/" + name for name in design["bench"]["files"]]; \
-	design["model"] = "$(ECO_SOURCES)/" + design["model"]; \
-	json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2)'
+DESIGN_COMMAND = python3 -c 'import json, sys; \
+	design = json.load(open("$(1)/design.json")); \
+	design["files"] = ["$(1)/" + name for name in design["files"]]; \
+	design["bench"]["files"] = ["$(1)/" + name for name in design["bench"]["files"]]; \
+	design["model"] = "$(1)/" + design["model"]; \
+	json.dump(design, open("$(2)", "w"), indent=2)'
+ECO_DESIGN_COMMAND = $(call DESIGN_COMMAND,$(ECO_SOURCES),$(ECO_DESIGN))
 
 .PHONY: eco-sources eco-synth eco-final eco-unit eco-model busy-checks busy-mutants eco-equivalence eco-mutant-proofs
 
@@ -657,12 +686,102 @@ eco-final: final
 	$(call run_stage,$(ECO_RESULTS)/6_final.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb sdc) $(ECO_SCRIPTS) scripts/spare_field.py scripts/check_floorplan.py $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(ECO_COMMAND))
 
+# RELEASE 1.2 ECO
+# A metal-only change on release 1.1's layout. Its patch applies after release
+# 1.1's to a copy of the sources, and its change table wires spares of release
+# 1.1's field. The stage writes the chain order with the new flop stitched in,
+# and the list of the spares still free.
+METAL_PATCH := eco/release-1.2.patch
+METAL_DIR := $(BUILD)/metal
+METAL_SOURCES := $(METAL_DIR)/src
+METAL_DESIGN := $(METAL_DIR)/design.json
+METAL_RTL_FILES := $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(DESIGN).v
+METAL_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/metal
+METAL_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/metal
+METAL_LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/metal
+METAL_TABLE := eco/release-1.2/change.tsv
+METAL_SCRIPTS := eco/release-1.2/release_1_2.tcl $(METAL_TABLE) scripts/spare_free.py scripts/chain_order.py \
+	scripts/spare_field.py scripts/spare_list.py scripts/check_floorplan.py
+METAL_CONFIG := signoff/$(DESIGN)_metal.toml
+
+.PHONY: metal-sources metal-synth metal-final metal-unit metal-model metal-equivalence idle-checks
+
+metal-sources:
+	$(call run_stage,$(METAL_DIR)/sources.sha256,$(ECO_PATCH) $(METAL_PATCH) $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),,\
+	$(METAL_DESIGN),rm -rf $(METAL_SOURCES) && mkdir -p $(METAL_SOURCES) && cp -r $(ECO_COPIED) $(METAL_SOURCES)/ \
+	&& find $(METAL_SOURCES) -name __pycache__ -prune -exec rm -rf {} + \
+	&& patch -p1 -s -d $(METAL_SOURCES) < $(ECO_PATCH) && patch -p1 -s -d $(METAL_SOURCES) < $(METAL_PATCH) \
+	&& $(call DESIGN_COMMAND,$(METAL_SOURCES),$(METAL_DESIGN)))
+
+metal-synth: private SYNTH_DIR := $(METAL_SYNTH_DIR)
+metal-synth: private SYNTH_NETLIST := $(METAL_SYNTH_NETLIST)
+metal-synth: private RTL_FILES := $(METAL_RTL_FILES)
+
+metal-synth: metal-sources
+	$(call run_stage,$(METAL_SYNTH_DIR)/synth.sha256,$(METAL_RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,\
+	$(SYNTHESIS_VERSION),$(METAL_SYNTH_NETLIST),rm -rf $(METAL_SYNTH_DIR) && mkdir -p $(METAL_SYNTH_DIR) && $(SYNTHESIZE))
+
+metal-unit: private UNIT_BENCHES = $(sort $(wildcard $(METAL_SOURCES)/tests/unit/*_tb.sv))
+metal-unit: private RTL_FILES := $(METAL_RTL_FILES)
+metal-unit: private MODEL_FILES := $(addprefix $(METAL_SOURCES)/,$(MODEL_FILES))
+metal-unit: private TIMESCALE := 1ps/1ps
+
+metal-unit: metal-sources $(CELL_MODELS)
+	@$(MAKE) --no-print-directory unit UNIT_BENCHES="$(UNIT_BENCHES)" RTL_FILES="$(RTL_FILES)" \
+	  MODEL_FILES="$(MODEL_FILES)" BUILD=$(BUILD)
+
+metal-model: metal-sources
+	python3 -m pytest -q -p no:cacheprovider $(METAL_SOURCES)/tests/model
+
+# The release 1.2 bench's IDLE checks on release 1.1's RTL, where each must
+# fail on its own, and on release 1.2's, where each must pass.
+idle-checks: eco-sources metal-sources $(CELL_MODELS)
+	python3 scripts/idle_checks.py --old $(ECO_DESIGN) --new $(METAL_DESIGN) --out $(METAL_DIR)/idle-checks
+
+metal-equivalence: private SYNTH_DIR := $(METAL_SYNTH_DIR)
+metal-equivalence: private RTL_FILES := $(METAL_RTL_FILES)
+
+metal-equivalence: metal-final metal-synth
+	@mkdir -p $(METAL_DIR)/equivalence
+	$(call WRITE_NETLIST,$(METAL_RESULTS)/6_final.odb,$(METAL_DIR)/equivalence/$(DESIGN).v)
+	$(call CHECK_EQUIVALENCE,$(METAL_DIR)/equivalence/$(DESIGN).v,$(METAL_DIR)/equivalence/run)
+
+# The stage starts from release 1.1's final database, and the finishing steps
+# take its routed database as the stock flow's last stage, as for release 1.1.
+METAL_FLOW = $(FLOW) FLOW_VARIANT=metal ECO_CHANGE_TABLE=$(abspath $(METAL_TABLE))
+
+METAL_COMMAND = rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS) && mkdir -p $(METAL_RESULTS) && \
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/6_eco_start.odb && \
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_eco_start.sdc && \
+	$(METAL_FLOW) run RUN_SCRIPT=$(abspath eco/release-1.2/release_1_2.tcl) RUN_LOG_NAME_STEM=6_eco && \
+	grep -q '^ECO: after the change' $(METAL_LOGS)/6_eco.log && \
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc && \
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc && \
+	$(METAL_FLOW) do-6_report do-gds && \
+	python3 scripts/spare_free.py --def $(METAL_RESULTS)/6_final.def --lef $(FLOW_LEFS) --out $(METAL_RESULTS)/spares.tsv && \
+	python3 scripts/chain_order.py --order $(FLOW_RESULTS)/scan_chains.tsv --changes $(METAL_TABLE) \
+	  --out $(METAL_RESULTS)/scan_chains.tsv
+
+metal-final: eco-final
+	$(call run_stage,$(METAL_RESULTS)/6_final.sha256,$(addprefix $(ECO_RESULTS)/6_final.,odb sdc) $(FLOW_RESULTS)/scan_chains.tsv $(METAL_SCRIPTS) $(FLOW_INPUTS),\
+	$(FLOW_SETTINGS),$(METAL_RESULTS)/6_final.gds,$(METAL_COMMAND))
+
 # What the views and own checks read for each variant. The ECO keeps release
 # 1.0's scan chains. Every logic cell must lie within SPARE_DISTANCE_UM of a
 # spare of each type (specification, ECO readiness).
 SPARE_DISTANCE_UM := 36
 
-ifeq ($(VARIANT),eco)
+ifeq ($(VARIANT),metal)
+VARIANT_FLOW = $(METAL_FLOW)
+CHECK_RTL_FILES = $(METAL_RTL_FILES)
+CHECK_SYNTH_NETLIST = $(METAL_SYNTH_NETLIST)
+CHECK_ROUTED_DEF = $(METAL_RESULTS)/6_final.def
+CHECK_ROUTE_INPUTS = --def $(METAL_RESULTS)/6_final.def --lef $(FLOW_LEFS) \
+	--route-drc $(METAL_REPORTS)/6_eco_drc.rpt --eco-drc $(METAL_REPORTS)/6_eco_drc.rpt \
+	--eco-log $(METAL_LOGS)/6_eco.log --eco-stage 'after the change' --pending signoff/pending
+else ifeq ($(VARIANT),eco)
 VARIANT_FLOW = $(ECO_FLOW)
 CHECK_RTL_FILES = $(ECO_RTL_FILES)
 CHECK_SYNTH_NETLIST = $(ECO_SYNTH_NETLIST)
