@@ -433,8 +433,9 @@ ci:
 	    run_part metal-model || true; \
 	    run_part metal-unit || true; \
 	    run_part idle-checks || true; \
+	    run_part idle-mutants || true; \
 	  else \
-	    echo "ci: the release 1.1 and 1.2 sources' checks not run"; failed=$$((failed + 10)); \
+	    echo "ci: the release 1.1 and 1.2 sources' checks not run"; failed=$$((failed + 11)); \
 	  fi; \
 	  echo $$failed > $(CI_DIR)/simulation.failed; }; \
 	(layout_lane) 2>&1 | sed -u 's/^/layout: /' & \
@@ -706,7 +707,7 @@ METAL_SCRIPTS := eco/release-1.2/release_1_2.tcl $(METAL_TABLE) scripts/spare_fr
 	scripts/spare_field.py scripts/spare_list.py scripts/check_floorplan.py
 METAL_CONFIG := signoff/$(DESIGN)_metal.toml
 
-.PHONY: metal-sources metal-synth metal-final metal-unit metal-model metal-equivalence idle-checks
+.PHONY: metal-sources metal-synth metal-final metal-unit metal-model metal-equivalence idle-checks idle-mutants
 
 metal-sources:
 	$(call run_stage,$(METAL_DIR)/sources.sha256,$(ECO_PATCH) $(METAL_PATCH) $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),,\
@@ -739,6 +740,14 @@ metal-model: metal-sources
 # fail on its own, and on release 1.2's, where each must pass.
 idle-checks: eco-sources metal-sources $(CELL_MODELS)
 	python3 scripts/idle_checks.py --old $(ECO_DESIGN) --new $(METAL_DESIGN) --out $(METAL_DIR)/idle-checks
+
+# Each line of the IDLE logic that release 1.2 adds to the register unit,
+# changed in turn in a copy of the patched RTL: irq_tb must catch every one,
+# and the bench's runs with IDLE checks every one but the listed changes
+# that leave irq wrong only while a write settles.
+idle-mutants: metal-sources $(CELL_MODELS)
+	python3 scripts/idle_mutants.py --sources $(METAL_SOURCES) --build $(BUILD) --jobs $(NUM_CORES) \
+	  --out $(METAL_DIR)/idle-mutants
 
 metal-equivalence: private SYNTH_DIR := $(METAL_SYNTH_DIR)
 metal-equivalence: private RTL_FILES := $(METAL_RTL_FILES)

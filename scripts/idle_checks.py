@@ -22,9 +22,11 @@ SUMMARY_LINE = re.compile(r"^IDLE (\w+): .*, (\d+) errors$")
 VERDICT_LINE = re.compile(r"^BENCH FAIL \w+: (\d+) errors$")
 
 
-def run_bench(plusargs, seed, log, files):
+def run_bench(plusargs, seed, log, files, build=None):
     command = ["make", "--no-print-directory", "bench-run", f"BENCH_RUN_PLUSARGS={plusargs}",
                f"BENCH_RUN_SEED={seed}", f"BENCH_RUN_LOG={log}", f"BENCH_FILES={' '.join(files)}"]
+    if build:
+        command.append(f"BUILD={build}")
     finished = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     lines = log.read_text(errors="replace").splitlines() if log.exists() else []
     verdicts = [line for line in lines if line.startswith("BENCH ")]
