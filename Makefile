@@ -572,6 +572,7 @@ signoff-layout: $(VARIANT_FINAL) $(CHECK_SOURCES) views
 	signoff run $(VARIANT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-faults VARIANT=$(VARIANT) || status=1; \
+	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory metal-figures || status=1;) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -776,6 +777,33 @@ METAL_COMMAND = rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS) && mkdir 
 metal-final: eco-final
 	$(call run_stage,$(METAL_RESULTS)/6_final.sha256,$(addprefix $(ECO_RESULTS)/6_final.,odb sdc) $(FLOW_RESULTS)/scan_chains.tsv $(METAL_SCRIPTS) $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(METAL_RESULTS)/6_final.gds,$(METAL_COMMAND))
+
+# The figures that release 1.2's run record gives: the layers whose masks
+# change between release 1.1's and 1.2's final DEF, each spare used with its
+# place and reach, the new paths' slack from the ECO's reports, and the
+# rerouted clock leaf (the one that clocks irq and the enable bits) at each
+# corner before and after.
+METAL_FIGURES := $(METAL_DIR)/figures
+METAL_LEAF := clknet_leaf_78_clk_core
+LEAF_REPORT = env LAYOUT=$(abspath $(1)/6_final.def) SPEF=$(abspath $(1)/6_final.spef) LEAF=$(METAL_LEAF) \
+	CORNERS="SS TT FF" $(CHECK_TIMER) scripts/clock_leaf.tcl > $(2)
+
+.PHONY: metal-figures
+metal-figures: metal-final
+	@rm -rf $(METAL_FIGURES) && mkdir -p $(METAL_FIGURES)
+	python3 scripts/layers_touched.py --before $(ECO_RESULTS)/6_final.def --after $(METAL_RESULTS)/6_final.def \
+	  --tech-lef $(VIEW_TECH_LEF) | tee $(METAL_FIGURES)/layers_touched.txt
+	python3 scripts/spare_use.py --def $(METAL_RESULTS)/6_final.def --lef $(FLOW_LEFS) --table $(METAL_TABLE) \
+	  | tee $(METAL_FIGURES)/spares_used.txt
+	$(call LEAF_REPORT,$(ECO_RESULTS),$(METAL_FIGURES)/leaf_before.csv)
+	$(call LEAF_REPORT,$(METAL_RESULTS),$(METAL_FIGURES)/leaf_after.csv)
+	@for file in leaf_before leaf_after; do echo "$$file"; grep -v '^ *$$' $(METAL_FIGURES)/$$file.csv | tail -4; done
+	@for report in $(sort $(wildcard $(METAL_REPORTS)/6_eco_path_*.rpt)); do \
+	  awk -v name=$$(basename $$report .rpt) '/^Startpoint:/ {start = $$2} \
+	    /^Path Group:/ {sub(/^Path Group: /, ""); group = $$0} \
+	    /slack \((MET|VIOLATED)\)/ {print name "\t" group "\t" start "\t" $$1; found = 1} \
+	    END {exit !found}' $$report || { echo "metal-figures: no slack in $$report"; exit 1; }; \
+	done | tee $(METAL_FIGURES)/new_paths.txt
 
 # What the views and own checks read for each variant. The ECO keeps release
 # 1.0's scan chains. Every logic cell must lie within SPARE_DISTANCE_UM of a
