@@ -234,6 +234,13 @@ logic behind them takes traffic.
 flight is abandoned, a core access already started completes inside the core,
 and ``cfg_ack`` is 0 after the reset.
 
+At power-up ``rst_cfg_n`` must be asserted before ``rst_core_n`` is released,
+or together with it. Until the register port's side has taken its first
+reset, its state is unknown and it can present an access that writes any
+register. From release 1.2 such a write can set IDLE, and ``irq`` then rises
+while the engine is idle. Once both sides have been reset, either reset may
+be asserted alone at any time.
+
 Changes from release 1.1
 ------------------------
 
