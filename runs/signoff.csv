@@ -31,3 +31,18 @@ ostrich_rwe_eco,setup_slack_ns,0.02406
 ostrich_rwe_eco,synth_cells,83078
 ostrich_rwe_eco,timed_endpoints,62528
 ostrich_rwe_eco,wire_length_um,638525
+ostrich_rwe_metal,bench_crop_cycles,3136
+ostrich_rwe_metal,bench_lanes,4
+ostrich_rwe_metal,cell_area_um2,15404.7
+ostrich_rwe_metal,core_area_um2,31056.1
+ostrich_rwe_metal,die_area_um2,32639.6
+ostrich_rwe_metal,excepted_endpoints,5024
+ostrich_rwe_metal,exceptions,8
+ostrich_rwe_metal,hold_slack_ns,0.007276
+ostrich_rwe_metal,max_delays_ns,0.714
+ostrich_rwe_metal,period_ns,0.714
+ostrich_rwe_metal,power_mw,228.542
+ostrich_rwe_metal,setup_slack_ns,0.024052
+ostrich_rwe_metal,synth_cells,82326
+ostrich_rwe_metal,timed_endpoints,62532
+ostrich_rwe_metal,wire_length_um,638825
