@@ -23,6 +23,8 @@ def parse_arguments():
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both designs")
     parser.add_argument("--remove-port", action="append", default=[], help="output that only the netlist drives")
     parser.add_argument("--ignore-cell", action="append", default=[], help="physical cell pattern to drop")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="INSTANCE=NAME: a netlist register that takes the reference's name")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("sources", nargs="+")
@@ -36,10 +38,18 @@ def run(command, log):
     return result.returncode
 
 
-def strip_ports(source, target, ports):
-    """Copy a netlist and turn the named outputs into inner wires."""
+def strip_ports(source, target, ports, renames):
+    """Copy a netlist, rename the given instances and turn the named outputs into inner wires."""
     with open(source) as handle:
         text = handle.read()
+    for item in renames:
+        instance, _, name = item.partition("=")
+        if not instance or not name:
+            sys.exit(f"equivalence: --rename takes INSTANCE=NAME, not {item}")
+        text, count = re.subn(r"(\n\s*\w+\s+)" + re.escape(instance) + r"(\s*\()",
+                              lambda found: found.group(1) + "\\" + name + " " + found.group(2), text)
+        if count != 1:
+            sys.exit(f"equivalence: {count} instances named {instance} in {source}")
     for port in ports:
         text, declarations = re.subn(r"\boutput(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;",
                                      r"wire\1" + port + ";", text, count=1)
@@ -87,7 +97,7 @@ def main():
 
     # CANDIDATE
     candidate = os.path.join(inputs, "net.v")
-    strip_ports(arguments.netlist, candidate, arguments.remove_port)
+    strip_ports(arguments.netlist, candidate, arguments.remove_port, arguments.rename)
     hints = os.path.join(inputs, "stages")
     shutil.copytree(os.path.realpath(arguments.stages), hints)
 

@@ -41,9 +41,9 @@ CHECK_SIMULATOR = poppy sim --timescale 1ps/1ps -nospecify --top
 CHECK_TIMER = laypnr -no_splash -exit
 
 # EQUIVALENCE
-# $(1) netlist, $(2) work folder
+# $(1) netlist, $(2) work folder, $(3) further options
 CHECK_EQUIVALENCE = python3 tools/equivalence.py --top $(DESIGN) --netlist $(1) \
 	--stages $(SYNTH_DIR)/stages --folder $(2) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	--clock clk_core --clock clk_cfg --constant scan_en=0 --remove-port scan_out \
 	--ignore-cell 'TAPCELL*' --ignore-cell 'FILLER*' --ignore-cell 'DECAP*' \
-	--budget 1800 --threads $(NUM_CORES) $(RTL_FILES)
+	--budget 1800 --threads $(NUM_CORES) $(3) $(RTL_FILES)
