@@ -753,10 +753,16 @@ idle-mutants: metal-sources $(CELL_MODELS)
 metal-equivalence: private SYNTH_DIR := $(METAL_SYNTH_DIR)
 metal-equivalence: private RTL_FILES := $(METAL_RTL_FILES)
 
+# The spare flop that holds IRQ_ENABLE bit 4 keeps its spare name in the
+# layout. The check takes it under the patched RTL's register name, because
+# it pairs no register by behaviour alone there.
+METAL_REGISTER_NAMES := 'spare_10_08_sdff=u_config.irq_enable[4]$$_DFF_P_'
+
 metal-equivalence: metal-final metal-synth
 	@mkdir -p $(METAL_DIR)/equivalence
 	$(call WRITE_NETLIST,$(METAL_RESULTS)/6_final.odb,$(METAL_DIR)/equivalence/$(DESIGN).v)
-	$(call CHECK_EQUIVALENCE,$(METAL_DIR)/equivalence/$(DESIGN).v,$(METAL_DIR)/equivalence/run)
+	$(call CHECK_EQUIVALENCE,$(METAL_DIR)/equivalence/$(DESIGN).v,$(METAL_DIR)/equivalence/run,\
+	  $(addprefix --rename ,$(METAL_REGISTER_NAMES)))
 
 # The stage starts from release 1.1's final database, and the finishing steps
 # take its routed database as the stock flow's last stage, as for release 1.1.
