@@ -786,13 +786,17 @@ metal-final: eco-final
 
 # The figures that release 1.2's run record gives: the layers whose masks
 # change between release 1.1's and 1.2's final DEF, each spare used with its
-# place and reach, the new paths' slack from the ECO's reports, and the
-# rerouted clock leaf (the one that clocks irq and the enable bits) at each
-# corner before and after.
+# place and reach, the new paths' slack from the ECO's reports, the rerouted
+# clock leaf (the one that clocks irq and the enable bits) at each corner
+# before and after, and the worst paths into and out of the new logic and the
+# leaf's cells in both modes at SS and FF, before and after. Before the change
+# the new flop is an unclocked spare, so those rows may read none.
 METAL_FIGURES := $(METAL_DIR)/figures
 METAL_LEAF := clknet_leaf_78_clk_core
 LEAF_REPORT = env LAYOUT=$(abspath $(1)/6_final.def) SPEF=$(abspath $(1)/6_final.spef) LEAF=$(METAL_LEAF) \
 	CORNERS="SS TT FF" $(CHECK_TIMER) scripts/clock_leaf.tcl > $(2)
+PATH_REPORT = env LAYOUT=$(abspath $(1)/6_final.def) SPEF=$(abspath $(1)/6_final.spef) \
+	PATHS=$(abspath eco/release-1.2/paths.txt) TIMING_MODE=$(2) $(CHECK_TIMER) scripts/path_slack.tcl > $(3)
 
 .PHONY: metal-figures
 metal-figures: metal-final
@@ -804,6 +808,9 @@ metal-figures: metal-final
 	$(call LEAF_REPORT,$(ECO_RESULTS),$(METAL_FIGURES)/leaf_before.csv)
 	$(call LEAF_REPORT,$(METAL_RESULTS),$(METAL_FIGURES)/leaf_after.csv)
 	@for file in leaf_before leaf_after; do echo "$$file"; grep -v '^ *$$' $(METAL_FIGURES)/$$file.csv | tail -4; done
+	$(foreach mode,func shift,$(call PATH_REPORT,$(ECO_RESULTS),$(mode),$(METAL_FIGURES)/paths_before_$(mode).tsv);)
+	$(foreach mode,func shift,$(call PATH_REPORT,$(METAL_RESULTS),$(mode),$(METAL_FIGURES)/paths_after_$(mode).tsv);)
+	@tail -n 1 $(METAL_FIGURES)/paths_after_func.tsv $(METAL_FIGURES)/paths_after_shift.tsv
 	@for report in $(sort $(wildcard $(METAL_REPORTS)/6_eco_path_*.rpt)); do \
 	  awk -v name=$$(basename $$report .rpt) '/^Startpoint:/ {start = $$2} \
 	    /^Path Group:/ {sub(/^Path Group: /, ""); group = $$0} \
