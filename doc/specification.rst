@@ -200,6 +200,36 @@ the BUSY path (from ``u_solver.fit_valid``) and +90.7 ps on the address path
 to bit 4, which had +128.0 ps on release 1.0's layout. The run record
 "Release 1.1" gives the other read data paths that the change slowed.
 
+Release 1.2's paths get no repair, because a metal-only change can add or
+resize no cell. Their budget is therefore set by the spares chosen and the
+wire to them, and each new path must keep the slack that it had before,
+less its share:
+
+* Read data bit 4 ends with the NOR2 and XOR2 of group 10_08 in front of
+  the register, about 36 um from it. The path from the register port's
+  address flops is bounded at 714 ps as a crossing and had about 70 ps of
+  slack in release 1.1. One XOR2 stage and the wire take about 60 ps, which
+  is its share.
+* The write into the new flop runs from the write enable and write data
+  through two NAND2 and an AOI21 at 10_08 and 12_08, about 28 um apart, and
+  back to the flop. The crossing bound leaves it about 260 ps, of which it
+  may take 150 ps.
+* ``irq``'s D gains an AOI21 at 10_08 and an inverter at 12_08, whose output
+  wire runs about 74 um back to the flop. The crossing paths into ``irq``
+  had about 160 ps, of which the two stages and the wire may take 110 ps.
+  BUSY reaches the same AOI21 through a spare inverter. It has the whole
+  ``clk_core`` cycle, about 560 ps after the clock-to-output, setup and
+  uncertainty, and its three reduction gates take about 250 ps, so the new
+  stages fit with over 200 ps left.
+* ID bit 0 goes back to release 1.0's read data net, so its path loses
+  release 1.1's AND2 and keeps the address decode's load.
+* Hold needs no share. Every new path passes at least two spare gates, and
+  the new flop sits on the leaf of its neighbours, whose arrival moves by
+  less than 1 ps.
+
+Run release-1.2 gives the slack of each new path before and after the
+change (run record "Release 1.2", section The new paths).
+
 Memories
 --------
 
