@@ -111,20 +111,21 @@ Release 1.2 review
 == ========================================================================= ======== ========================================================================== =====================================================
 #  Failing case                                                              Severity Fix                                                                        Covered by
 == ========================================================================= ======== ========================================================================== =====================================================
-23 The ECO stitches a spare scan flop into a chain by metal, so every later  high     The ECO writes release 1.2's chain order file from its change table, and   make checks VARIANT=metal (scan shift) and make
-   flop of that chain moves one place, and the scan shift check and the               the own checks and fault runs of release 1.2's layout read that file       check-faults VARIANT=metal
-   chain order handed off with the views, both release 1.0's, are stale from
+23 The ECO stitches a spare scan flop into a chain by metal, so every later  high     The ECO writes release 1.2's chain order file from its change table, and   make checks VARIANT=metal (scan shift through the
+   flop of that chain moves one place, and the scan shift check and the               the own checks and fault runs of release 1.2's layout read that file       handed-off order) and make check-faults
+   chain order handed off with the views, both release 1.0's, are stale from                                                                                     VARIANT=metal, in run release-1.2
    that place on
-24 irq high in every cycle in which IDLE is set and BUSY is 0 needs BUSY's   medium   The IDLE term takes bit 4's next state and BUSY as it stood before the     the irq unit bench, which compares irq with its
-   next state, which needs the D inputs of BUSY's nine registers across the           edge, so irq follows BUSY one cycle late. The interface states that rule   definition in every cycle, and the bench's IDLE
-   die, and leaves no time for spare gates                                                                                                                       checks
-25 A clock pin on a gated leaf of the register unit loads the new flop only  medium   The flop joins the ungated clk_core leaf of irq and irq_enable. Rewiring   the ECO's sign-off timing in func and shift at SS and
-   when that leaf's gate opens, so a write of bit 4 could be lost                     that leaf moves the clock arrival at every sink on it, so every path at    FF, and the leaf's figures in the run record
-                                                                                      those sinks is timed again
-26 The spares that the change takes can leave a logic cell further from the  medium   The reach is measured on the free list of release 1.2, which the ECO       make checks VARIANT=metal (spare distance)
-   nearest free spare of a type than the reach rule allows (36 um), for               writes, and not on release 1.1's spare list
+24 irq high in every cycle in which IDLE is set and BUSY is 0 needs BUSY's   medium   The IDLE term takes bit 4's next state and BUSY as it stood before the     irq_tb in make metal-unit; the bench's IDLE checks,
+   next state, which needs the D inputs of BUSY's nine registers across the           edge, so irq follows BUSY one cycle late. The interface states that rule   each failing on release 1.1 (make idle-checks); make
+   die, and leaves no time for spare gates                                                                                                                       idle-mutants (run record "Release 1.2")
+25 A clock pin on a gated leaf of the register unit loads the new flop only  medium   The flop joins the ungated clk_core leaf of irq and irq_enable. Rewiring   sign-off's slack in func and shift at every corner,
+   when that leaf's gate opens, so a write of bit 4 could be lost                     that leaf moves the clock arrival at every sink on it, so every path at    scripts/path_slack.tcl on the leaf's cells and the
+                                                                                      those sinks is timed again                                                 new paths at SS and FF, and the leaf's figures (make
+                                                                                                                                                                 metal-figures, run release-1.2's layout)
+26 The spares that the change takes can leave a logic cell further from the  medium   The reach is measured on the free list of release 1.2, which the ECO       make checks VARIANT=metal (spare distance on the free
+   nearest free spare of a type than the reach rule allows (36 um), for               writes, and not on release 1.1's spare list                                list) in run release-1.2
    later fixes
-27 CI runs sign-off's lock, design, bench and mutants but not its coverage,  medium   CI runs sign-off's coverage for release 1.2's configuration                CI's run of sign-off's coverage on release 1.2's
-   which is required in CI from RTL freeze on, so a landing that loses                                                                                           configuration
+27 CI runs sign-off's lock, design, bench and mutants but not its coverage,  medium   CI runs sign-off's coverage on every release's sources, and its mutants on CI's sign-off coverage on release 1.0's, 1.1's and
+   which is required in CI from RTL freeze on, so a landing that loses                release 1.2's; the mutants of releases 1.0 and 1.1 run in make signoff     1.2's sources (make ci)
    coverage passes CI
 == ========================================================================= ======== ========================================================================== =====================================================

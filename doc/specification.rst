@@ -317,7 +317,9 @@ Test
 Flops become SDFH scan flops after the floorplan and are stitched by location
 after the first global placement, in eight chains on ``clk_core`` (1,856 or
 1,857 flops each in releases 1.0 and 1.1) and one on ``clk_cfg`` (index 8, 117
-flops), 14,967 flops in all. Chains invert, because SDFH has only QN. Synchronizer and
+flops), 14,967 flops in all. Release 1.2 stitches its new flop into chain 4,
+which grows to 1,857, so 14,968 flops in all (*Ostrich-RWE integration
+notes*, section Scan chains). Chains invert, because SDFH has only QN. Synchronizer and
 reset-synchronizer flops stay out of the chains, so no chain ends on a
 synchronizer stage. A scan shift simulation flushes every chain.
 
