@@ -555,7 +555,9 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 
 # Sign-off runs every check on each rebuilt layout, release 1.0's, the release
 # 1.1 ECO's and the release 1.2 ECO's, then the own checks and their fault runs
-# on it, and fails if any fails. SIGNOFF_FLAGS passes --record or --release on.
+# on it, and fails if any fails. On release 1.2's layout it also writes the
+# run record's figures and runs the IDLE checks and mutants. SIGNOFF_FLAGS
+# passes --record or --release on.
 SIGNOFF_FLAGS ?=
 VARIANT_CONFIG = $(if $(filter eco,$(VARIANT)),$(ECO_CONFIG),$(if $(filter metal,$(VARIANT)),$(METAL_CONFIG),$(SIGNOFF_CONFIG)))
 
@@ -573,6 +575,8 @@ signoff-layout: $(VARIANT_FINAL) $(CHECK_SOURCES) views
 	$(MAKE) --no-print-directory checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-faults VARIANT=$(VARIANT) || status=1; \
 	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory metal-figures || status=1;) \
+	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory idle-checks || status=1;) \
+	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory idle-mutants || status=1;) \
 	exit $$status
 
 # RELEASE 1.1 ECO

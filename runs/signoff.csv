@@ -35,6 +35,7 @@ ostrich_rwe_metal,bench_crop_cycles,3136
 ostrich_rwe_metal,bench_lanes,4
 ostrich_rwe_metal,cell_area_um2,15404.7
 ostrich_rwe_metal,core_area_um2,31056.1
+ostrich_rwe_metal,crop_overhead_cycles,0
 ostrich_rwe_metal,die_area_um2,32639.6
 ostrich_rwe_metal,excepted_endpoints,5024
 ostrich_rwe_metal,exceptions,8
