@@ -213,21 +213,31 @@ only a typical view.
 Scan chains
 -----------
 
-========= ==================================== ========= ================================
-Chain     Ports                                Clock     Flops, release-1.1
-========= ==================================== ========= ================================
-0 to 7    ``scan_in[k]``, ``scan_out[k]``      clk_core  1,856 each, 1,857 in chains 3 and 7
+========= ==================================== ========= ============================================
+Chain     Ports                                Clock     Flops, release 1.2
+========= ==================================== ========= ============================================
+0 to 7    ``scan_in[k]``, ``scan_out[k]``      clk_core  1,856 each, 1,857 in chains 3, 4 and 7
 8         ``scan_in[8]``, ``scan_out[8]``      clk_cfg   117
-========= ==================================== ========= ================================
+========= ==================================== ========= ============================================
 
 * In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. In
   operation ``scan_en`` must be held at 0.
 * Every stage inverts, because the kit's scan flop has only QN. A chain of
-  odd length (3, 7 and 8) therefore delivers the complement of
-  each bit at its ``scan_out``.
+  odd length (3, 4, 7 and 8 in release 1.2) therefore delivers the
+  complement of each bit at its ``scan_out``, and the others deliver each
+  bit as shifted in.
 * Synchronizer and reset synchronizer flops are on no chain.
-* The layout flow writes the chain order to ``scan_chains.tsv`` in its results
-  folder, one row per flop from ``scan_in`` on (*Layout flow*, section Scan).
+* The chain order is handed off with the views as
+  ``ostrich_rwe_scan_chains.tsv``, one row per flop from ``scan_in`` on, with
+  its chain, position, instance and clock. The pattern generator must read
+  the file of the release that it tests.
+* Release 1.2 stitched its new flop (``spare_10_08_sdff``, IRQ_ENABLE bit 4)
+  into chain 4 by metal, at position 1579 between ``irq_enable[1]`` and
+  ``irq_enable[0]``. Chain 4 grew from 1,856 to 1,857 flops and now
+  delivers the complement, and every later flop of that chain moved one
+  place. Releases 1.0 and 1.1 have 1,857 flops in chains 3 and 7 only, and
+  their order is the layout flow's ``scan_chains.tsv`` (*Layout flow*,
+  section Scan).
 
 Register port and neighbors
 ---------------------------
@@ -269,8 +279,10 @@ Netlist          the routed netlist, with the scan chains stitched
 SPEF             parasitics of the final extraction (the kit has one set of RC rules)
 SDC, ``func``    the ``func`` constraints as the timer wrote them out, standing alone
 SDC, ``shift``   the ``shift`` constraints, written the same way
-Spare list       ``ostrich_rwe_spares.tsv``: each spare and tie cell with its master, type, place
-                 and orientation (section Spare cells and metal-only fixes)
+Spare list       ``ostrich_rwe_spares.tsv``: each free spare and tie cell with its master, type,
+                 place and orientation (section Spare cells and metal-only fixes)
+Chain order      ``ostrich_rwe_scan_chains.tsv``: each scan flop with its chain, position and
+                 clock, from ``scan_in`` on (section Scan chains)
 ================ ==========================================================================
 
 The SRAMs' single typical view serves every corner of the timing models.
@@ -283,8 +295,8 @@ macro again. The model writer leaves out path exceptions with ``-through`` or
 ``-to``, which can only make a model tighter.
 
 ``make views`` reads every view back, as an integrator would, and writes a
-summary (``readback.txt``) beside them. In release-1.1, for the views of the
-ECO'd layout:
+summary (``readback.txt``) beside them. In run release-1.2, for the views of
+release 1.2's layout:
 
 ======================== ==================================================================
 Read                     Result
@@ -293,16 +305,16 @@ Each mode's SDC          read with the routed netlist and its SPEF at SS, TT and
                          fresh OpenSTA session, with no warning; slacks equal the project's
                          constraints' (``func`` SS setup 19.4 ps, FF hold 7.3 ps), and the
                          timer writes the same file back
-Netlist and SPEF         15,013 scan flops, the 14,967 on the chains and the 46 spares; 1,007
-                         drivers have no parasitics, none with a load (414 more than on
-                         release 1.0's layout, as many as the spares' open outputs); 46
-                         register pins unclocked, as many as the spare flops
+Netlist and SPEF         15,013 scan flops, the 14,968 on the chains and the 45 free spares;
+                         1,000 drivers have no parasitics, none with a load (the free
+                         spares' open outputs among them); 45 register pins unclocked, as
+                         many as the free spare flops
 LEF with each Liberty    linked in a host netlist in OpenROAD at each corner: 1,361 pins
                          agree, 860 setup and hold checks, 436 clock-to-output arcs
 Arcs missing             the 256 unread ``pixel_data`` bits and the 24 tied
                          ``fetch_data[63:40]`` bits have none, as designed
 Neighbor hold, SS        launched at the clock pin's edge with no delay outside, an input
-                         needs up to 169.7 ps of hold (``pixel_data[488]``), 128.5 ps at
+                         needs up to 169.6 ps of hold (``pixel_data[488]``), 128.5 ps at
                          TT and 104.3 ps at FF; a neighbor balanced to the insertion delay
                          above, as the budgets assume, launches about 224 ps later at SS
 LEF against the layout   outline, pin shapes and edges, and the 21 M9 straps of each rail
@@ -374,49 +386,112 @@ rewrite, fails the supply clearance and antenna checks.
 Spare cells and metal-only fixes
 --------------------------------
 
-Release 1.1 carries 46 groups of spare cells in the free space of release
+Release 1.1 placed 46 groups of spare cells in the free space of release
 1.0's layout (specification, section ECO readiness): 414 spares of nine
-types and 92 tie cells. The hand-off folder holds their list,
-``ostrich_rwe_spares.tsv``, with each instance, master, type and place
-(lower left corner, um) and orientation. The same list is committed as
-``eco/ostrich_rwe_spares.tsv``. Every spare input is tied low, every output
-is open, and the spare flops are on no clock and no scan chain. The SoC sees
-no port or timing arc of them.
+types and 92 tie cells. Release 1.2 took nine of them into use, and 405
+spares and the 92 tie cells are free. The hand-off folder holds the list of
+the free ones, ``ostrich_rwe_spares.tsv``, with each instance, master, type,
+place (lower left corner, um) and orientation. The same list is committed as
+``eco/release-1.2/ostrich_rwe_spares.tsv``, and make writes it from the
+final layout. Every free spare input is tied low, every free output is open,
+and the free spare flops are on no clock and no scan chain. The SoC sees no
+port or timing arc of them.
 
-A later fix in the metal layers alone goes as follows:
+========== ====== ==================================================
+Type       Free   Used in release 1.2
+========== ====== ==================================================
+AOI21      44     ``spare_10_08_aoi21``, ``spare_12_08_aoi21``
+BUF        46
+BUF_STRONG 46
+INV        44     ``spare_10_08_inv``, ``spare_12_08_inv``
+NAND2      44     ``spare_10_08_nand2``, ``spare_12_08_nand2``
+NOR2       45     ``spare_10_08_nor2``
+OAI21      46
+SDFF       45     ``spare_10_08_sdff`` (IRQ_ENABLE bit 4)
+XOR2       45     ``spare_10_08_xor2``
+TIELO      92
+========== ====== ==================================================
+
+On release 1.2's layout every logic cell still has a free spare of each
+type within 31.2 um, against the 36 um of the rule (run release-1.2). The
+groups at the control units' corners, 10_08 and 12_08, served release 1.2,
+and the north row's groups were not used. The free field is thin there: in
+a probe made while the change was planned, taking group 09_09's NOR2
+instead of 10_08's left a logic cell 38.5 um from the nearest free NOR2. A
+later fix must therefore measure the reach before it takes a spare.
+
+A later fix in the metal layers alone goes as release 1.2 did:
 
 1. Write the RTL change as a patch in ``eco/`` on the sources of the newest
-   release, and resynthesize the patched copy as the reference for
-   equivalence.
-2. Write the gate-level change as a change table that uses spares only:
-   each row moves a spare's input pin from its tie net to a logic net, or a
-   logic pin to a spare's output net. No cell is added, so the change table
-   adds no row of kind ``cell``. Pick each spare from the list by type and
-   by distance to the logic (every logic cell has a spare of each type
-   within 36 um).
-3. Start from the newest release's final database, take off the wires of
-   only the nets whose pins change (the tie nets included), and route them
-   again incrementally, with repair limited to resizing nothing and to no
-   new cell. The fill and every cell stay where they are.
-4. Sign off with a configuration whose ``[frozen]`` table keeps
-   ``base_layers`` as well, which fails on any change below the metal, and
-   raise the low byte of ID through a spare if the fix is a release.
-
-A spare flop that a fix takes into use must get its clock from a leaf of
-the tree next to it, and the clock tree check then counts it, so such a fix
-must be timed for skew and hold. A used spare flop stays off the scan
-chains.
+   release, applied after the earlier patches to a copy of the sources, and
+   resynthesize the copy as the reference for equivalence.
+2. Write the gate-level change as a change table of spares and pin moves,
+   as ``eco/release-1.2/change.tsv`` is. A row of kind ``spare`` connects a
+   spare's pins to new nets or to the nets of named pins of the start
+   database, a row of kind ``move`` puts a start pin on another net, and a
+   row of kind ``cut`` takes a pin off its net. No cell is added. A constant
+   1 takes a tie cell and a spare inverter, or a net that already holds it.
+3. Pick each spare from the list by type and distance, and measure the reach
+   rule again on the list that would be left (``scripts/spare_field.py
+   distance`` with the candidate's row taken out). A spare buffer can serve
+   as a hold delay.
+4. A spare flop takes its clock from the ungated leaf that clocks its
+   neighbours, its scan enable from theirs, and is stitched into a chain by
+   moving the next flop's scan input onto its output. Every sink of that
+   leaf is timed again at SS and FF in both modes, and its skew, insertion
+   delay and clock pin slew are compared before and after
+   (``scripts/clock_leaf.tcl``). The chain order is written again from the
+   change table (``scripts/chain_order.py``), and the chain's length and
+   polarity change (section Scan chains). The equivalence check needs the
+   RTL register name of each spare flop taken into use, as
+   ``METAL_REGISTER_NAMES`` in the Makefile gives it for release 1.2.
+5. Start from the newest release's final database, take the wires off only
+   the nets whose pins change (the spares' tie nets included), and route
+   them again incrementally. No repair runs, because none could add or
+   resize a cell, so every new path must close by the choice of spares and
+   the routes. The fill and every cell stay where they are.
+6. Sign off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` and the other keeps, with the layers that the change
+   does not need under ``layers`` and only the new clock sink under
+   ``except``, and raise the low byte of ID through the change itself.
+   Record the layers touched (``scripts/layers_touched.py``), since each is
+   a mask to be made again.
 
 Releases
 --------
 
 A clone of the project carries no tag, so each release is named by its
-commit: release 1.0 is 18f26f3 and release 1.1 is e3a309a. Each was signed
-off by a clean-checkout ``make signoff NUM_CORES=8`` with ``SIGNOFF_FLAGS``
-holding ``--release``, from an empty build folder. Release 1.0 was signed
-off in run release-1.0 and again in release-1.0-repeat (commit 4fe9bb1).
-Release 1.1 was signed off in run release-1.1, which also signed off release
-1.0's layout again.
+commit: release 1.0 is 18f26f3, release 1.1 is e3a309a and release 1.2 is
+b8f1cae. Each was signed off by a clean-checkout ``make signoff
+NUM_CORES=8`` with ``SIGNOFF_FLAGS`` holding ``--release``, from an empty
+build folder. Release 1.0 was signed off in run release-1.0 and again in
+release-1.0-repeat (commit 4fe9bb1). Release 1.1 was signed off in run
+release-1.1, which also signed off release 1.0's layout again. Release 1.2
+was signed off in run release-1.2, which also signed off the layouts of
+releases 1.0 and 1.1 again.
+
+Release 1.2 changed the following from release 1.1:
+
+* IRQ_ENABLE bit 4 (IDLE) is read-write and 0 after a core reset. ``irq``
+  is also high while IDLE is set and BUSY was 0 before the edge, and ID
+  reads 0x52574503 (*Ostrich-RWE interface*, sections Interrupt and Changes
+  from release 1.1). At power-up the register port's reset must come before
+  the core's is released, or with it (section Resets).
+* The change is a metal-only ECO on release 1.1's layout
+  (``make metal-final``, flow variant ``metal``): nine spares of groups
+  10_08 and 12_08, wired by the change table ``eco/release-1.2/change.tsv``
+  on M1 to M7. No cell was added, removed, moved or resized, fill included.
+* The new flop is on ``clk_core``'s ungated leaf of ``irq`` and the other
+  enable bits, and is stitched into scan chain 4 (section Scan chains).
+* The changes of the RTL, model, unit benches and testbench are one patch,
+  ``eco/release-1.2.patch``, applied after release 1.1's to a copy of the
+  sources (``make metal-sources``).
+* 405 spares and 92 tie cells are left (section Spare cells and metal-only
+  fixes). The views of release 1.2 come from its layout and add the chain
+  order.
+* Its configuration, ``signoff/ostrich_rwe_metal.toml``, freezes
+  ``base_layers``, pins, pin order, outline and clock tree against release
+  1.1's final DEF, and V7 to M9, and holds every cell count at 0.
 
 Release 1.1 changed the following from release 1.0:
 
@@ -447,14 +522,19 @@ Release 1.1 changed the following from release 1.0:
   order, outline and clock tree frozen, and goals that bound the cells
   added, removed, resized and moved and the nets rerouted.
 
-Commits after e3a309a change records, documents, CI and test scripts, and
-add one own check, the ECO's fill check (``scripts/eco_fill.py``, first in
-commit 92d4282 and in its own script since 8d06c9a), which ``make signoff``
-runs with the other own checks on the ECO'd layout. The RTL, patch,
-constraints, flow and ECO scripts (with ``scripts/spare_field.py``, which
-writes the spare list in the ECO stage) and the sign-off configurations are
-those of e3a309a, as ``git diff --stat e3a309a HEAD -- rtl eco constraints
-flow scripts/spare_field.py signoff design.json`` shows.
+Commits between e3a309a and b8f1cae add release 1.2 (its patch, change
+table, ECO script, configuration and scripts, and the chain order view),
+change records, documents, CI and test scripts, and add one own check of
+release 1.1, the ECO's fill check (``scripts/eco_fill.py``, first in commit
+92d4282 and in its own script since 8d06c9a). The RTL, release 1.1's patch
+and ECO scripts, the constraints, the flow (with
+``scripts/spare_field.py``, which writes release 1.1's spare list) and the
+sign-off configurations of releases 1.0 and 1.1 are those of e3a309a: ``git
+diff --stat e3a309a b8f1cae -- rtl eco constraints flow
+scripts/spare_field.py signoff design.json`` lists only release 1.2's
+files, and the equivalence script in ``tools/`` gained the register name
+that release 1.2's check needs. Commits after b8f1cae change records and
+documents only.
 
 From commit 53edd6b the pending list held a row of the project's own for the
 displaced fill. With it, ``signoff run signoff/ostrich_rwe_eco.toml
@@ -470,29 +550,46 @@ diff 18f26f3 HEAD -- rtl constraints flow tb model models design.json
 signoff/ostrich_rwe.toml signoff/ostrich_rwe.limits.toml`` changes only the
 notes of *Layout flow*. ``make final NUM_CORES=8`` therefore rebuilds its
 layout at any commit, and ``make signoff-layout VARIANT=base NUM_CORES=8``
-signs it off with its views and own checks. Run release-1.1 did so and read
-release-1.0's figures again. Release 1.0 as released, with its own view
+signs it off with its views and own checks. Runs release-1.1 and release-1.2
+did so and read release-1.0's figures again. Release 1.0 as released, with its own view
 recipe, is ``git checkout 18f26f3`` followed by ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release``.
 
 Sign-off state
 --------------
 
-Run release-1.1 (commit e3a309a) gave SIGNOFF PASS with ``--release`` on
-both layouts: release 1.0's with its own configuration (29 checks) and the
-ECO'd layout with ``signoff/ostrich_rwe_eco.toml`` (31 checks, among them
-the frozen table and equivalence with the patched copy's synthesis and with
-the patched RTL). Every own check and fault run passed on both layouts,
-every view of both read back with 0 failures, and both met every target of
-the specification (run record "Release 1.1"). The figures below come from
-that run unless another run or commit is named.
+Run release-1.2 (commit b8f1cae) gave SIGNOFF PASS with ``--release`` on
+all three layouts: release 1.0's with its own configuration (29 checks),
+release 1.1's with ``signoff/ostrich_rwe_eco.toml`` (31 checks) and
+release 1.2's with ``signoff/ostrich_rwe_metal.toml`` (31 checks, among
+them the frozen table with ``base_layers`` and equivalence with the copy
+patched for 1.2 and with its RTL). Every view of the three layouts read back
+with 0 failures, and every fault run passed. Every own check passed on
+releases 1.0 and 1.1. On release 1.2 every own check passed but the reset
+X check, which fails in its register-port scenario (section Known
+weaknesses), so ``make signoff`` exited 2. Each layout met every target of
+the specification (run record "Release 1.2"). The figures below come from
+run release-1.2 unless another run or commit is named.
 
-* The ECO's goals were met: no start cell moved, none removed or resized,
+* Release 1.2's goals were met: no cell added, removed, resized or moved,
+  fill included, and 25 nets rerouted against a bound of 30 written as
+  a stated sum.
+* Release 1.2's free spares are listed (``eco/release-1.2/ostrich_rwe_spares.tsv``,
+  equal to the list that the run rebuilt), and every logic cell is within
+  31.2 um of a free spare of each type.
+* The IDLE checks were each seen to fail on release 1.1's RTL on their own
+  and pass on release 1.2's (``make idle-checks``, run record "Release
+  1.2", and in CI). The twelve IDLE mutants are caught by the unit benches,
+  and eleven by the bench (``make idle-mutants`` in CI).
+* ``make metal-equivalence`` proves release 1.2's routed netlist equivalent
+  to the resynthesized copy patched for 1.2, in CI. Before commit afefd13
+  it gave no answer (section Known weaknesses).
+* Release 1.1's goals were met: no start cell moved, none removed or resized,
   518 cells added and 179 nets rerouted, within bounds written as stated
   sums.
-* The spare field is placed, measured (every logic cell within 31.2 um of a
-  spare of each type) and listed (``eco/ostrich_rwe_spares.tsv``, equal to
-  the list that the run rebuilt).
+* Release 1.1's spare field is placed, measured (every logic cell within
+  31.2 um of a spare of each type) and listed (``eco/ostrich_rwe_spares.tsv``,
+  equal to the list that the run rebuilt).
 * The BUSY and ID checks were each seen to fail on release 1.0's RTL on
   their own (run record "BUSY and ID checks on release 1.0", and ``make
   busy-checks`` in CI), and pass on release 1.1's in sign-off's bench and
@@ -542,7 +639,9 @@ Caveats
   models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
 * DRC was sampled. Sign-off runs the deck on 69 of the die's 345 windows,
   drawn by seed. On the ECO'd layout 43 draws reached 342 windows, all clean
-  (run record "DRC coverage of release 1.1"). The three never drawn, at the
+  (run record "DRC coverage of release 1.1"). Release 1.2's layout had only
+  the draw of its release run, clean, and its wires differ from release
+  1.1's on 25 nets around the register unit. The three never drawn, at the
   east end of the south edge and in the north-east corner, hold only fill,
   decap and tap cells and have had no DRC. On release 1.0's layout 32 draws
   checked 309 distinct windows, all clean (release-1.0-repeat). Sign-off
@@ -559,9 +658,10 @@ Caveats
   with their LEF pins.
 * The two IR-drop readings above differ by a factor of about 2.5. Which one
   applies depends on how the SoC feeds the M9 straps.
-* Sign-off's comparison of the routed netlist with the RTL leaves 188 of
-  47,506 compare points of the ECO'd netlist (187 of release 1.0's) to
-  20,000 random cycles. ``make eco-equivalence`` and ``make equivalence``
+* Sign-off's comparison of the routed netlist with the RTL leaves 187 of
+  47,509 compare points of release 1.2's netlist (188 of 47,506 of release
+  1.1's, 187 of release 1.0's) to 20,000 random cycles. ``make
+  metal-equivalence``, ``make eco-equivalence`` and ``make equivalence``
   prove each routed netlist equal to its synthesis.
 * The clock skew is 50.5 ps of the 60 ps limit at SS. It is set by the
   lanes' gated groups (*Ostrich-RWE specification*, section Timing budget).
@@ -579,7 +679,39 @@ running and testing them, and are not fixed:
 * ``scripts/reset_xcheck.py`` applies each reset alone and both together,
   with idle traffic only and a read of ID as its only register access. In
   its register-port scenario the core leaves reset while the port is still
-  unknown, a state that the specification does not define.
+  unknown, which the interface's power-up rule now excludes. On release
+  1.2 that scenario fails: an unknown access of the unreset port can write
+  IDLE, and ``irq`` stays unknown (444 of 504 samples in the RTL, its
+  synthesis and the routed netlist). The check is kept as it is, as a listed
+  miss, and ``make checks VARIANT=metal`` and so ``make signoff`` fail on it.
+  No scenario of the check resets the port alone after both sides have been
+  reset once.
+* The IDLE checks of the bench judge ``irq`` only where the case is settled,
+  from eight ``clk_core`` cycles after a write of IRQ_ENABLE or STATUS, and
+  the sticky check samples ``irq`` rather than watching every cycle. A
+  change that makes ``irq`` take a write of bit 4 one edge late passes every
+  bench run (``make idle-mutants``, ``term_registered_enable``), and only the
+  unit benches ``irq_tb`` and ``config_tb`` catch it. ``irq_tb`` builds its
+  reference from the register unit's internal signals (the write strobe,
+  address, write data and events), so a fault in those signals that keeps
+  them consistent with ``irq`` would pass it. It needs the register port
+  reset first at power-up.
+* The change table of release 1.2 was written by hand from the patched RTL,
+  as release 1.1's was. Its correctness rests on ``make metal-equivalence``,
+  which pairs the spare flop with the RTL's register by a name given in the
+  Makefile, on sign-off's ``equiv`` and ``rtl``, and on the gate-level runs
+  of sign-off's bench. Without that name, as before commit afefd13, the
+  equivalence check gave no answer (exit 2) after 657 s.
+* ``make metal-figures`` names the rerouted leaf (``clknet_leaf_78_clk_core``)
+  in the Makefile, and ``eco/release-1.2/paths.txt`` names the new paths'
+  pins. ``scripts/path_slack.tcl`` reports the worst path of each group in
+  the project's own timer, whose crossing paths differ from sign-off's (read
+  data bit 4 from the address flops: +10.3 ps against sign-off's +33.4 ps).
+  A group with no path prints ``none`` and does not fail.
+* ``scripts/check_floorplan.py`` reads release 1.0's chain order and placed
+  DEF on every layout, so on release 1.2 it counts 14,967 stitched flops and
+  chain lengths of 1,856 to 1,857 from release 1.0. The scan shift, scan
+  timing and scan enable checks read release 1.2's order and netlist.
 * ``scripts/scan_shift.py`` traces chains through buffers and inverters
   only, and its structure trace follows the scan input alone. Its testbench
   drives ``clk_cfg`` from the ``clk_core`` clock, and the nine-chain shape

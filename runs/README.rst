@@ -2,10 +2,11 @@ Runs
 ====
 
 Each record below covers a run that decided something. The newest full run
-is release-1.1, the clean-checkout ``make signoff`` of commit e3a309a, which
-rebuilt release 1.0's layout and signed it off again with every figure of
-release-1.0, then ran the release 1.1 ECO on it and signed off the ECO'd
-layout. Release 1.0's release run is release-1.0, the clean-checkout ``make
+is release-1.2, the clean-checkout ``make signoff`` of commit b8f1cae, which
+rebuilt release 1.0's layout and release 1.1's ECO and signed both off
+again, then ran the release 1.2 metal-only ECO on release 1.1's layout and
+signed it off. Release 1.1's release run is release-1.1 (commit e3a309a).
+Release 1.0's release run is release-1.0, the clean-checkout ``make
 signoff`` of commit 18f26f3, repeated as release-1.0-repeat on a replaced
 machine from commit 4fe9bb1. Release-1.0's stages repeat full-pass-2 (commit 5e26f10) exactly up
 to the routed ECO, so the first stage table gives full-pass-2's figures with
@@ -30,12 +31,14 @@ Record                     Decision
 ``busy-checks-on-1.0.rst`` each release 1.1 BUSY check and the ID check seen failing on release 1.0
 ``release-1.1.rst``        the release 1.1 ECO and both layouts signed off from a clean checkout
 ``drc-coverage-1.1.rst``   DRC draws on the ECO'd layout until 342 of 345 windows were reached
+``release-1.2.rst``        the metal-only ECO from spares, and all three layouts signed off from a clean checkout
 ========================== ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration (written by ``signoff run --record``: rows ``ostrich_rwe`` from
 the recording before release-1.0, rows ``ostrich_rwe_eco`` from run eco-record
-of release 1.1), and ``clock_tree.csv`` the insertion delay and skew
+of release 1.1, rows ``ostrich_rwe_metal`` from the recording before
+release-1.2), and ``clock_tree.csv`` the insertion delay and skew
 over every ``clk_core`` flop and SRAM clock pin at each corner on release
 1.0's layout (written by ``scripts/clock_tree.tcl`` in ``make checks``, and
 written again unchanged in run release-1.1). On the ECO'd layout the same
@@ -49,14 +52,14 @@ CI runs ``make ci``, which ``.ci/run`` calls with an empty home folder after
 installing the Python test runner and ``patch``. For release 1.0's sources
 it runs:
 
-* ``signoff run --only lock,design,bench,mutants`` (the testbench, twelve
-  runs, and the mutants drawn from the RTL),
+* ``signoff run --only lock,design,bench,coverage`` (the testbench, twelve
+  runs, and its line and branch coverage),
 * the reference model's tests and the own checks' fault tests (``make
   model``),
 * the unit testbenches (``make unit``),
 * the proofs of the mutant survivors, each with a control that must fail
   (``make mutant-proofs``),
-* the layout flow at full size through detailed routing, and the ECO stage,
+* the layout flow at full size through detailed routing, and both ECO stages,
 * ``signoff run --early`` on the placed design (``make early``),
 * equivalence of the routed netlist with the RTL (``make equivalence``),
 * the floorplan and scan check (``make floorplan-check``) and the
@@ -67,7 +70,7 @@ For release 1.1 it runs:
 
 * the patched copy of the sources (``make eco-sources``), and on it
   ``signoff run signoff/ostrich_rwe_eco.toml --only
-  lock,design,bench,mutants``, the model's tests (``make eco-model``), the
+  lock,design,bench,coverage``, the model's tests (``make eco-model``), the
   unit testbenches (``make eco-unit``), release 1.1's bench on release 1.0's
   RTL, where each BUSY check and the ID check must fail on its own (``make
   busy-checks``), the BUSY term mutants at four and at two lanes (``make
@@ -78,7 +81,24 @@ For release 1.1 it runs:
   (``make eco-equivalence``) and the routed-design check of the ECO's layout
   (``make route-check VARIANT=eco``).
 
-After the patched copy and the cell models, which both read, the layout
+For release 1.2 it runs:
+
+* the copy with both patches (``make metal-sources``), and on it ``signoff
+  run signoff/ostrich_rwe_metal.toml --only
+  lock,design,bench,coverage,mutants``, the model's tests (``make
+  metal-model``), the unit testbenches with ``irq_tb`` (``make metal-unit``),
+  release 1.2's bench on release 1.1's RTL, where each IDLE check must fail
+  on its own (``make idle-checks``), and the IDLE mutants (``make
+  idle-mutants``),
+* the metal-only ECO on release 1.1's routed database (``make
+  metal-final``), equivalence of its netlist with the resynthesized copy
+  (``make metal-equivalence``) and its routed-design check (``make
+  route-check VARIANT=metal``).
+
+Sign-off's runs for releases 1.0 and 1.1 take ``--only
+lock,design,bench,coverage`` in CI. Their mutants run in ``make signoff``.
+
+After the patched copies and the cell models, which both lanes read, the layout
 parts (with release 1.0's survivor proofs at their end) and the simulation
 parts run side by side in two lanes. Each line of the output starts with its
 lane's name, and each part prints its time. CI's times are given in the
@@ -86,25 +106,29 @@ record of the release that they belong to (run record "Release 1.1",
 section CI).
 
 ``make signoff`` rebuilds every result from a clean checkout: release 1.0's
-layout to GDS, the ECO, and each layout's hand-off views (``make views``,
+layout to GDS, both ECOs, and each layout's hand-off views (``make views``,
 which reads each view back). It then signs off each layout in turn (``make
-signoff-layout VARIANT=base``, then ``VARIANT=eco``): the whole ``signoff
-run`` with that layout's configuration, the own checks (``make checks``) and
-their fault runs (``make check-faults``). ``SIGNOFF_FLAGS=--release`` or
-``--record`` is passed to the sign-off runs. For the ECO'd layout the own
-checks read the spare list, leave out its instances and say how many, and
-the reset check expects ID 0x52574502 (``SPARE_LIST`` and ``CHECK_ID``,
-which ``VARIANT=eco`` sets). Stages rerun only when the content of their
-inputs changes, and ``build/`` may be a link to a cache folder.
-``NUM_CORES`` sets the thread count, and a layout repeats exactly at a fixed
-count. The figures of these records come from runs at 8.
+signoff-layout VARIANT=base``, then ``VARIANT=eco`` and ``VARIANT=metal``):
+the whole ``signoff run`` with that layout's configuration, the own checks
+(``make checks``) and their fault runs (``make check-faults``), and for
+release 1.2 its figures (``make metal-figures``). ``SIGNOFF_FLAGS=--release``
+or ``--record`` is passed to the sign-off runs. For the ECO'd layouts the
+own checks read the spare list, leave out its instances and say how many,
+and the reset check expects that release's ID; for release 1.2 they read its
+chain order (``SPARE_LIST``, ``CHECK_ID`` and ``CHAIN_ORDER``, which
+``VARIANT`` sets). Stages rerun only when the content of their inputs
+changes, and ``build/`` may be a link to a cache folder. ``NUM_CORES`` sets
+the thread count, and a layout repeats exactly at a fixed count. The
+figures of these records come from runs at 8.
 
 Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
 ``route``, ``final``, ``eco-final``, ``views``, ``views-check``, ``image``,
 ``bench``, ``unit``, ``model``, ``early``, ``mutant-proofs``,
-``eco-equivalence``, ``eco-mutant-proofs``, ``busy-checks`` and
-``busy-mutants``. ``views``, ``image``, ``checks``, ``check-faults`` and
-``route-check`` take ``VARIANT=eco``.
+``eco-equivalence``, ``eco-mutant-proofs``, ``busy-checks``,
+``busy-mutants``, ``metal-final``, ``metal-synth``, ``metal-equivalence``,
+``metal-figures``, ``idle-checks`` and ``idle-mutants``. ``views``,
+``image``, ``checks``, ``check-faults`` and ``route-check`` take
+``VARIANT=eco`` or ``VARIANT=metal``.
 
 Stage table, full-pass-2
 ------------------------
