@@ -542,7 +542,10 @@ displaced fill. With it, ``signoff run signoff/ostrich_rwe_eco.toml
 checks (run release-pending, from a clone of commit dece4aa with the row
 added). Release 1.0's configuration was not run with the row. The row was
 removed again, because it described no fault of the sign-off command
-(section Sign-off state), and the pending list is empty, as at e3a309a.
+(section Sign-off state). Run release-1.2 ran with the list empty. After it,
+the list took the two misses of the project's own checks on release 1.2,
+the reset X check and the IDLE mutant that the bench misses (section Known
+weaknesses), as rows with project keys, which sign-off does not judge.
 
 Release 1.0 stays buildable. Its RTL, constraints, flow scripts, testbench,
 model and sign-off configuration are the same at every later commit: ``git
@@ -628,8 +631,11 @@ run release-1.2 unless another run or commit is named.
   cells, compares with 92,823 placed cells on release 1.0's layout and
   100,389 routed cells on release 1.1's.
 
-No item of the pending list is open, and none of the open items under
-Caveats below is a miss of a target.
+Sign-off has no open item. ``signoff/pending`` holds the two misses of the
+project's own checks on release 1.2, ``project:checks:reset_xcheck`` and
+``project:idle-mutants:term_registered_enable``, each with its figure, and
+none of them or of the open items under Caveats below is a miss of a
+target.
 
 Caveats
 -------

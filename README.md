@@ -57,11 +57,15 @@ rerouted leaf and the new paths' slack.
 
 ## Targets and results
 
-Figures from run release-1.2, the clean-checkout `make signoff` of commit
-b8f1cae, on release 1.2's layout (`signoff/ostrich_rwe_metal.toml`). The
-same run signed off release 1.1's layout (`signoff/ostrich_rwe_eco.toml`)
-and release 1.0's (`signoff/ostrich_rwe.toml`), whose figures are given as
-"1.1" or "1.0" where they differ.
+Every figure comes from run release-1.2, the clean-checkout `make signoff`
+of commit b8f1cae, on release 1.2's layout (`signoff/ostrich_rwe_metal.toml`),
+unless its row names another source. The same run signed off release 1.1's
+layout (`signoff/ostrich_rwe_eco.toml`) and release 1.0's
+(`signoff/ostrich_rwe.toml`), whose figures are given as "1.1" or "1.0"
+where they differ. Rows marked "own check" come from that run's `make
+checks` and `make metal-figures`, and the placed WNS, start utilization and
+placed cells from the flow's reports of that run's rebuild of release 1.0.
+The latency row and the survivor proofs come from the CI run of b8f1cae.
 
 | Target | Limit | Release 1.2 |
 |---|---|---|
@@ -82,11 +86,11 @@ and release 1.0's (`signoff/ostrich_rwe.toml`), whose figures are given as
 | Routing layers | M1 to M7 | M2 to M7 |
 | Router DRC, opens, shorts | 0 | 0 |
 | Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4) |
-| Walker-to-output latency | <= 11 cycles | 9, with 12 credits and queue entries |
+| Walker-to-output latency | <= 11 cycles | 9, with 12 credits and queue entries (unit bench `lanes_tb`, CI of b8f1cae) |
 | Cells | about 85,000 placed | 82,326 synthesized (patched copy), 100,389 routed (1.0: 81,921, 92,823 placed) |
 | Power, workload at TT | recorded | 228.5 mW (1.0: 228.9) |
 | Line and branch coverage | >= 90% | 99.70%, 99.19% (1.0: 98.98% of branches) |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20); release 1.1's survivors, proved on its copy in CI |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20); release 1.1's survivors, proved on its copy (CI of b8f1cae) |
 | ECO: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 |
 | ECO: nets rerouted | <= 30 | 25 |
 | Spare of each type near every logic cell, free list (own check) | <= 36 um | 31.2 um at most |
@@ -101,7 +105,7 @@ Closed in run release-1.2 (commit b8f1cae) unless another run is named:
 * Every target above on each layout, and the goals of both ECOs.
 * Release 1.2 from spares alone: no cell changed, `base_layers` frozen, the
   routed netlist equal to the patched RTL (sign-off's `equiv` and `rtl`, and
-  `make metal-equivalence`).
+  `make metal-equivalence` in the CI run of b8f1cae).
 * The IDLE checks, each seen failing on release 1.1's RTL and passing on
   release 1.2's (`make idle-checks`), and all twelve IDLE mutants caught by
   the unit benches (`make idle-mutants`).
@@ -110,22 +114,28 @@ Closed in run release-1.2 (commit b8f1cae) unless another run is named:
 * Release 1.1's BUSY checks, spare field and fill check, as in run record
   "Release 1.1".
 
-Open, none a miss of a target, and `signoff/pending` empty:
+Open, with figures from run release-1.2 unless another run is named, none a
+miss of a target. The two misses of the project's own checks stand in
+`signoff/pending` (added after run release-1.2, which ran with the list
+empty); sign-off itself has no open item:
 
-* The own reset X check fails on release 1.2 in its register-port scenario,
-  where the core leaves reset while the port is still unknown: an unknown
-  write can set IDLE, so `irq` is unknown. The interface now requires the
-  port's reset at power-up, and the check stays in as a listed miss, so
-  `make signoff` fails (exit 2 in run release-1.2).
-* The bench misses one IDLE mutant (`irq` one edge late after a write of
-  IRQ_ENABLE); only the unit benches catch it.
-* DRC is sampled: 69 windows a run, and 43 draws reached 342 of the 345
-  windows of release 1.1's layout (run record "DRC coverage of release
-  1.1"). Release 1.2's layout had the one draw of its run.
+* `project:checks:reset_xcheck`: the own reset X check fails on release 1.2
+  in its register-port scenario, where the core leaves reset while the port
+  is still unknown. An unknown write can set IDLE, so `irq` is unknown in
+  444 of 504 samples. The interface now requires the port's reset at
+  power-up, the check stays in unchanged, and `make signoff` fails on it
+  (exit 2).
+* `project:idle-mutants:term_registered_enable`: the bench misses one IDLE
+  mutant (`irq` one edge late after a write of bit 4), caught in 0 of 5
+  runs; only the unit benches catch it.
+* DRC is sampled: 69 windows a run. 43 draws reached 342 of the 345
+  windows of release 1.1's layout (runs release-1.1 and release-1.1-rc1,
+  run record "DRC coverage of release 1.1"). Release 1.2's layout had the
+  seed-0 draw of run release-1.2 only.
 * The kit has no device-level LVS deck.
 * The SRAM has a typical Liberty view only and an empty GDS cell.
 * Sign-off's RTL comparison leaves 187 of 47,509 points to random cycles.
-* The flow's own IR-drop analysis reads 2.42% and 2.48% (release 1.1).
+* The flow's own IR-drop analysis reads 2.42% and 2.48% on each layout.
 * Clock skew is 50.5 of 60 ps at SS.
 
 The detail and reasons of each item, and the known weaknesses of the own
