@@ -259,30 +259,12 @@ move (+7.3 ps).
 The new paths
 ~~~~~~~~~~~~~
 
-The ECO stage reports the worst path of each new endpoint, and from the new
-flop, in the router's timer (``func``, setup at SS and hold at FF, with the
-crossing paths from the register port under their 714 ps bound):
-
-================================================ =========== =========================================
-Path                                             Slack       Start point
-================================================ =========== =========================================
-Write data to the new flop, setup                +165.0 ps   ``xfer_addr[6]`` (crossing bound)
-Write data to the new flop, hold                 +55.3 ps    the new flop itself
-``irq``'s D, setup                               +58.3 ps    ``xfer_addr[6]`` (crossing bound)
-``irq``'s D, setup inside ``clk_core``           +84.0 ps    ``u_core_reset.stage4``
-``irq``'s D, hold                                +58.6 ps    ``u_solver.event_degenerate``
-Read data bit 4, setup                           +10.3 ps    ``xfer_addr[2]`` (crossing bound)
-Read data bit 4, setup inside ``clk_core``       +212.5 ps   ``u_solver.fit_valid`` (BUSY)
-Read data bit 4, hold                            +42.8 ps    the new flop
-Read data bit 0 (ID), setup                      +85.5 ps    ``xfer_addr[2]`` (crossing bound)
-Read data bit 0 (ID), hold                       +58.3 ps    ``irq_enable[0]``
-From the new flop, setup                         +382.7 ps
-From the new flop, hold                          +31.7 ps
-================================================ =========== =========================================
-
-``make metal-figures`` also times the same paths, and every path to and
-from a cell of the rerouted leaf, with ``scripts/path_slack.tcl`` in the
-project's own timer, one session per corner with the project's constraints,
+The ECO stage writes the worst path of each new endpoint, and from the new
+flop, in the router's timer (``6_eco_path_*.rpt``, listed by ``make
+metal-figures`` in ``new_paths.txt``). ``make metal-figures`` times the same
+paths again, with every path to and from a cell of the rerouted leaf and the
+paths from BUSY, using ``scripts/path_slack.tcl`` in the project's own
+timer, one session per corner with the project's constraints,
 on release 1.1's layout (before) and release 1.2's (after). The worst setup
 at SS and hold at FF, in ps (``func``; ``shift`` reads the same but where
 its 10 ns clocks leave a path in one domain far from its limit):

@@ -75,7 +75,7 @@ The latency row and the survivor proofs come from the CI run of b8f1cae.
 | New paths of release 1.2 in both modes at SS and FF (own check) | >= 0 | +10.3 ps setup, +31.7 ps hold |
 | Sinks of the rerouted clock leaf (own check) | >= 0 | +59.6 ps setup, +10.8 ps hold |
 | Shift paths, `scan_en` free (own check) | >= 0, every scan flop clocked | +198.5 ps, +8.2 ps, 14,968 clocked (1.1: +201.2 ps; 1.0: +199.8 ps) |
-| `scan_en` tree, shift clocks (own check) | >= 0, every SE pin on it, no slew over | +6,317.5 ps, +55.4 ps, slew 167.5 of 320 ps (1.1: +6,320.2 ps) |
+| `scan_en` tree, shift clocks (own check) | >= 0, every SE pin on it, no slew over | +6,317.5 ps, +55.4 ps, slew 167.5 of 320 ps (1.1: +6,320.2 ps; 1.0: +6,318.8 ps) |
 | Placed WNS, SS, ideal clocks | >= -36 ps | -6.5 ps (release 1.0's placement, frozen) |
 | Insertion delay, SS | <= 380 ps | 254.6 ps (1.1: 254.7) |
 | Skew, flops and SRAM clock pins (own check) | <= 60 ps | 50.5 ps SS, 36.2 TT, 31.1 FF |
