@@ -11,12 +11,25 @@ if {$timing_mode ni {func shift repair}} {
   error "TIMING_MODE must be func, shift or repair, not $timing_mode"
 }
 
+# FUNCTIONAL PERIOD
+# clk_core's functional period in ps. CORE_PERIOD_PS gives a speed grade's
+# (666 for release 2.0, specification, section Release 2.0); without it the
+# period is release 1.0's 714, which releases 1.0 to 1.2 keep.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set func_core_period $::env(CORE_PERIOD_PS)
+} else {
+  set func_core_period 714
+}
+if {![string is integer -strict $func_core_period] || $func_core_period < 500 || $func_core_period > 714} {
+  error "CORE_PERIOD_PS must be a whole number of ps from 500 to 714, not $func_core_period"
+}
+
 # CLOCKS
 if {$timing_mode eq "shift"} {
   set core_period 10000
   set cfg_period 10000
 } else {
-  set core_period 714
+  set core_period $func_core_period
   set cfg_period 5000
 }
 
@@ -144,14 +157,16 @@ if {$timing_mode eq "repair"} {
 # CROSSINGS
 # Every signal between the domains passes a two-flop synchronizer or is held
 # stable by the handshake while it is sampled. Its delay is bounded to one
-# clk_core period, and hold does not apply to an asynchronous capture.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# functional clk_core period in both modes (never the shift period, which
+# would loosen the bound), and hold does not apply to an asynchronous capture.
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # RESETS
 # The raw resets are asynchronous and reach only the first synchronizer stage.
-# Their delay is bounded like a crossing, and hold does not apply.
-set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# Their delay is bounded like a crossing, to the functional clk_core period,
+# and hold does not apply.
+set_max_delay $func_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
