@@ -65,6 +65,20 @@ def mode_problems(text, mode):
     return []
 
 
+def period_problems(text, clock, period):
+    """Whether the constraints give the clock exactly the period, in ps."""
+    found = re.findall(rf"^create_clock -name {re.escape(clock)} -period (\S+) ", text, re.M)
+    if len(found) != 1:
+        return [f"{clock} is created {len(found)} times, not once"]
+    try:
+        written = float(found[0])
+    except ValueError:
+        return [f"{clock}'s period {found[0]} is not a number"]
+    if abs(written - period) > 1e-6:
+        return [f"{clock}'s period is {written:g} ps, not {period:g} ps"]
+    return []
+
+
 def clock_lines(text):
     return sorted(line for line in text.splitlines() if line.startswith("create_clock "))
 
@@ -198,12 +212,12 @@ def model_session(arguments, corner):
     return run(command, os.path.join(arguments.work, f"model_{corner}.log"), environment, arguments.work)
 
 
-def abstract_check(arguments):
+def abstract_check(arguments, layout=None, log="abstract.log"):
     command = [sys.executable, os.path.join(arguments.scripts, "check_abstract.py"),
                "--lef", os.path.join(arguments.views, f"{arguments.design}.lef"),
-               "--def", arguments.layout, "--design", arguments.design, "--tech-lef", arguments.tech_lef,
+               "--def", layout or arguments.layout, "--design", arguments.design, "--tech-lef", arguments.tech_lef,
                "--cell-lefs", *arguments.cell_lefs]
-    return run(command, os.path.join(arguments.work, "abstract.log"), dict(os.environ), arguments.work)
+    return run(command, os.path.join(arguments.work, log), dict(os.environ), arguments.work)
 
 
 # JUDGEMENTS
@@ -237,6 +251,9 @@ def judge_constraints_text(summary, arguments):
                       f"port delays against " + ", ".join(f"{pin} ({count})" for pin, count in sorted(references.items())))
         for line in clock_lines(texts[mode]):
             summary.info(f"{mode} clock", line)
+    for mode, clock, period in arguments.period:
+        problems = period_problems(texts[mode], clock, period)
+        summary.check(f"{mode} {clock} period", not problems, "; ".join(problems) or f"{period:g} ps, as required")
     summary.check("modes differ", clock_lines(texts["func"]) != clock_lines(texts["shift"]),
                   "the two modes define their clocks differently")
 
@@ -408,10 +425,10 @@ def judge_generation(summary, arguments):
                   f"{len(conditions)} different nominal conditions in {len(CORNERS)} models")
 
 
-def judge_abstract(summary, arguments, status):
-    summary.section("Abstract against the routed layout")
+def judge_abstract(summary, arguments, status, log="abstract.log", title="Abstract against the routed layout"):
+    summary.section(title)
     try:
-        with open(os.path.join(arguments.work, "abstract.log")) as handle:
+        with open(os.path.join(arguments.work, log)) as handle:
             lines = [line.rstrip("\n") for line in handle]
     except OSError:
         lines = []
@@ -468,7 +485,19 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs an OpenSTA script")
     parser.add_argument("--layout-timer", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--period", action="append", default=[], metavar="MODE:CLOCK=PS",
+                        help="a clock period that a mode's constraints must give, in ps")
+    parser.add_argument("--footprint", help="routed DEF of a layout whose footprint the abstract must match too")
     arguments = parser.parse_args()
+    periods = []
+    for value in arguments.period:
+        match = re.fullmatch(r"(\w+):(\w+)=([0-9]+(?:\.[0-9]+)?)", value)
+        if not match or match.group(1) not in MODES:
+            parser.error(f"--period {value} is not MODE:CLOCK=PS with a mode of {', '.join(MODES)}")
+        periods.append((match.group(1), match.group(2), float(match.group(3))))
+    arguments.period = periods
+    if arguments.footprint:
+        arguments.footprint = os.path.abspath(arguments.footprint)
     arguments.scripts = os.path.dirname(os.path.abspath(__file__))
     for name in ("views", "logs", "work", "layout", "model_sdc", "host", "tech_lef"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
@@ -488,11 +517,17 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(MODES) + 1) as pool:
             timing = {mode: pool.submit(timing_session, arguments, mode) for mode in MODES}
             abstract = pool.submit(abstract_check, arguments)
+            footprint = pool.submit(abstract_check, arguments, arguments.footprint, "footprint.log") \
+                if arguments.footprint else None
             models = {corner: model_session(arguments, corner) for corner in CORNERS}
             for mode in MODES:
                 judge_timing(summary, arguments, mode, timing[mode].result())
             judge_models(summary, arguments, models)
             judge_abstract(summary, arguments, abstract.result())
+            if footprint:
+                judge_abstract(summary, arguments, footprint.result(), "footprint.log",
+                               f"Abstract against the footprint's layout ({os.path.basename(os.path.dirname(arguments.footprint))}"
+                               f"/{os.path.basename(arguments.footprint)})")
         judge_generation(summary, arguments)
         judge_layout(summary, arguments)
 

@@ -73,3 +73,9 @@ def test_slack_differences_are_reported():
 def test_bus_bits_are_compressed():
     names = ["pixel_data[12]", "pixel_data[13]", "pixel_data[14]", "pixel_data[15]", "pixel_data[28]", "scan_en"]
     assert views_readback.compressed(names) == "pixel_data[12:15], pixel_data[28], scan_en"
+
+
+def test_clock_period_is_required():
+    assert views_readback.period_problems(WRITTEN, "clk_core", 714) == []
+    assert views_readback.period_problems(WRITTEN, "clk_core", 666) == ["clk_core's period is 714 ps, not 666 ps"]
+    assert views_readback.period_problems(WRITTEN, "clk_cfg", 5000) == ["clk_cfg is created 0 times, not once"]
