@@ -8,10 +8,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := final
 
 # SOURCES
-RTL_FILES := rtl/rwe_pkg.sv $(filter-out rtl/rwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL_FILES := rtl/rwe_pkg.sv $(filter-out rtl/rwe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(BASE_RTL_FILES)
 MODEL_FILES := $(sort $(wildcard models/*.v))
 SDC_FILE := constraints/$(DESIGN).sdc
-FLOW_FILES := $(sort $(shell find flow -type f ! -name '*.pyc'))
+# The grade's own flow files are no input of releases 1.0 to 1.2.
+GRADE_FLOW_FILES := flow/grade.mk flow/gate_clones.tcl
+FLOW_FILES := $(filter-out $(GRADE_FLOW_FILES),$(sort $(shell find flow -type f ! -name '*.pyc')))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # LIBRARIES
@@ -29,13 +32,26 @@ CELL_MODELS := $(BUILD)/sim/cells_lvt.v $(BUILD)/sim/cells_slvt.v
 # RESULTS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
+BASE_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
 
 # LAYOUT VARIANT
 # The views, the own checks and the picture take release 1.0's layout
-# (VARIANT=base), the release 1.1 ECO's (VARIANT=eco) or the release 1.2
-# metal-only ECO's (VARIANT=metal).
+# (VARIANT=base), the release 1.1 ECO's (VARIANT=eco), the release 1.2
+# metal-only ECO's (VARIANT=metal) or the release 2.0 speed grade's
+# (VARIANT=grade). The grade is a layout of its own: with VARIANT=grade the
+# synthesis and flow stages (synth to final), equivalence, early, the
+# floorplan and route checks build and read the grade's, from its patched
+# copy of the sources, at its period.
 VARIANT ?= base
+# clk_core's functional period in ps, which every target that reads the
+# constraints is handed (the synthesis, the flow, the views and the own
+# checks' timer sessions); 714 for releases 1.0 to 1.2.
+GRADE_PERIOD_PS := 666
+ifeq ($(VARIANT),grade)
+export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+else
+export CORE_PERIOD_PS := 714
+endif
 ifeq ($(VARIANT),base)
 VARIANT_FINAL := final
 VIEWS_DIR := $(BUILD)/views
@@ -59,9 +75,21 @@ CHECK_SOURCES := metal-synth
 SPARE_LIST ?= $(BUILD)/flow/results/asap7/$(DESIGN)/metal/spares.tsv
 CHECK_ID ?= 0x52574503
 CHAIN_ORDER ?= $(BUILD)/flow/results/asap7/$(DESIGN)/metal/scan_chains.tsv
+else ifeq ($(VARIANT),grade)
+VARIANT_FINAL := final
+VIEWS_DIR := $(BUILD)/grade/views
+CHECKS_DIR := $(BUILD)/grade/checks
+FAULTS_DIR ?= $(BUILD)/grade/check_faults
+CHECK_SOURCES := grade-sources
+CHECK_ID ?= 0x52574504
+RTL_FILES := $(addprefix $(BUILD)/grade/src/,$(BASE_RTL_FILES))
+SYNTH_DIR := $(BUILD)/grade/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 else
-$(error VARIANT is base, eco or metal, not $(VARIANT))
+$(error VARIANT is base, eco, metal or grade, not $(VARIANT))
 endif
+LAYOUT_VARIANT := $(if $(filter grade,$(VARIANT)),grade,base)
+FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/$(LAYOUT_VARIANT)
 CHAIN_ORDER ?= $(FLOW_RESULTS)/scan_chains.tsv
 VARIANT_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/$(VARIANT)
 VARIANT_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/$(VARIANT)
@@ -89,18 +117,23 @@ define run_stage
 endef
 
 # SYNTHESIS
-synth:
+synth: $(if $(filter grade,$(VARIANT)),grade-sources)
+	@mkdir -p $(SYNTH_DIR)
 	$(call run_stage,$(SYNTH_DIR)/synth.sha256,$(RTL_FILES) $(SDC_FILE) $(SLOW_LIBS) tools/synth.tcl tools/tools.mk,\
-	$(SYNTHESIS_VERSION),$(SYNTH_NETLIST),rm -rf $(SYNTH_DIR)/stages && $(SYNTHESIZE))
+	$(SYNTHESIS_VERSION) $(if $(filter grade,$(VARIANT)),CORE_PERIOD_PS=$(CORE_PERIOD_PS)),$(SYNTH_NETLIST),rm -rf $(SYNTH_DIR)/stages && $(SYNTHESIZE))
 
 # LAYOUT
 # The flow runs each stage unconditionally, and the hashes above decide which
 # stages it is asked for. scan_en is left free in repair mode.
+FLOW_CONFIG := flow/$(if $(filter grade,$(VARIANT)),grade,config).mk
+ifeq ($(VARIANT),grade)
+FLOW_FILES += $(GRADE_FLOW_FILES)
+endif
 FLOW = $(MAKE) --no-print-directory -C $(BUILD)/flow -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)/flow) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)/flow) FLOW_VARIANT=$(LAYOUT_VARIANT) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(NUM_CORES) \
 	TIMING_MODE=repair $(FLOW_TOOLS)
-FLOW_SETTINGS = $(LAYOUT_VERSION) $(FLOW_HOME) TIMING_MODE=repair
+FLOW_SETTINGS = $(LAYOUT_VERSION) $(FLOW_HOME) TIMING_MODE=repair $(if $(filter grade,$(VARIANT)),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 FLOW_INPUTS = $(SDC_FILE) $(FLOW_FILES)
 
 floorplan: synth
@@ -120,7 +153,7 @@ cts: place
 # The ECO stage repairs the routed database in place and writes it back as
 # 5_route.odb. The flow's script runner pipes its log, so the stage is judged
 # by the ECO's last report line.
-ECO_LOG := $(BUILD)/flow/logs/asap7/$(DESIGN)/base/5_4_eco.log
+ECO_LOG := $(BUILD)/flow/logs/asap7/$(DESIGN)/$(LAYOUT_VARIANT)/5_4_eco.log
 
 route: cts
 	$(call run_stage,$(FLOW_RESULTS)/5_route.sha256,$(FLOW_RESULTS)/4_cts.odb $(FLOW_INPUTS),\
@@ -137,7 +170,7 @@ final: route
 # Drawn by the viewer offscreen from the newest DEF of the results folder.
 # The README shows a copy 600 pixels wide (doc/layout.png), and a copy 1200
 # pixels wide is kept for detail (doc/layout_large.png).
-FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
+FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/$(LAYOUT_VARIANT)
 
 image:
 	QT_QPA_PLATFORM=offscreen $(VARIANT_FLOW) run RUN_SCRIPT=$(abspath flow/image.tcl) \
@@ -211,7 +244,9 @@ views: $(VARIANT_FINAL)
 # The views are read as an integrator reads them: each mode's constraints with
 # the netlist and parasitics in a fresh session of the open timer, and the
 # abstract with each timing model in a host netlist. readback.txt in the
-# views folder summarizes what was read, with which warnings.
+# views folder summarizes what was read, with which warnings. Each mode's
+# constraints must give clk_core the variant's period, and the grade's
+# abstract must also match release 1.2's layout, whose footprint it keeps.
 VIEW_HOST := tests/cases/views/$(DESIGN)_host.v
 
 .PHONY: views-check
@@ -221,7 +256,9 @@ views-check:
 	  --work $(VIEWS_DIR)/readback --layout $(VARIANT_RESULTS)/6_final.def --model-sdc $(VIEW_STEM).sdc \
 	  --host $(VIEW_HOST) --host-top $(DESIGN)_host --tech-lef $(VIEW_TECH_LEF) --cell-lefs $(VIEW_CELL_LEFS) \
 	  --slow-libs $(VIEW_SLOW_LIBS) --typical-libs $(VIEW_TYPICAL_LIBS) --fast-libs $(VIEW_FAST_LIBS) \
-	  --timer 'sta -no_splash -exit' --layout-timer 'openroad -no_splash -exit' --threads $(NUM_CORES)
+	  --timer 'sta -no_splash -exit' --layout-timer 'openroad -no_splash -exit' --threads $(NUM_CORES) \
+	  --period func:clk_core=$(CORE_PERIOD_PS) --period shift:clk_core=10000 \
+	  $(if $(filter grade,$(VARIANT)),--footprint $(METAL_RESULTS)/6_final.def)
 
 # SIMULATION
 # Cell models renamed from RVT to the flavours in use
@@ -298,10 +335,12 @@ CI_STAGE ?= route
 STAGE_DATABASE := $(FLOW_RESULTS)/$(word 2,$(subst :, ,$(filter $(CI_STAGE):%,\
 	floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final))).odb
 
+EQUIVALENCE_DIR := $(BUILD)/$(if $(filter grade,$(VARIANT)),grade/)equivalence
+
 equivalence: $(CI_STAGE)
-	@mkdir -p $(BUILD)/equivalence
-	$(call WRITE_NETLIST,$(STAGE_DATABASE),$(BUILD)/equivalence/$(DESIGN).v)
-	$(call CHECK_EQUIVALENCE,$(BUILD)/equivalence/$(DESIGN).v,$(BUILD)/equivalence/run)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	$(call WRITE_NETLIST,$(STAGE_DATABASE),$(EQUIVALENCE_DIR)/$(DESIGN).v)
+	$(call CHECK_EQUIVALENCE,$(EQUIVALENCE_DIR)/$(DESIGN).v,$(EQUIVALENCE_DIR)/run)
 
 # MUTANT PROOFS
 # Survivors of the sign-off mutant check that change no output, each proved
@@ -342,6 +381,7 @@ mutant-proofs:
 	  $(LANE_FILES)
 
 # FLOORPLAN CHECK
+# The grade's flow settings change no floorplan setting of flow/config.mk.
 FLOORPLAN_CHECK_INPUTS = --config flow/config.mk --floorplan $(FLOW_RESULTS)/2_floorplan.def \
 	--placed $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.tsv
 ROUTED_DEF := $(if $(filter route final,$(CI_STAGE)),$(FLOW_RESULTS)/5_route.def)
@@ -365,7 +405,7 @@ route-check: $(if $(filter eco metal,$(VARIANT)),$(VARIANT)-final,$(CI_STAGE))
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(VARIANT_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early$(if $(filter grade,$(VARIANT)),-grade)
 
 # CI runs every part, so that one failure does not hide the others, and fails
 # at the end if any failed. The checks of the last stage are left out when the
@@ -373,11 +413,13 @@ early: place
 # the inputs that both share (the patched copies of the sources and the cell
 # models), the layout parts and the simulation parts run side by side in two
 # lanes, each line marked with its lane; neither lane builds what the other
-# reads. The layout lane, which is the shorter, also runs release 1.0's
-# survivor proofs after its layout parts. Sign-off's coverage runs for every
-# release, its mutants for release 1.2 only; those of releases 1.0 and 1.1 run
-# in make signoff. Each part prints its time. A lane that ends without its
-# count of failed parts counts as failed.
+# reads. The layout lane runs the release 2.0 grade's flow and its checks,
+# then release 1.0's survivor proofs. The layouts of releases 1.0, 1.1 and
+# 1.2, with their equivalence and route checks, are built and checked in make
+# signoff. Sign-off's coverage runs for every release, its mutants for the
+# grade only; those of releases 1.0 to 1.2 run in make signoff. Each part
+# prints its time. A lane that ends without its count of failed parts counts
+# as failed.
 CI_DIR := $(BUILD)/ci
 
 ci:
@@ -386,36 +428,35 @@ ci:
 	  if "$$@"; then echo "ci: $$name passed in $$(( $$(date +%s) - start )) s"; \
 	  else echo "ci: $$name failed after $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); return 1; fi; }; \
 	run_part() { part "$$*" $(MAKE) --no-print-directory "$$@"; }; \
-	failed=0; shared=1; \
+	failed=0; shared=1; grade=1; \
 	run_part eco-sources || shared=0; \
 	run_part metal-sources || shared=0; \
+	run_part grade-sources || grade=0; \
 	part "cell models" $(MAKE) --no-print-directory $(CELL_MODELS) || true; \
 	layout_lane() { failed=0; \
-	  run_part early || true; \
-	  if run_part $(CI_STAGE); then \
-	    run_part equivalence || true; \
-	    run_part floorplan-check || true; \
-	    run_part route-check || true; \
-	  else \
-	    echo "ci: equivalence, floorplan-check and route-check not run"; failed=$$((failed + 3)); \
-	  fi; \
-	  if run_part eco-final; then \
-	    if [ $$shared -eq 1 ]; then run_part eco-equivalence || true; \
-	    else echo "ci: eco-equivalence not run"; failed=$$((failed + 1)); fi; \
-	    run_part route-check VARIANT=eco || true; \
-	    if run_part metal-final; then \
-	      if [ $$shared -eq 1 ]; then run_part metal-equivalence || true; \
-	      else echo "ci: metal-equivalence not run"; failed=$$((failed + 1)); fi; \
-	      run_part route-check VARIANT=metal || true; \
+	  if [ $$grade -eq 1 ]; then \
+	    run_part early VARIANT=grade || true; \
+	    if run_part $(CI_STAGE) VARIANT=grade; then \
+	      run_part equivalence VARIANT=grade || true; \
+	      run_part floorplan-check VARIANT=grade || true; \
+	      run_part route-check VARIANT=grade || true; \
 	    else \
-	      echo "ci: metal-equivalence and release 1.2's route-check not run"; failed=$$((failed + 2)); \
+	      echo "ci: the grade's equivalence, floorplan-check and route-check not run"; failed=$$((failed + 3)); \
 	    fi; \
 	  else \
-	    echo "ci: eco-equivalence, the ECO's route-check and release 1.2's stage not run"; failed=$$((failed + 5)); \
+	    echo "ci: the grade's layout parts not run"; failed=$$((failed + 5)); \
 	  fi; \
 	  run_part mutant-proofs || true; \
 	  echo $$failed > $(CI_DIR)/layout.failed; }; \
 	simulation_lane() { failed=0; \
+	  if [ $$grade -eq 1 ]; then \
+	    part "the grade's sign-off lock, design, bench, coverage and mutants" signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-grade \
+	      || true; \
+	    run_part grade-model || true; \
+	    run_part grade-unit || true; \
+	  else \
+	    echo "ci: the grade's sources' checks not run"; failed=$$((failed + 3)); \
+	  fi; \
 	  part "sign-off's lock, design, bench and coverage" signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/ci \
 	    || true; \
 	  run_part model || true; \
@@ -428,7 +469,7 @@ ci:
 	    run_part busy-checks || true; \
 	    run_part busy-mutants || true; \
 	    run_part eco-mutant-proofs || true; \
-	    part "release 1.2's sign-off lock, design, bench, coverage and mutants" signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci-metal \
+	    part "release 1.2's sign-off lock, design, bench and coverage" signoff run $(METAL_CONFIG) --only lock,design,bench,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/ci-metal \
 	      || true; \
 	    run_part metal-model || true; \
 	    run_part metal-unit || true; \
@@ -454,7 +495,7 @@ ci:
 # that the ECO lists, each taken fill cell under an added cell, and new fill
 # only in the space that taken fill left. Start cells other than fill moved or
 # removed are sign-off's frozen placement check.
-ECO_FILL_INPUTS = --start $(FLOW_RESULTS)/6_final.def --lef $(FLOW_LEFS) --displaced $(ECO_REPORTS)/6_eco_displaced.txt
+ECO_FILL_INPUTS = --start $(BASE_RESULTS)/6_final.def --lef $(FLOW_LEFS) --displaced $(ECO_REPORTS)/6_eco_displaced.txt
 
 # Own checks of the targets that sign-off does not measure, on the final layout
 FINAL_NETLIST := $(VARIANT_RESULTS)/6_final.v
@@ -553,19 +594,25 @@ check-faults: $(VARIANT_FINAL) $(CELL_MODELS)
 	echo "check-faults: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off runs every check on each rebuilt layout, release 1.0's, the release
-# 1.1 ECO's and the release 1.2 ECO's, then the own checks and their fault runs
-# on it, and fails if any fails. On release 1.2's layout it also writes the
-# run record's figures and runs the IDLE checks and mutants. SIGNOFF_FLAGS
-# passes --record or --release on.
+# Sign-off runs every check on each rebuilt layout, the release 2.0 grade's,
+# release 1.0's, the release 1.1 ECO's and the release 1.2 ECO's, then the own
+# checks and their fault runs on it, and the parts of each release that CI
+# leaves to it, and fails if any fails. Release 1.2's layout is built first,
+# since the grade's frozen footprint and abstract read-back compare with it.
+# SIGNOFF_FLAGS passes --record or --release on.
 SIGNOFF_FLAGS ?=
-VARIANT_CONFIG = $(if $(filter eco,$(VARIANT)),$(ECO_CONFIG),$(if $(filter metal,$(VARIANT)),$(METAL_CONFIG),$(SIGNOFF_CONFIG)))
+SIGNOFF_EXTRAS_grade := equivalence grade-figures grade-idle-mutants
+SIGNOFF_EXTRAS_base := equivalence
+SIGNOFF_EXTRAS_eco := eco-equivalence
+SIGNOFF_EXTRAS_metal := metal-equivalence metal-figures idle-checks idle-mutants
+VARIANT_CONFIG = $(if $(filter eco,$(VARIANT)),$(ECO_CONFIG),$(if $(filter metal,$(VARIANT)),$(METAL_CONFIG),$(if $(filter grade,$(VARIANT)),$(GRADE_CONFIG),$(SIGNOFF_CONFIG))))
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-layout VARIANT=base || status=1; \
-	$(MAKE) --no-print-directory signoff-layout VARIANT=eco || status=1; \
-	$(MAKE) --no-print-directory signoff-layout VARIANT=metal || status=1; \
+	$(MAKE) --no-print-directory metal-final || status=1; \
+	for variant in grade base eco metal; do \
+	  $(MAKE) --no-print-directory signoff-layout VARIANT=$$variant || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: signoff-layout
@@ -574,9 +621,7 @@ signoff-layout: $(VARIANT_FINAL) $(CHECK_SOURCES) views
 	signoff run $(VARIANT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks VARIANT=$(VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-faults VARIANT=$(VARIANT) || status=1; \
-	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory metal-figures || status=1;) \
-	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory idle-checks || status=1;) \
-	$(if $(filter metal,$(VARIANT)),$(MAKE) --no-print-directory idle-mutants || status=1;) \
+	$(foreach target,$(SIGNOFF_EXTRAS_$(VARIANT)),$(MAKE) --no-print-directory $(target) VARIANT=$(VARIANT) || status=1;) \
 	exit $$status
 
 # RELEASE 1.1 ECO
@@ -591,7 +636,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_COPIED := rtl tb model models tests design.json
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(BASE_RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/eco
@@ -679,17 +724,17 @@ eco-mutant-proofs: eco-sources
 ECO_FLOW = $(FLOW) FLOW_VARIANT=eco ECO_DIR=$(abspath eco) ECO_CHANGE_TABLE=$(abspath eco/change.tsv)
 
 ECO_COMMAND = rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) && \
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb && \
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc && \
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb && \
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc && \
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/release_1_1.tcl) RUN_LOG_NAME_STEM=6_eco && \
 	grep -q '^ECO: after repair' $(ECO_LOGS)/6_eco.log && \
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ECO_FLOW) do-6_report do-gds && \
 	python3 scripts/spare_field.py list --def $(ECO_RESULTS)/6_final.def --lef $(FLOW_LEFS) --out $(ECO_RESULTS)/spares.tsv
 
 eco-final: final
-	$(call run_stage,$(ECO_RESULTS)/6_final.sha256,$(addprefix $(FLOW_RESULTS)/6_final.,odb sdc) $(ECO_SCRIPTS) scripts/spare_field.py scripts/check_floorplan.py $(FLOW_INPUTS),\
+	$(call run_stage,$(ECO_RESULTS)/6_final.sha256,$(addprefix $(BASE_RESULTS)/6_final.,odb sdc) $(ECO_SCRIPTS) scripts/spare_field.py scripts/check_floorplan.py $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(ECO_RESULTS)/6_final.gds,$(ECO_COMMAND))
 
 # RELEASE 1.2 ECO
@@ -701,7 +746,7 @@ METAL_PATCH := eco/release-1.2.patch
 METAL_DIR := $(BUILD)/metal
 METAL_SOURCES := $(METAL_DIR)/src
 METAL_DESIGN := $(METAL_DIR)/design.json
-METAL_RTL_FILES := $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
+METAL_RTL_FILES := $(addprefix $(METAL_SOURCES)/,$(BASE_RTL_FILES))
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(DESIGN).v
 METAL_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/metal
@@ -781,11 +826,11 @@ METAL_COMMAND = rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS) && mkdir 
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc && \
 	$(METAL_FLOW) do-6_report do-gds && \
 	python3 scripts/spare_free.py --def $(METAL_RESULTS)/6_final.def --lef $(FLOW_LEFS) --out $(METAL_RESULTS)/spares.tsv && \
-	python3 scripts/chain_order.py --order $(FLOW_RESULTS)/scan_chains.tsv --changes $(METAL_TABLE) \
+	python3 scripts/chain_order.py --order $(BASE_RESULTS)/scan_chains.tsv --changes $(METAL_TABLE) \
 	  --out $(METAL_RESULTS)/scan_chains.tsv
 
 metal-final: eco-final
-	$(call run_stage,$(METAL_RESULTS)/6_final.sha256,$(addprefix $(ECO_RESULTS)/6_final.,odb sdc) $(FLOW_RESULTS)/scan_chains.tsv $(METAL_SCRIPTS) $(FLOW_INPUTS),\
+	$(call run_stage,$(METAL_RESULTS)/6_final.sha256,$(addprefix $(ECO_RESULTS)/6_final.,odb sdc) $(BASE_RESULTS)/scan_chains.tsv $(METAL_SCRIPTS) $(FLOW_INPUTS),\
 	$(FLOW_SETTINGS),$(METAL_RESULTS)/6_final.gds,$(METAL_COMMAND))
 
 # The figures that release 1.2's run record gives: the layers whose masks
@@ -847,9 +892,97 @@ else
 VARIANT_FLOW = $(FLOW)
 CHECK_RTL_FILES = $(RTL_FILES)
 CHECK_SYNTH_NETLIST = $(SYNTH_NETLIST)
-CHECK_ROUTED_DEF = $(FLOW_RESULTS)/5_route.def
+CHECK_ROUTED_DEF = $(BASE_RESULTS)/5_route.def
 CHECK_ROUTE_INPUTS = $(ROUTE_CHECK_INPUTS)
 endif
 
 clean:
 	rm -rf $(BUILD)/*
+
+# RELEASE 2.0 SPEED GRADE
+# Release 1.2's function laid out anew at 666 ps on release 1.2's footprint
+# (specification, section Release 2.0). Its patch applies after release 1.1's
+# and 1.2's to a copy of the sources and sets the ID. The copy's design.json
+# is release 1.2's with clk_core's period and target at the grade's period,
+# and with the grade's ID given to each bench run that reads the ID; the
+# locked bench is unchanged. The grade's stages are the flow's own targets
+# with VARIANT=grade (make final VARIANT=grade).
+GRADE_PATCH := eco/release-2.0.patch
+GRADE_DIR := $(BUILD)/grade
+GRADE_SOURCES := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_CONFIG := signoff/$(DESIGN)_grade.toml
+GRADE_ID := 52574504
+# The bench tests whose runs read the ID register. Every one of the twelve
+# runs reads it: run without the plusarg on the grade's RTL, each failed on
+# the ID (release 1.2's 52574503 expected), and with it each passed.
+GRADE_ID_TESTS := all
+
+.PHONY: grade-sources grade-unit grade-model
+
+grade-sources:
+	$(call run_stage,$(GRADE_DIR)/sources.sha256,$(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) scripts/grade_design.py \
+	$(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')),$(GRADE_PERIOD_PS) $(GRADE_ID) $(GRADE_ID_TESTS),\
+	$(GRADE_DESIGN),rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES) && cp -r $(ECO_COPIED) $(GRADE_SOURCES)/ \
+	&& find $(GRADE_SOURCES) -name __pycache__ -prune -exec rm -rf {} + \
+	&& patch -p1 -s -d $(GRADE_SOURCES) < $(ECO_PATCH) && patch -p1 -s -d $(GRADE_SOURCES) < $(METAL_PATCH) \
+	&& patch -p1 -s -d $(GRADE_SOURCES) < $(GRADE_PATCH) \
+	&& $(call DESIGN_COMMAND,$(GRADE_SOURCES),$(GRADE_DESIGN)) \
+	&& python3 scripts/grade_design.py --design $(GRADE_DESIGN) --period-ps $(GRADE_PERIOD_PS) --id $(GRADE_ID) \
+	  --id-tests $(GRADE_ID_TESTS))
+
+# The grade's first timing record: release 1.2's routed layout timed with the
+# grade's constraints in both modes at SS and FF, every failing endpoint put
+# into a class of eco/release-2.0/timing_classes.txt, with the worst path of
+# each class in full (specification, section Release 2.0).
+GRADE_BASELINE := $(GRADE_DIR)/baseline
+GRADE_CLASSES := eco/release-2.0/timing_classes.txt
+
+.PHONY: grade-baseline
+grade-baseline: metal-final
+	@rm -rf $(GRADE_BASELINE) && mkdir -p $(GRADE_BASELINE)
+	printf '%s\n' func shift | xargs -P 2 -I @mode@ sh -c 'env CORE_PERIOD_PS=$(GRADE_PERIOD_PS) TIMING_MODE=@mode@ \
+	  LAYOUT=$(abspath $(METAL_RESULTS)/6_final.def) SPEF=$(abspath $(METAL_RESULTS)/6_final.spef) \
+	  CLASSES=$(abspath $(GRADE_CLASSES)) REPORTS=$(abspath $(GRADE_BASELINE))/paths CORNERS="SS FF" \
+	  $(CHECK_TIMER) scripts/failing_endpoints.tcl > $(GRADE_BASELINE)/@mode@.tsv 2>&1'
+	python3 scripts/endpoint_classes.py $(GRADE_BASELINE)/func.tsv $(GRADE_BASELINE)/shift.tsv \
+	  | tee $(GRADE_BASELINE)/classes.tsv
+
+# The copy's unit benches (with irq_tb) and model tests, and the IDLE mutants
+# on the grade's sources, whose bench misses give the figures of the listed
+# miss that the grade inherits from release 1.2.
+.PHONY: grade-idle-mutants grade-figures
+
+grade-unit: private UNIT_BENCHES = $(sort $(wildcard $(GRADE_SOURCES)/tests/unit/*_tb.sv))
+grade-unit: private RTL_FILES := $(addprefix $(GRADE_SOURCES)/,$(BASE_RTL_FILES))
+grade-unit: private MODEL_FILES := $(addprefix $(GRADE_SOURCES)/,$(MODEL_FILES))
+grade-unit: private TIMESCALE := 1ps/1ps
+
+grade-unit: grade-sources $(CELL_MODELS)
+	@$(MAKE) --no-print-directory unit UNIT_BENCHES="$(UNIT_BENCHES)" RTL_FILES="$(RTL_FILES)" \
+	  MODEL_FILES="$(MODEL_FILES)" BUILD=$(BUILD)
+
+grade-model: grade-sources
+	python3 -m pytest -q -p no:cacheprovider $(GRADE_SOURCES)/tests/model
+
+grade-idle-mutants: grade-sources $(CELL_MODELS)
+	python3 scripts/idle_mutants.py --sources $(GRADE_SOURCES) --build $(BUILD) --jobs $(NUM_CORES) \
+	  --out $(GRADE_DIR)/idle-mutants
+
+# The grade's figures beside its sign-off: the clock arrival at every copy of
+# the binding gate and at the lanes' gated groups (B1 and B2) at each corner,
+# and the worst paths into the gate copies and from B1 to B2, in both modes at
+# SS and FF.
+GRADE_FIGURES := $(GRADE_DIR)/figures
+GRADE_PATHS := eco/release-2.0/paths.txt
+GRADE_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/grade
+
+grade-figures:
+	@rm -rf $(GRADE_FIGURES) && mkdir -p $(GRADE_FIGURES)
+	env CORE_PERIOD_PS=$(GRADE_PERIOD_PS) LAYOUT=$(abspath $(GRADE_RESULTS)/6_final.def) \
+	  SPEF=$(abspath $(GRADE_RESULTS)/6_final.spef) CORNERS="SS TT FF" $(CHECK_TIMER) scripts/gated_groups.tcl \
+	  | tee $(GRADE_FIGURES)/gated_groups.tsv
+	$(foreach mode,func shift,env CORE_PERIOD_PS=$(GRADE_PERIOD_PS) LAYOUT=$(abspath $(GRADE_RESULTS)/6_final.def) \
+	  SPEF=$(abspath $(GRADE_RESULTS)/6_final.spef) PATHS=$(abspath $(GRADE_PATHS)) TIMING_MODE=$(mode) \
+	  $(CHECK_TIMER) scripts/path_slack.tcl > $(GRADE_FIGURES)/paths_$(mode).tsv;)
+	@tail -n 1 $(GRADE_FIGURES)/paths_func.tsv $(GRADE_FIGURES)/paths_shift.tsv
