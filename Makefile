@@ -127,7 +127,7 @@ synth: $(if $(filter grade,$(VARIANT)),grade-sources)
 # stages it is asked for. scan_en is left free in repair mode.
 FLOW_CONFIG := flow/$(if $(filter grade,$(VARIANT)),grade,config).mk
 ifeq ($(VARIANT),grade)
-FLOW_FILES += $(GRADE_FLOW_FILES)
+FLOW_FILES := $(sort $(FLOW_FILES) $(GRADE_FLOW_FILES))
 endif
 FLOW = $(MAKE) --no-print-directory -C $(BUILD)/flow -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)/flow) FLOW_VARIANT=$(LAYOUT_VARIANT) \
@@ -932,21 +932,27 @@ grade-sources:
 	  --id-tests $(GRADE_ID_TESTS))
 
 # The grade's first timing record: release 1.2's routed layout timed with the
-# grade's constraints in both modes at SS and FF, every failing endpoint put
-# into a class of eco/release-2.0/timing_classes.txt, with the worst path of
-# each class in full (specification, section Release 2.0).
-GRADE_BASELINE := $(GRADE_DIR)/baseline
+# grade's constraints in both modes at SS and FF, every endpoint under
+# GRADE_SLACK_MAX ps put into a class of eco/release-2.0/timing_classes.txt,
+# with the worst path of each class in full (specification, section Release
+# 2.0). make grade-timing does the same on the grade's own layout.
+GRADE_TIMING := $(GRADE_DIR)/timing
 GRADE_CLASSES := eco/release-2.0/timing_classes.txt
-
-.PHONY: grade-baseline
-grade-baseline: metal-final
-	@rm -rf $(GRADE_BASELINE) && mkdir -p $(GRADE_BASELINE)
+GRADE_SLACK_MAX := 100
+CLASS_TIMING = rm -rf $(2) && mkdir -p $(2) && \
 	printf '%s\n' func shift | xargs -P 2 -I @mode@ sh -c 'env CORE_PERIOD_PS=$(GRADE_PERIOD_PS) TIMING_MODE=@mode@ \
-	  LAYOUT=$(abspath $(METAL_RESULTS)/6_final.def) SPEF=$(abspath $(METAL_RESULTS)/6_final.spef) \
-	  CLASSES=$(abspath $(GRADE_CLASSES)) REPORTS=$(abspath $(GRADE_BASELINE))/paths CORNERS="SS FF" \
-	  $(CHECK_TIMER) scripts/failing_endpoints.tcl > $(GRADE_BASELINE)/@mode@.tsv 2>&1'
-	python3 scripts/endpoint_classes.py $(GRADE_BASELINE)/func.tsv $(GRADE_BASELINE)/shift.tsv \
-	  | tee $(GRADE_BASELINE)/classes.tsv
+	  LAYOUT=$(abspath $(1)/6_final.def) SPEF=$(abspath $(1)/6_final.spef) SLACK_MAX=$(GRADE_SLACK_MAX) \
+	  CLASSES=$(abspath $(GRADE_CLASSES)) REPORTS=$(abspath $(2))/paths CORNERS="SS FF" \
+	  $(CHECK_TIMER) scripts/failing_endpoints.tcl > $(2)/@mode@.tsv 2>&1' && \
+	python3 scripts/endpoint_classes.py $(2)/func.tsv $(2)/shift.tsv | tee $(2)/classes.tsv
+
+.PHONY: grade-baseline grade-timing
+grade-baseline: metal-final
+	$(call CLASS_TIMING,$(METAL_RESULTS),$(GRADE_TIMING)/release-1.2)
+
+grade-timing:
+	@$(MAKE) --no-print-directory final VARIANT=grade
+	$(call CLASS_TIMING,$(GRADE_RESULTS),$(GRADE_TIMING)/grade)
 
 # The copy's unit benches (with irq_tb) and model tests, and the IDLE mutants
 # on the grade's sources, whose bench misses give the figures of the listed

@@ -1,7 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 
-# Every failing endpoint of the mode that TIMING_MODE gives, at each corner
-# in CORNERS (setup and hold), each with its worst slack and startpoint, put
+# Every endpoint with less slack than SLACK_MAX ps (default 0, the failing
+# ones) in the mode that TIMING_MODE gives, at each corner in CORNERS (setup
+# and hold), each with its worst slack and startpoint, put
 # into the first class of CLASSES whose patterns match. CLASSES names a file
 # with one {label start_pattern end_pattern} a line (Tcl regular expressions
 # on the full names of the start and end points; the last class should match
@@ -45,7 +46,7 @@ if {[info exists ::env(CORNER)]} {
   set mode $::env(TIMING_MODE)
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
-      -slack_max -0.0001 -sort_by_slack]
+      -slack_max [expr {[setting SLACK_MAX 0] - 0.0001}] -sort_by_slack]
     set worst [dict create]
     foreach path $paths {
       set start [get_full_name [get_property $path startpoint]]

@@ -3,10 +3,11 @@ source [file join [file dirname [file normalize [info script]]] corner_session.t
 # Clock arrival at the gated groups that release 2.0's clock tree is designed
 # for (specification, section Release 2.0), at each corner in CORNERS: every
 # clock gate whose name matches a pattern of GATES (default: the binding
-# gate's copies and the lanes' B1 and B2 gates), with the arrival at its clock
+# gate's copies and the lanes' X, B1 and B2 gates), with the arrival at its clock
 # pin and the earliest, mean and latest arrival at the register clock pins
 # that it drives through the tree, and the same over every clk_core register.
-# Each lane's B2 group less its B1 group is given too. A gate without
+# Each lane's B1 group less its X group, and B2 less B1, are given as the
+# difference of their mean arrivals. A gate without
 # registers, or a pin without an arrival, fails the script.
 proc branch_sinks {pin {through_gates 0}} {
   set sinks {}
@@ -50,7 +51,8 @@ if {[info exists ::env(CORNER)]} {
   load_corner $corner
   unset_timing_derate
   report_worst_slack -max
-  set patterns [setting GATES {u_config.u_active_gate.u_icg* g_lane*.u_lane.u_gate_b1.u_icg g_lane*.u_lane.u_gate_b2.u_icg}]
+  set patterns [setting GATES {u_config.u_active_gate.u_icg* g_lane*.u_lane.u_gate_x.u_icg g_lane*.u_lane.u_gate_b1.u_icg
+    g_lane*.u_lane.u_gate_b2.u_icg}]
   set registers [branch_sinks [get_ports clk_core] 1]
   corner_row $corner clk_core_registers - {*}[spread $registers]
   set means {}
@@ -74,10 +76,13 @@ if {[info exists ::env(CORNER)]} {
     }
   }
   foreach lane {0 1 2 3} {
-    set b1 "g_lane\[$lane\].u_lane.u_gate_b1.u_icg"
-    set b2 "g_lane\[$lane\].u_lane.u_gate_b2.u_icg"
-    if {[dict exists $means $b1] && [dict exists $means $b2]} {
-      corner_row $corner "lane $lane B2 less B1" - - [format %.1f [expr {[dict get $means $b2] - [dict get $means $b1]}]] - -
+    foreach {later earlier} {b1 x b2 b1} {
+      set late "g_lane\[$lane\].u_lane.u_gate_$later.u_icg"
+      set early "g_lane\[$lane\].u_lane.u_gate_$earlier.u_icg"
+      if {[dict exists $means $late] && [dict exists $means $early]} {
+        corner_row $corner "lane $lane [string toupper $later] less [string toupper $earlier]" - - - \
+          [format %.1f [expr {[dict get $means $late] - [dict get $means $early]}]] -
+      }
     }
   }
   exit 0

@@ -8,7 +8,10 @@
 {input_ports} {^[a-z_]+(\[[0-9]+\])?$} {.}
 {output_ports} {.} {^[a-z_]+(\[[0-9]+\])?$}
 {sram_read} {u_sram\.u_macro} {.}
-{lane_b1_to_b2} {^g_lane\[[0-9]\]\.u_lane\.(tap_|rows_b1)} {\.u_lane\.(rows_b1|difference_b2)\[}
+{walker_to_addresses} {^u_walker\.} {^g_bank\[}
+{crossbar} {^u_crossbar\.} {.}
+{lane_x_to_b1} {^g_lane\[[0-9]\]\.u_lane\.tap_} {\.u_lane\.rows_b1\[}
+{lane_b1_to_b2} {^g_lane\[[0-9]\]\.u_lane\.rows_b1} {\.u_lane\.difference_b2\[}
 {lane_other} {^g_lane\[[0-9]\]\.u_lane\.} {^g_lane\[[0-9]\]\.u_lane\.}
 {walker_loops} {^u_walker\.} {^u_walker\.}
 {solver} {^u_solver\.} {^u_solver\.}

@@ -19,9 +19,9 @@ def classes(run_check, folder, lines):
 def test_classes_are_counted(run_check, tmp_path):
     status, output = classes(run_check, tmp_path, ["read x.lib", HEADER] + ROWS + [DONE])
     assert status == 0
-    assert "func\tSS\tsetup\tgate_enable\t1\t-21.5" in output
-    assert "func\tSS\tsetup\tsolver\t2\t-7.5" in output
-    assert "func\tSS\thold\tnone\t0\t-" in output
+    assert "func\tSS\tsetup\tgate_enable\t1\t1\t-21.5" in output
+    assert "func\tSS\tsetup\tsolver\t2\t2\t-7.5" in output
+    assert "func\tSS\thold\tnone\t0\t0\t-" in output
 
 
 def test_unfinished_report_fails(run_check, tmp_path):
