@@ -48,6 +48,31 @@ set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75
 remove_fillers
 global_route -start_incremental
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input port and the logic.
+# A setup repair that rebuffers a port's net can leave logic on it beside the
+# buffer (landmark_valid on the 666 ps grade), so such a net is given a
+# buffer at the port ahead of the repair, which then sizes it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] == "CLOCK" } {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set logic 1
+    }
+  }
+  if { $logic } {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    puts "ECO: input port [$bterm getName] given a buffer."
+    incr port_buffers
+  }
+}
+
 # The setup repair keeps 20 ps in hand. Without it the repair stops at zero,
 # and the gate enable from landmark_valid ended the ECO at +2.9 ps.
 set ::env(SETUP_SLACK_MARGIN) 20
@@ -71,11 +96,56 @@ foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+# The nets that the route stage left in a violation are routed again, with
+# every net that has a pin within 3 um of the violation, since the router's
+# leftover knots do not open by routing on from the same wires (on one grade
+# run two SRAM read data nets kept three end-of-line markers through the
+# route stage and a rerouting of those two nets alone).
+set knotted [dict create]
+set knots {}
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if { [file exists $route_drc] } {
+  set report [open $route_drc]
+  foreach line [split [read $report] "\n"] {
+    if { [regexp {^\s*srcs:} $line] } {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set knotted [string map {\\ {}} $name] 1
+      }
+    }
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line all x0 y0 x1 y1] } {
+      lappend knots [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+}
+set reach [expr { 3.0 * [$block getDbUnitsPerMicron] }]
+set units [$block getDbUnitsPerMicron]
+if { [llength $knots] > 0 } {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      foreach knot $knots {
+        lassign $knot x0 y0 x1 y1
+        if { [$box xMax] >= $x0 * $units - $reach && [$box xMin] <= $x1 * $units + $reach
+             && [$box yMax] >= $y0 * $units - $reach && [$box yMin] <= $y1 * $units + $reach } {
+          dict set knotted [$net getName] 1
+        }
+      }
+    }
+  }
+}
+puts "ECO: [llength $knots] violations left by the route stage, [dict size $knotted] nets on or near them routed again."
+
 set after [net_pins $block]
 set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if { [$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] == [dict get $after $name]) } {
+  if { [$net isSpecial] || (![dict exists $knotted $name] && [dict exists $before $name]
+                            && [dict get $before $name] == [dict get $after $name]) } {
     continue
   }
   if { [$net getWire] != "NULL" } {

@@ -98,3 +98,44 @@ if { [info exists ::env(GATE_COPIES)] && $::env(GATE_COPIES) != "" } {
   global_connect
   detailed_placement
 }
+
+# PORT BUFFERS
+# Sign-off wants every switching input port to drive a buffer and nothing
+# else. At 666 ps the timing-driven global placement rebuffers
+# landmark_valid's net, which then drives an inverter in place of the port
+# buffer, and the repair after the tree takes that out too, leaving the port
+# on a rebuffer and an AND3 (run record "Release 2.0"). So, before the tree,
+# every input port whose net drives anything but buffers is given a buffer
+# again, and each input port's net is then kept as it is, so that no later
+# repair removes the buffer; the repairs may still size it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] == "CLOCK"
+       || [$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set buffers_only 0
+    }
+  }
+  if { !$buffers_only } {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+    puts "Port buffers: [$bterm getName] given a buffer."
+    incr port_buffers
+    set net [$bterm getNet]
+  }
+  set_dont_touch [$net getName]
+  incr kept_ports
+}
+puts "Port buffers: $port_buffers inserted, $kept_ports input port nets kept as they are."

@@ -19,11 +19,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # landmark_valid, which crosses the die from the pin at the north-west corner,
 # misses by 18 ps after the routed repair (run record "Release 2.0", attempt
 # 1). The tree builder, asked to copy gates, left this one whole, so the gate
-# is copied before the tree is built,
-# one copy for each cluster of about 35 registers, which an ICGx4 drives
-# directly as a leaf buffer would. The copies then sit at the leaf level of
-# the tree, about 80 ps later than the one gate. Eight copies (a buffer level
-# under each) gained 46 ps of clock but lost more on the longer enable net.
+# is copied before the tree is built, one copy for each cluster of about 35
+# registers, which an ICGx4 drives directly as a leaf buffer would. The
+# copies then sit near the leaf level of the tree, about 65 ps later than the
+# one gate. Eight copies (a buffer level under each) gained 46 ps of clock
+# but lost more on the longer enable net (attempt 2).
+# The copies are SLVT: the enable path ends at their enable pin, whose setup
+# time is about 41 ps in SLVT against 50 ps in LVT at SS (attempt 3), and
+# these 32 cells are the whole cost.
 export PRE_CTS_TCL = $(FLOW_DIR)/gate_clones.tcl
 export GATE_COPIES = u_config.u_active_gate.u_icg=32
-export GATE_COPY_MASTER = ICGx4_ASAP7_75t_L
+export GATE_COPY_MASTER = ICGx4_ASAP7_75t_SL
