@@ -336,11 +336,23 @@ STAGE_DATABASE := $(FLOW_RESULTS)/$(word 2,$(subst :, ,$(filter $(CI_STAGE):%,\
 	floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final))).odb
 
 EQUIVALENCE_DIR := $(BUILD)/$(if $(filter grade,$(VARIANT)),grade/)equivalence
+# The grade's clock tree copies the binding clock gate (flow/grade.mk), and
+# the copies have no partner in the RTL. scripts/gate_copies.py proves from
+# the netlist's structure that each copy takes the gate's clock, enable and
+# test enable, and merges them back into the gate in a copy of the netlist,
+# which is then compared with the RTL.
+GRADE_COPIED_GATES := u_config.u_active_gate.u_icg
 
 equivalence: $(CI_STAGE)
 	@mkdir -p $(EQUIVALENCE_DIR)
 	$(call WRITE_NETLIST,$(STAGE_DATABASE),$(EQUIVALENCE_DIR)/$(DESIGN).v)
+ifeq ($(VARIANT),grade)
+	python3 scripts/gate_copies.py --netlist $(EQUIVALENCE_DIR)/$(DESIGN).v \
+	  --out $(EQUIVALENCE_DIR)/$(DESIGN)_merged.v $(addprefix --gate ,$(GRADE_COPIED_GATES))
+	$(call CHECK_EQUIVALENCE,$(EQUIVALENCE_DIR)/$(DESIGN)_merged.v,$(EQUIVALENCE_DIR)/run)
+else
 	$(call CHECK_EQUIVALENCE,$(EQUIVALENCE_DIR)/$(DESIGN).v,$(EQUIVALENCE_DIR)/run)
+endif
 
 # MUTANT PROOFS
 # Survivors of the sign-off mutant check that change no output, each proved

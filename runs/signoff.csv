@@ -31,6 +31,22 @@ ostrich_rwe_eco,setup_slack_ns,0.02406
 ostrich_rwe_eco,synth_cells,83078
 ostrich_rwe_eco,timed_endpoints,62528
 ostrich_rwe_eco,wire_length_um,638525
+ostrich_rwe_grade,bench_crop_cycles,3136
+ostrich_rwe_grade,bench_lanes,4
+ostrich_rwe_grade,cell_area_um2,15573.9
+ostrich_rwe_grade,core_area_um2,31056.1
+ostrich_rwe_grade,crop_overhead_cycles,0
+ostrich_rwe_grade,die_area_um2,32639.6
+ostrich_rwe_grade,excepted_endpoints,5024
+ostrich_rwe_grade,exceptions,8
+ostrich_rwe_grade,hold_slack_ns,0.007429
+ostrich_rwe_grade,max_delays_ns,0.666
+ostrich_rwe_grade,period_ns,0.666
+ostrich_rwe_grade,power_mw,243.433
+ostrich_rwe_grade,setup_slack_ns,0.018742
+ostrich_rwe_grade,synth_cells,83998
+ostrich_rwe_grade,timed_endpoints,62594
+ostrich_rwe_grade,wire_length_um,633974
 ostrich_rwe_metal,bench_crop_cycles,3136
 ostrich_rwe_metal,bench_lanes,4
 ostrich_rwe_metal,cell_area_um2,15404.7
