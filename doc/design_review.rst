@@ -6,7 +6,9 @@ second the cases that a later reading of the plan raised, and the third the
 faults found in the plan of release 1.1 (STATUS.BUSY, the new ID and the spare
 field, as an ECO on release 1.0's layout). The fourth holds those found in the
 plan of release 1.2 (the IDLE interrupt enable and the new ID, as a metal-only
-ECO on release 1.1's layout). Every fault below
+ECO on release 1.1's layout), and the fifth those found in the plan of release
+2.0 (release 1.2's function laid out anew at 666 ps on its footprint) and in
+its first runs. Every fault below
 was fixed in the plan and the design, and the last column names the test or
 run that shows the fix holds. Runs of the testbench are named by their
 ``+test`` value.
@@ -128,4 +130,39 @@ Release 1.2 review
 27 CI runs sign-off's lock, design, bench and mutants but not its coverage,  medium   CI runs sign-off's coverage on every release's sources, and its mutants on CI's sign-off coverage on release 1.0's, 1.1's and
    which is required in CI from RTL freeze on, so a landing that loses                release 1.2's; the mutants of releases 1.0 and 1.1 run in make signoff     1.2's sources (make ci)
    coverage passes CI
+== ========================================================================= ======== ========================================================================== =====================================================
+
+Release 2.0 review
+------------------
+
+== ========================================================================= ======== ========================================================================== =====================================================
+#  Failing case                                                              Severity Fix                                                                        Covered by
+== ========================================================================= ======== ========================================================================== =====================================================
+28 The bench and the power check read clk_core's period from design.json, so high     The grade's copy of design.json takes clk_core at 0.666 ns as its period   tests/checks (the copy's period and ID); the grade's
+   a copy of release 1.2's design.json left unchanged would run and weigh             and target (scripts/grade_design.py), and its sign-off configuration reads sign-off bench and power at 666 ps (run release-2.0)
+   the grade at 714 ps, and a 666 ps miss in the bench's timing figures or            that copy; the locked bench is unchanged
+   power would go unseen
+29 The register-port crossings and raw resets were bounded by a literal      high     The constraints take clk_core's functional period as CORE_PERIOD_PS and    sign-off's exceptions and slack on the grade in both
+   equal to the 714 ps period; tied to the mode's clk_core period instead,            bound the crossings and resets by it in both modes; releases 1.0 to 1.2    modes; the shift row of the grade's timing classes
+   they would follow the 10 ns shift period, which the locked max_delay_ns            keep 714 ps and rebuild to the same final DEFs                             (port_crossing against 666 ps, make grade-timing)
+   refuses, and at 714 ps they would leave the grade's crossings 48 ps too
+   loose
+30 A target that reads the constraints without the grade's period (the hand- high     make exports CORE_PERIOD_PS=666 for VARIANT=grade to every target, and the make views VARIANT=grade; tests/checks (the read-back
+   off SDC, the timer sessions of the own clock tree, path and shift timing           views read-back fails unless the func SDC gives clk_core 666 ps (and shift seen failing on a 714 ps SDC)
+   checks) would time the grade at 714 ps and pass 48 ps of real misses               10 ns)
+31 The drc check draws 69 of the die's 345 windows a seed, so a new layout   medium   Seeded draws on the grade's layout until every window that holds logic is  run record "DRC coverage of release 2.0"
+   signed off on one draw leaves about four fifths of it unchecked by the             reached or named as unchecked
+   deck
+32 The two inherited misses of release 1.2 (the reset X check's register-    medium   Both rows keep their keys and give the grade's own figures from run        make checks VARIANT=grade (reset X) and make grade-
+   port scenario and the IDLE mutant that the bench misses) would stand in            release-2.0                                                                idle-mutants in run release-2.0
+   the pending list with release 1.2's figures only, although the grade is a
+   new netlist
+33 At 666 ps the timing-driven placement rebuffers landmark_valid's net and  high     The grade's pre-tree step gives every input port that drives more than     sign-off electrical (port_buffers) on the grade (run
+   the repair after the clock tree removes the rest of its port buffer, so            buffers a buffer again and keeps each input port's net as it is; the ECO   release-2.0)
+   the port drives logic, which sign-off's electrical check fails                     gives a port a buffer should one still be missing
+34 The grade copies the binding clock gate into 32 gates that the RTL does   medium   scripts/gate_copies.py proves from the netlist's structure that each copy  make equivalence VARIANT=grade (CI); tests/checks (an
+   not have, so the own equivalence check finds no partner for the copies             takes the gate's clock, enable and test enable (traced through buffers and inverted enable, another clock, another cell seen
+   and gives no answer, also when copies of gates are allowed and when both           inverters to the same net, with the same parity) and merges the copies     failing)
+   designs start from the reset                                                       back into the gate in a copy of the netlist, which the own check then
+                                                                                      compares with the RTL
 == ========================================================================= ======== ========================================================================== =====================================================

@@ -480,3 +480,99 @@ The RTL, model, unit benches and testbench of release 1.2 are a patch in
 ``eco/``, which make applies after release 1.1's patch to a copy of the
 sources. The main tree still holds release 1.0's sources, and the layout of
 release 1.1 is rebuilt as before, so that the ECO can start from it.
+
+Release 2.0
+-----------
+
+Release 2.0 is a speed grade of release 1.2 for the SoC's faster version,
+whose ISP clocks at 375 MHz: ``clk_core`` runs at four times that, 1.50 GHz,
+from the same source. Its function is release 1.2's, with ID 0x52574504 as
+its layout revision: the same ports, registers, streams, throughput and
+latency, LANES = 4 and sixteen ``fakeregfile_128x64`` SRAMs. It is laid out
+anew from the RTL, on release 1.2's footprint, so that it drops into the
+place of release 1.2's macro.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=================================== ============================================
+Target                              Value
+=================================== ============================================
+``clk_core``                        666 ps (1.50 GHz, 4 x 375 MHz rounded down to the picosecond), setup uncertainty 21 ps, hold 8 ps
+``clk_cfg``                         5 ns, asynchronous, register port only
+Modes                               ``func``, and ``shift`` at 10 ns
+Corners                             setup at SS 0.63 V 100 C with 5% OCV and 10% on the SRAMs' typical-only view, hold at SS, TT and FF
+Clock tree                          insertion delay at most 380 ps, skew at most 60 ps, every ``clk_core`` flop and SRAM clock pin
+Port budgets                        input delay 320 ps on pixel blocks, 360 ps on landmarks; output delay 285 ps on quads and ``irq``, 320 ps on fetch requests; 2.5 ns on the register port
+Vt                                  SLVT at most 25% of cells
+Footprint                           release 1.2's die (227.232 x 143.640 um), core, signal pins, M9 supply pins and pin order
+Routing                             signals on M1 to M7
+Static IR drop                      at most 3% per rail, each SRAM at 2.5 mW
+Throughput                          12,544 / LANES cycles per crop, plus at most 64 in steady state
+Latency                             walker register to tensor output register at most 11 cycles
+Utilization                         about 60% at the start, in the fixed core
+=================================== ============================================
+
+The port budgets and the register-port and reset bounds are absolute, so
+they take a larger share of the shorter cycle. The grade's sign-off
+configuration includes the locked limits and adds the period (at most
+0.666 ns) and release 1.0's die and core areas as goals, and a frozen table
+started from release 1.2's final layout keeps its pins, pin order and
+outline. The views' read-back compares the grade's abstract with release
+1.2's pins.
+
+Timing budget at 666 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle is 48 ps shorter. Timed with the grade's constraints, release
+1.2's routed layout fails 988 setup endpoints at SS by up to 38 ps (run
+record "Release 2.0 timing at 666 ps"); the budgets below follow from that
+record.
+
+* A stage now holds about six LVT full-adder levels (666 ps less 21 ps of
+  uncertainty, a 5% derate, a flop's clock-to-output and setup, at about
+  59 ps a level). The lanes' B1 stage, Booth selection and five levels,
+  the B1-to-B2 sum, the solver's products and the walker's add-and-reload
+  loops no longer fit in LVT. The grade's repairs may therefore use SLVT
+  wherever a path needs it, measured against the 25% limit. No stage is
+  added, so latency stays at 9 cycles.
+* The binding clock gate's enable has 666 less 360 ps of input budget,
+  21 ps of uncertainty and the gate's setup, less however early the gate's
+  clock comes against the registers that the budget refers to. As one gate
+  at the top of a three-level gated branch it came 142 ps early, which left
+  about 90 ps for the port buffer and the enable cone, against 112 ps used.
+  The grade copies the gate into 32 SLVT gates, one for each cluster of
+  about 35 registers, before the tree is built, so the copies sit about
+  45 ps before the registers (181 to 188 ps against a mean of 230 ps at
+  SS), and their setup is about 41 ps. That leaves about 200 ps for the port
+  buffer, the AND cone and its fan-out to the 32 copies, which take about
+  145 ps.
+* The lanes' gated groups X, B1 and B2 are balanced by the tree within
+  9 ps of each other's mean in every lane (own figures of the grade).
+* The register-port crossings and raw resets are bounded by the
+  functional period, 666 ps, in both modes. The read data paths that
+  release 1.2 took through its spare gates are synthesized and repaired
+  like any other logic in the grade.
+* BUSY's path has the whole cycle: 666 ps less 21 ps of uncertainty, about
+  100 ps of clock-to-output and 26 ps of setup leave about 520 ps for its
+  three gates and at most 190 um of wire.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's floorplan, macro places, pin places and flow
+settings, with four differences (*Layout flow*, section Release 2.0): every
+repair may use SLVT; the binding gate is copied before the tree; every
+input port is given back its buffer before the tree and its net is kept as
+it is, since the timing-driven placement and the repair after the tree had
+taken landmark_valid's buffer away; and the routed ECO routes again every
+net on or within 3 um of a violation that the route stage left. The grade
+has no spare cells: it is laid out anew, and release 1.1's spare field was
+an ECO of release 1.0's layout. A logic fix of the grade is therefore a
+new layout, not a metal-only change.
+
+The grade's patch, applied after release 1.1's and release 1.2's, changes
+only the ID (its RTL, model, tests and unit benches). Its copy of
+``design.json`` gives ``clk_core`` 0.666 ns as period and target, so that
+the bench and the power check run at the grade's clock, and gives the
+grade's ID to each of the twelve bench runs, every one of which reads it.

@@ -1,0 +1,112 @@
+Release 2.0
+===========
+
+Release 2.0 is release 1.2's function laid out anew at 666 ps (1.50 GHz)
+on release 1.2's footprint, with ID 0x52574504 (specification, section
+Release 2.0). This record gives the attempts that decided the grade's flow
+settings, each with its paths and cause, the grade's sign-off and own
+checks, and run release-2.0, the clean-checkout sign-off of all four
+layouts. The first timing record, release 1.2's layout timed at 666 ps, is
+run record "Release 2.0 timing at 666 ps".
+
+Attempts
+--------
+
+Every attempt starts from the grade's synthesized netlist (the patched
+copy, synthesized at 666 ps) and release 1.0's floorplan, macro places and
+pins. Setup and hold are the worst slack at SS and FF in ``func`` as the
+routed ECO's repair reports them on its own extraction ("ECO"), and where
+given, the own timer's worst setup of the gate-enable class on the final
+or routed layout (``scripts/failing_endpoints.tcl``). Attempts 1 and 2 ran
+in an earlier session on another machine of the same kind; their
+databases were not kept, and their figures are from that session's logs as
+noted then. Attempt 3's variants ran here, each from the grade's placed
+database of commit 40a5479's flow (``3_place.odb``), through the tree,
+routing and the ECO, at four or eight threads; a variant run at both
+(3d) gave the same figures.
+
+============ ================================================= ================ ========== ==========
+Attempt      Change                                            Stage            Setup (ps) Hold (ps)
+============ ================================================= ================ ========== ==========
+1            SLVT in every repair, one binding gate            routed ECO       -17.5      n/a
+2a           gate copied into 8 ICGx4 before the tree          tree             -31.9      n/a
+2b           16 copies                                         tree             -13.9      n/a
+2c           32 copies (commit 40a5479)                        routed ECO       +7.5       +7.5
+3a           2c, port buffer given back in the ECO             routed ECO       +1.1       +7.5
+3b           2c, buffer-only port nets kept before the tree,   routed ECO       +6.8       +7.1
+             port buffer given back in the ECO
+3c           3b with SLVT copies                               routed ECO       +4.9       +7.2
+3d           port buffer given back and every port net kept    routed ECO       -1.9       +8.3
+             before the tree, LVT copies
+3e           3d with SLVT copies                               routed ECO       +18.5      +8.1
+3f           3e, ECO routes the route stage's knot again       routed ECO       +18.6      +7.1
+============ ================================================= ================ ========== ==========
+
+Attempt 1: SLVT in every repair
+   Release 1.2's layout misses 666 ps on 988 endpoints by up to 38 ps,
+   every class but one a chain of LVT logic 20 to 30 ps too long. With
+   every repair free to swap to SLVT, every such class closed, and one path
+   was left: ``landmark_valid`` to the binding gate's enable, at -17.5 ps
+   after the routed ECO (own timer -18.1 ps), with 3 router markers. Its
+   cone was already SLVT; the gate's clock came about 142 ps before the
+   registers' because the gate drives 1,136 registers through three buffer
+   levels, and the tree builder, asked to copy gates, left it whole.
+
+Attempt 2: copies of the binding gate
+   The gate is split before the tree (``flow/gate_clones.tcl``), one copy
+   for each cluster of registers, so that each copy sits a level or more
+   lower in the tree. Eight copies, each with a buffer level under it, gave
+   the copies 46 ps of clock, but the enable's fan-out to eight places lost
+   more (-31.9 ps at the tree). Sixteen gave -13.9 ps, 32 ICGx4 copies
+   driving about 35 registers each directly -11.1 ps at the tree and
+   +7.5 ps after the routed ECO, with no router marker. Sign-off of that
+   layout failed one check, ``electrical: port_buffers``: landmark_valid
+   drove a rebuffer and an AND3 directly.
+
+Attempt 3: the port buffer at its cause, and the gate's setup
+   The placed database shows the cause: the timing-driven global placement
+   rebuffered landmark_valid's net, so the port drove an inverter
+   (``rebuffer7958``, INVx5) where the flow's port buffer had been, and the
+   repair after the tree removed that too (``4_cts.odb``: a BUFx2 and an
+   AND3x1 on the port). Giving the buffer back in the routed ECO (3a) cost
+   the enable 6.4 ps, which the ECO's repair could not win back. Keeping
+   the buffer-only port nets from before the tree (3b) did not catch
+   landmark_valid, whose net drove an inverter by then; the ECO still gave
+   its buffer. 3d gives the buffer back before the tree and keeps every
+   input port's net, so the repairs size the buffer (BUFx12f SLVT, 19.5 ps)
+   but cannot remove it: the enable read -1.9 ps in the ECO (+2.3 ps by the
+   own timer). Its path, from the own timer at SS::
+
+      360.0  609.9 ^ input external delay
+       19.5  635.8 ^ port_buffer_08082/Y (BUFx12f_ASAP7_75t_SL)
+       30.2  666.0 ^ _094491_/Y (AND3x4_ASAP7_75t_SL)
+       26.6  692.6 ^ _094493_/Y (AND2x6_ASAP7_75t_SL)
+       13.7  706.3 v rebuffer8483/Y (INVx8_ASAP7_75t_SL)
+       17.9  724.2 ^ rebuffer8487/Y (INVx11_ASAP7_75t_SL)
+       26.0  750.2 ^ rebuffer8734/Y (BUFx12f_ASAP7_75t_SL)
+        6.6  756.8 ^ u_config.u_active_gate.u_icg_copy23/ENA (ICGx4_ASAP7_75t_L)
+            830.1 ^ u_config.u_active_gate.u_icg_copy23/CLK
+      -21.0  809.1   clock uncertainty
+      -50.0  759.1   library setup time
+              2.3   slack (MET)
+
+   The cone is SLVT and the copy's clock is as late as the tree sets a
+   leaf-level gate, so the one term left is the gate's own setup time,
+   50 ps for the LVT ICGx4 at SS. The SLVT ICGx4 needs 40.9 ps (3c's
+   report). 3e takes SLVT copies with 3d's port handling: +11.5 ps before
+   the ECO's repair and +18.5 ps after it, the own timer +16.5 ps. 3b and
+   3c, with the port buffer given back only in the ECO, left it a BUFx4
+   LVT (38.2 ps) in 3c; the ECO's repair did not resize it.
+
+   3e's route stage left three end-of-line markers on M5 at
+   (18.72, 138.35) um, between SRAM bank 9's read data pins
+   ``rdata_out[21]`` and ``[22]`` and their crossbar registers, which the
+   router's further rounds did not open. Routing the two named nets again
+   in the ECO left the same three. 3f routes again every net with a pin
+   within 3 um of each marker (116 nets with the ECO's own): no marker
+   remains, at +18.6 ps and +7.1 ps. 3f is the grade's flow (commit
+   baea70b); ``make final VARIANT=grade`` at 8 threads gave the same
+   figures and the final DEF d55bfa3f….
+
+The grade was not routed with any target relaxed, and the RTL was not
+changed for timing: the grade's patch changes the ID alone.
