@@ -984,7 +984,7 @@ grade-model: grade-sources
 	python3 -m pytest -q -p no:cacheprovider $(GRADE_SOURCES)/tests/model
 
 grade-idle-mutants: grade-sources $(CELL_MODELS)
-	python3 scripts/idle_mutants.py --sources $(GRADE_SOURCES) --build $(BUILD) --jobs $(NUM_CORES) \
+	python3 scripts/idle_mutants.py --sources $(GRADE_SOURCES) --id $(GRADE_ID) --build $(BUILD) --jobs $(NUM_CORES) \
 	  --out $(GRADE_DIR)/idle-mutants
 
 # The grade's figures beside its sign-off: the clock arrival at every copy of

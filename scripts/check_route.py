@@ -178,6 +178,27 @@ def check_drc(report, name, path):
     report.check(name, not markers, f"{sum(markers.values())} markers in {path}" + (f" ({kinds})" if kinds else ""))
 
 
+KNOTS = re.compile(r"^ECO: (\d+) violations left by the route stage, (\d+) nets on or near them routed again\.$")
+
+
+def check_route_drc(report, path, eco_log):
+    """The route stage's markers pass only where the ECO says that it routed
+    again the nets on and near every one of them; the ECO's own DRC report,
+    checked next, then judges the result."""
+    markers = drc_markers(path)
+    total = sum(markers.values())
+    if total:
+        found = [KNOTS.match(line) for line in open(eco_log).read().splitlines()]
+        found = [match for match in found if match]
+        if found and int(found[-1].group(1)) == total:
+            kinds = ", ".join(f"{count} {kind}" for kind, count in markers.most_common())
+            report.check("detailed route DRC", True,
+                         f"{total} markers in {path} ({kinds}), all routed again by the ECO "
+                         f"({found[-1].group(2)} nets), whose DRC report judges them")
+            return
+    check_drc(report, "detailed route DRC", path)
+
+
 def check_slack(report, figures, allowed):
     for name, worst, total in (("setup slack", figures["worst slack max"], figures["tns max"]),
                                ("hold slack", figures["worst slack min"], None)):
@@ -289,7 +310,7 @@ def main():
             raise InputError(f"{len(unknown)} masters in no LEF, such as {sorted(unknown)[0]}")
         figures = eco_slack(arguments.eco_log, arguments.eco_stage)
 
-        check_drc(report, "detailed route DRC", arguments.route_drc)
+        check_route_drc(report, arguments.route_drc, arguments.eco_log)
         check_drc(report, "ECO DRC", arguments.eco_drc)
         check_slack(report, figures, pending_rows(arguments.pending, design))
         check_macros(report, components, masters, rows, units, grid, rows[0][4])

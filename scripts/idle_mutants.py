@@ -23,7 +23,14 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # leaves irq wrong for a cycle or two may pass them, and must then be listed
 # below with its reason.
 REGISTERS = "config_registers.sv"
-ID_LINE = "  localparam logic [31:0] ID = 32'h52574503;"
+ID = "52574503"
+
+
+def id_line(value):
+    return f"  localparam logic [31:0] ID = 32'h{value};"
+
+
+ID_LINE = id_line(ID)
 ENABLE_NEXT = ("  assign irq_enable_next = (write_access && xfer_addr == ADDRESS_IRQ_ENABLE) ? xfer_wdata[4:0] "
                ": irq_enable;")
 ENABLE_RESET = "      irq_enable <= 5'h00;"
@@ -136,7 +143,7 @@ def run_mutant(name, mutant, context):
                                           work / "unit-build", context["timeout"])
     for plusargs, seed in context["runs"]:
         log_name = plusargs.replace("+", "").replace(" ", ",")
-        record["runs"][plusargs] = run_bench(plusargs, seed, work / f"{log_name}.log", files + context["bench"],
+        record["runs"][plusargs] = run_bench(plusargs + context["extra"], seed, work / f"{log_name}.log", files + context["bench"],
                                              build=context["build"])
     record["seconds"] = time.monotonic() - start
     return record
@@ -247,8 +254,13 @@ def main(argv=None):
     parser.add_argument("--build", default="build", help="build folder whose cell models the bench runs take")
     parser.add_argument("--jobs", type=int, default=1, help="mutants run side by side, each one simulation at a time")
     parser.add_argument("--timeout", type=int, default=600, help="seconds allowed for each unit bench")
+    parser.add_argument("--id", default=ID, help="the copy's ID in hex; other than release 1.2's, every bench "
+                                                    "run of the copy's design.json must end in its +id plusarg")
     parser.add_argument("mutants", nargs="*", help="mutants to run (all by default)")
     arguments = parser.parse_args(argv)
+    # The ID mutant reads the ID before the copy's.
+    MUTANTS["id_value"] = (REGISTERS, id_line(arguments.id), id_line(f"{int(arguments.id, 16) - 1:08X}"))
+    extra = "" if arguments.id == ID else f" +id={arguments.id}"
 
     sources = (ROOT / arguments.sources).resolve()
     design_path = sources / "design.json"
@@ -257,6 +269,12 @@ def main(argv=None):
         return 1
     design = json.loads(design_path.read_text())
     plusargs_list = design["bench"]["plusargs"]
+    if extra:
+        unmarked = [plusargs for plusargs in plusargs_list if not plusargs.endswith(extra)]
+        if unmarked:
+            print(f"FAIL: bench runs without{extra}: {', '.join(unmarked)}")
+            return 1
+        plusargs_list = [plusargs[:-len(extra)] for plusargs in plusargs_list]
     missing = [plusargs for plusargs in IDLE_CHECKS if plusargs not in plusargs_list]
     benches = [sources / "tests" / "unit" / f"{bench}.sv" for bench in UNIT_BENCHES]
     absent = [str(bench) for bench in benches if not bench.exists()]
@@ -288,6 +306,7 @@ def main(argv=None):
         "runs": [(plusargs, index) for index, plusargs in enumerate(plusargs_list, start=1) if plusargs in IDLE_CHECKS],
         "build": str((ROOT / arguments.build).resolve()),
         "timeout": arguments.timeout,
+        "extra": extra,
     }
 
     # CONTROL

@@ -122,3 +122,31 @@ def test_unreadable_eco_log_fails(run_check, case, old, new, expected):
     status, output = check_route(run_check, case)
     assert status != 0
     assert expected in output
+
+
+# Route-stage markers that the ECO routed again pass only with its line and
+# count; the ECO's own report still judges the result.
+KNOT_LINE = "ECO: 2 violations left by the route stage, 40 nets on or near them routed again.\n"
+
+
+def test_route_markers_routed_again_pass(run_check, case):
+    edit(case / "eco_after_repair.txt", "ECO: 12 nets to route again.\n", KNOT_LINE + "ECO: 12 nets to route again.\n")
+    status, output = check_route(run_check, case, route_drc="drc_markers.rpt")
+    assert status == 0
+    assert "PASS detailed route DRC: 2 markers" in output
+    assert "all routed again by the ECO (40 nets)" in output
+
+
+def test_route_markers_counted_otherwise_fail(run_check, case):
+    edit(case / "eco_after_repair.txt", "ECO: 12 nets to route again.\n",
+         KNOT_LINE.replace("ECO: 2", "ECO: 1") + "ECO: 12 nets to route again.\n")
+    status, output = check_route(run_check, case, route_drc="drc_markers.rpt")
+    assert status != 0
+    assert "FAIL detailed route DRC: 2 markers" in output
+
+
+def test_route_markers_routed_again_still_judged_by_eco(run_check, case):
+    edit(case / "eco_after_repair.txt", "ECO: 12 nets to route again.\n", KNOT_LINE + "ECO: 12 nets to route again.\n")
+    status, output = check_route(run_check, case, route_drc="drc_markers.rpt", eco_drc="drc_markers.rpt")
+    assert status != 0
+    assert "FAIL ECO DRC: 2 markers" in output

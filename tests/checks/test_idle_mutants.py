@@ -182,3 +182,21 @@ def test_unit_bench_without_verdict_fails(sources, fake, capsys):
          bench=lambda mutant, plusargs: "BENCH PASS" if mutant == "none" else "BENCH FAIL registers: 1 errors")
     assert run(sources, "hold") == 1
     assert "FAIL hold: no verdict in irq_tb: no verdict of irq_tb in log" in capsys.readouterr().out
+
+
+# THE GRADE'S ID
+def test_other_id_needs_its_line(sources, run_check):
+    status, output = run_check("idle_mutants.py", "--sources", sources, "--id", "52574504",
+                               "--out", sources.parent / "out")
+    assert status == 1
+    assert "FAIL" in output
+    assert not (sources.parent / "out").exists()
+
+
+def test_other_id_needs_its_plusarg_on_every_run(sources, run_check):
+    text = register_unit(sources).read_text()
+    register_unit(sources).write_text(text.replace(idle_mutants.ID_LINE, idle_mutants.id_line("52574504")))
+    status, output = run_check("idle_mutants.py", "--sources", sources, "--id", "52574504",
+                               "--out", sources.parent / "out")
+    assert status == 1
+    assert "FAIL: bench runs without +id=52574504" in output
