@@ -193,10 +193,17 @@ def test_other_id_needs_its_line(sources, run_check):
     assert not (sources.parent / "out").exists()
 
 
-def test_other_id_needs_its_plusarg_on_every_run(sources, run_check):
+def test_other_id_is_given_to_every_run(sources, fake, monkeypatch):
     text = register_unit(sources).read_text()
     register_unit(sources).write_text(text.replace(idle_mutants.ID_LINE, idle_mutants.id_line("52574504")))
-    status, output = run_check("idle_mutants.py", "--sources", sources, "--id", "52574504",
-                               "--out", sources.parent / "out")
-    assert status == 1
-    assert "FAIL: bench runs without +id=52574504" in output
+    runs = fake()
+    seen = []
+
+    def record(plusargs, *rest, **keywords):
+        seen.append(plusargs)
+        return runs.run_bench(plusargs.removesuffix(" +id=52574504"), *rest, **keywords)
+
+    monkeypatch.setattr(idle_mutants, "run_bench", record)
+    idle_mutants.main(["--sources", str(sources), "--id", "52574504", "--out", str(sources.parent / "out"),
+                       "id_value"])
+    assert seen and all(plusargs.endswith(" +id=52574504") for plusargs in seen)
