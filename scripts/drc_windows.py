@@ -148,10 +148,44 @@ def count(runs):
     return total, grid(die, total), places
 
 
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+def window_contents(def_path, die, shape):
+    """For each grid place, the count of components whose origin lies in it
+    that are logic (not fill, tap or decap cells), from a DEF."""
+    text = open(def_path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise CountError(f"{def_path}: no units or no COMPONENTS section")
+    scale = float(units.group(1))
+    columns, rows = shape
+    width, height = die[0] / columns, die[1] / rows
+    logic = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            if words:
+                raise CountError(f"{def_path}: cannot read component '{statement.strip()[:60]}'")
+            continue
+        found = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        if not found:
+            raise CountError(f"{def_path}: component {words[1]} is not placed")
+        if PHYSICAL.match(words[2]):
+            continue
+        x, y = int(found.group(1)) / scale, int(found.group(2)) / scale
+        where = (min(int(x // width), columns - 1), min(int(y // height), rows - 1))
+        logic[where] = logic.get(where, 0) + 1
+    return logic
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("runs", nargs="+", help="sign-off run folders (each with report.json and drc/)")
     parser.add_argument("--jobs", type=int, default=1, help="window files read at once")
+    parser.add_argument("--def", dest="layout", help="the layout's DEF: name the logic cells of each window "
+                                                     "never drawn")
     arguments = parser.parse_args()
     try:
         twice = sorted({folder for folder in arguments.runs if arguments.runs.count(folder) > 1})
@@ -172,6 +206,17 @@ def main():
     print(f"distinct windows: {len(union)} of {total} ({columns} columns x {rows} rows, "
           f"column and row counted from the south-west corner)")
     print("never drawn: " + (", ".join(f"({c},{r})" for c, r in never) if never else "none"))
+    if arguments.layout:
+        try:
+            die = runs[0][1][2]
+            logic = window_contents(arguments.layout, die, (columns, rows))
+        except (OSError, CountError) as error:
+            print(f"DRC WINDOWS FAIL: {error}")
+            return 1
+        holding = [(c, r) for c, r in never if logic.get((c, r))]
+        print("never drawn, holding logic cells (count by cell origin): "
+              + (", ".join(f"({c},{r}) {logic[(c, r)]}" for c, r in holding) if holding else "none"))
+        print(f"never drawn, holding no logic cell: {len(never) - len(holding)}")
     return 0
 
 

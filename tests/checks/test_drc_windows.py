@@ -86,3 +86,33 @@ def test_folder_given_twice_fails(run_check, tmp_path):
     status, output = run_check("drc_windows.py", tmp_path, tmp_path)
     assert status == 1
     assert "DRC WINDOWS FAIL: run folders given twice" in output
+
+
+# WINDOW CONTENTS
+LAYOUT = """UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 3 ;
+    - u_a AND2x2_ASAP7_75t_L + PLACED ( 5000 5000 ) N ;
+    - FILLER_1 FILLERxp5_ASAP7_75t_L + PLACED ( 15000 5000 ) N ;
+    - u_b INVx1_ASAP7_75t_SL + PLACED ( 15000 5000 ) N ;
+END COMPONENTS
+"""
+
+
+def test_window_contents_count_logic_only(tmp_path):
+    layout = tmp_path / "a.def"
+    layout.write_text(LAYOUT)
+    assert drc_windows.window_contents(layout, DIE, (23, 15)) == {(0, 0): 1, (1, 0): 1}
+
+
+def test_window_contents_unplaced_fails(tmp_path):
+    layout = tmp_path / "a.def"
+    layout.write_text(LAYOUT.replace("+ PLACED ( 5000 5000 ) N", "+ UNPLACED"))
+    with pytest.raises(drc_windows.CountError, match="not placed"):
+        drc_windows.window_contents(layout, DIE, (23, 15))
+
+
+def test_window_contents_without_components_fails(tmp_path):
+    layout = tmp_path / "a.def"
+    layout.write_text("UNITS DISTANCE MICRONS 1000 ;\n")
+    with pytest.raises(drc_windows.CountError, match="no units or no COMPONENTS"):
+        drc_windows.window_contents(layout, DIE, (23, 15))
