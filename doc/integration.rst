@@ -19,6 +19,49 @@ record "Release 1.1"), and its figures are those of the ECO'd layout, from
 which every hand-off view is built. Where release 1.0's layout reads
 otherwise, the text says so.
 
+Release 2.0 speed grade
+-----------------------
+
+Release 2.0 is a speed grade of release 1.2 for the SoC's faster version,
+with ``clk_core`` at 666 ps (1.50 GHz, four times its ISP's 375 MHz). It is
+a new layout of release 1.2's function, with ID 0x52574504, on release
+1.2's die, core, signal pins, M9 supply pins and pin order, so it takes
+release 1.2's place without a change to the floorplan or the wiring of the
+top level (*Ostrich-RWE specification*, section Release 2.0). The rest of
+these notes holds for both; what differs for the SoC is this:
+
+* Timing views. The grade's Liberty models at SS, TT and FF, each written
+  in a session with only its corner loaded, are timed at 666 ps: its
+  ``func`` SDC gives ``clk_core`` 666 ps (``shift`` keeps 10 ns), and the
+  views' read-back fails on any other period. Release 1.2's models must not
+  be used for the grade: every arc and every setup and hold check differs,
+  since every cell was placed and sized anew.
+* Port budgets. The input and output delays are the same absolute figures
+  as release 1.2's (320 ps and 360 ps in, 285 ps and 320 ps out, 2.5 ns on
+  the register port), so the neighbors keep their budgets, and the block's
+  share of each cycle is 48 ps shorter.
+* Clock tree. The insertion delay at SS is at most 251.4 ps and the skew
+  47.3 ps (release 1.2: 254.7 ps and 50.5 ps), from the own clock tree
+  check on the grade's layout. The binding clock gate of the register unit
+  is 32 SLVT gates in the grade, one per cluster of about 35 registers; the
+  netlist names them ``u_config.u_active_gate.u_icg`` and
+  ``u_config.u_active_gate.u_icg_copy1`` to ``_copy31``.
+* Footprint. The abstract's pins, obstructions and supply straps compare
+  equal with release 1.2's (the views' read-back against release 1.2's final
+  DEF), and sign-off's frozen table holds the pins, pin order and outline
+  against release 1.2's layout.
+* Scan chains. The grade is stitched anew by location: 14,968 flops in nine
+  chains, 1,857 in chains 2, 5 and 7 and 1,856 in the other ``clk_core``
+  chains, 117 in chain 8. Chains 2, 5, 7 and 8 therefore deliver the
+  complement. The order is the grade's own ``ostrich_rwe_scan_chains.tsv``;
+  release 1.2's order does not apply.
+* No spare cells. Release 1.1's spare field was an ECO of release 1.0's
+  layout, and the grade is laid out anew without one, so a logic fix of
+  the grade needs a new layout; the metal-only procedure of section Spare
+  cells and metal-only fixes applies to release 1.2 only.
+* Power. The workload at TT takes 243.4 mW (release 1.2: 228.5 mW), with
+  12.17% of the grade's cells SLVT against 0.26% in release 1.2.
+
 Outline and layers
 ------------------
 
@@ -461,14 +504,29 @@ Releases
 --------
 
 A clone of the project carries no tag, so each release is named by its
-commit: release 1.0 is 18f26f3, release 1.1 is e3a309a and release 1.2 is
-b8f1cae. Each was signed off by a clean-checkout ``make signoff
+commit: release 1.0 is 18f26f3, release 1.1 is e3a309a, release 1.2 is
+b8f1cae and release 2.0, the 666 ps speed grade, is 541bf49. Each was signed off by a clean-checkout ``make signoff
 NUM_CORES=8`` with ``SIGNOFF_FLAGS`` holding ``--release``, from an empty
 build folder. Release 1.0 was signed off in run release-1.0 and again in
 release-1.0-repeat (commit 4fe9bb1). Release 1.1 was signed off in run
 release-1.1, which also signed off release 1.0's layout again. Release 1.2
 was signed off in run release-1.2, which also signed off the layouts of
-releases 1.0 and 1.1 again.
+releases 1.0 and 1.1 again. Release 2.0 was signed off in run release-2.0, which
+also signed off the layouts of releases 1.0, 1.1 and 1.2 again, each
+rebuilt to the same final DEF as in run release-1.2.
+
+Release 2.0 changed the following from release 1.2:
+
+* ``clk_core`` runs at 666 ps in ``func``; every other target keeps its
+  absolute figure (*Ostrich-RWE specification*, section Release 2.0). ID
+  reads 0x52574504. The function, ports, registers and streams are release
+  1.2's.
+* The layout is new, on release 1.2's die, core, pins, pin order and
+  supply pins: new timing views, netlist, SPEF, GDS and scan chain order;
+  no spare cells (section Release 2.0 speed grade).
+* Its RTL, model, unit benches and tests are release 1.2's with the ID
+  changed, as ``eco/release-2.0.patch`` applied after release 1.1's and
+  1.2's patches.
 
 Release 1.2 changed the following from release 1.1:
 

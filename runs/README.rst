@@ -2,7 +2,10 @@ Runs
 ====
 
 Each record below covers a run that decided something. The newest full run
-is release-1.2, the clean-checkout ``make signoff`` of commit b8f1cae, which
+is release-2.0, the clean-checkout ``make signoff`` of commit 541bf49, which
+rebuilt and signed off the layouts of releases 1.0, 1.1 and 1.2 again and
+the release 2.0 speed grade's for the first time (run record "Release
+2.0"). Before it, the newest was release-1.2, the clean-checkout ``make signoff`` of commit b8f1cae, which
 rebuilt release 1.0's layout and release 1.1's ECO and signed both off
 again, then ran the release 1.2 metal-only ECO on release 1.1's layout and
 signed it off. Release 1.1's release run is release-1.1 (commit e3a309a).
@@ -32,13 +35,16 @@ Record                     Decision
 ``release-1.1.rst``        the release 1.1 ECO and both layouts signed off from a clean checkout
 ``drc-coverage-1.1.rst``   DRC draws on the ECO'd layout until 342 of 345 windows were reached
 ``release-1.2.rst``        the metal-only ECO from spares, and all three layouts signed off from a clean checkout
+``release-2.0-timing.rst`` release 1.2's layout timed at 666 ps: failing classes, causes, fixes
+``release-2.0.rst``        the 666 ps grade's attempts, and all four layouts signed off from a clean checkout
 ========================== ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 configuration (written by ``signoff run --record``: rows ``ostrich_rwe`` from
 the recording before release-1.0, rows ``ostrich_rwe_eco`` from run eco-record
 of release 1.1, rows ``ostrich_rwe_metal`` from the recording before
-release-1.2), and ``clock_tree.csv`` the insertion delay and skew
+release-1.2, rows ``ostrich_rwe_grade`` from the recording on the grade's
+layout of commit baea70b, which run release-2.0 rebuilt byte for byte), and ``clock_tree.csv`` the insertion delay and skew
 over every ``clk_core`` flop and SRAM clock pin at each corner on release
 1.0's layout (written by ``scripts/clock_tree.tcl`` in ``make checks``, and
 written again unchanged in run release-1.1). On the ECO'd layout the same
@@ -49,69 +55,54 @@ Making the runs
 ---------------
 
 CI runs ``make ci``, which ``.ci/run`` calls with an empty home folder after
-installing the Python test runner and ``patch``. For release 1.0's sources
+installing the Python test runner and ``patch``. For the release 2.0 grade
 it runs:
 
-* ``signoff run --only lock,design,bench,coverage`` (the testbench, twelve
-  runs, and its line and branch coverage),
-* the reference model's tests and the own checks' fault tests (``make
-  model``),
-* the unit testbenches (``make unit``),
-* the proofs of the mutant survivors, each with a control that must fail
-  (``make mutant-proofs``),
-* the layout flow at full size through detailed routing, and both ECO stages,
-* ``signoff run --early`` on the placed design (``make early``),
-* equivalence of the routed netlist with the RTL (``make equivalence``),
-* the floorplan and scan check (``make floorplan-check``) and the
-  routed-design check (``make route-check``: router DRC, slack against
-  ``signoff/pending``, macro legality, supply connections).
-
-For release 1.1 it runs:
-
-* the patched copy of the sources (``make eco-sources``), and on it
-  ``signoff run signoff/ostrich_rwe_eco.toml --only
-  lock,design,bench,coverage``, the model's tests (``make eco-model``), the
-  unit testbenches (``make eco-unit``), release 1.1's bench on release 1.0's
-  RTL, where each BUSY check and the ID check must fail on its own (``make
-  busy-checks``), the BUSY term mutants at four and at two lanes (``make
-  busy-mutants``), and the survivor proofs on the patched copy (``make
-  eco-mutant-proofs``),
-* the ECO stage on release 1.0's routed database (``make eco-final``),
-  equivalence of the ECO'd netlist with the resynthesized patched RTL
-  (``make eco-equivalence``) and the routed-design check of the ECO's layout
-  (``make route-check VARIANT=eco``).
-
-For release 1.2 it runs:
-
-* the copy with both patches (``make metal-sources``), and on it ``signoff
-  run signoff/ostrich_rwe_metal.toml --only
+* the patched copy of the sources (``make grade-sources``), and on it
+  ``signoff run signoff/ostrich_rwe_grade.toml --only
   lock,design,bench,coverage,mutants``, the model's tests (``make
-  metal-model``), the unit testbenches with ``irq_tb`` (``make metal-unit``),
-  release 1.2's bench on release 1.1's RTL, where each IDLE check must fail
-  on its own (``make idle-checks``), and the IDLE mutants (``make
-  idle-mutants``),
-* the metal-only ECO on release 1.1's routed database (``make
-  metal-final``), equivalence of its netlist with the resynthesized copy
-  (``make metal-equivalence``) and its routed-design check (``make
-  route-check VARIANT=metal``).
+  grade-model``) and the unit benches with ``irq_tb`` (``make grade-unit``),
+* ``signoff run --early`` on the grade's placed design (``make early
+  VARIANT=grade``), the grade's flow at full size through detailed routing
+  and its ECO (``make route VARIANT=grade``), equivalence of the routed
+  netlist with the RTL after the gate copies are merged (``make equivalence
+  VARIANT=grade``), and the floorplan and routed-design checks (``make
+  floorplan-check`` and ``route-check`` with ``VARIANT=grade``).
 
-Sign-off's runs for releases 1.0 and 1.1 take ``--only
-lock,design,bench,coverage`` in CI. Their mutants run in ``make signoff``.
+For release 1.0's sources it runs ``signoff run --only
+lock,design,bench,coverage``, the reference model's tests and the own
+checks' fault tests (``make model``), the unit testbenches (``make unit``)
+and the proofs of the mutant survivors, each with a control that must fail
+(``make mutant-proofs``). For release 1.1's it runs the patched copy (``make
+eco-sources``) and on it ``signoff run signoff/ostrich_rwe_eco.toml --only
+lock,design,bench,coverage``, ``make eco-model``, ``eco-unit``,
+``busy-checks``, ``busy-mutants`` and ``eco-mutant-proofs``. For release
+1.2's it runs the copy with both patches (``make metal-sources``) and on it
+``signoff run signoff/ostrich_rwe_metal.toml --only
+lock,design,bench,coverage``, ``make metal-model``, ``metal-unit``,
+``idle-checks`` and ``idle-mutants``.
 
-After the patched copies and the cell models, which both lanes read, the layout
-parts (with release 1.0's survivor proofs at their end) and the simulation
-parts run side by side in two lanes. Each line of the output starts with its
-lane's name, and each part prints its time. CI's times are given in the
-record of the release that they belong to (run record "Release 1.1",
-section CI).
+The layout parts of releases 1.0 to 1.2 (their flows and ECOs, ``early``,
+equivalence, floorplan and route checks) and the sign-off mutants of all
+three run in ``make signoff`` only, since commit 40a5479.
+
+After the patched copies and the cell models, which both lanes read, the
+layout parts (with release 1.0's survivor proofs at their end) and the
+simulation parts run side by side in two lanes. Each line of the output
+starts with its lane's name, and each part prints its time. CI's times are
+given in the record of the release that they belong to.
 
 ``make signoff`` rebuilds every result from a clean checkout: release 1.0's
-layout to GDS, both ECOs, and each layout's hand-off views (``make views``,
+layout to GDS, both ECOs, the grade's layout, and each layout's hand-off views (``make views``,
 which reads each view back). It then signs off each layout in turn (``make
-signoff-layout VARIANT=base``, then ``VARIANT=eco`` and ``VARIANT=metal``):
+signoff-layout VARIANT=grade``, then ``VARIANT=base``, ``VARIANT=eco`` and
+``VARIANT=metal``):
 the whole ``signoff run`` with that layout's configuration, the own checks
-(``make checks``) and their fault runs (``make check-faults``), and for
-release 1.2 its figures (``make metal-figures``). ``SIGNOFF_FLAGS=--release``
+(``make checks``) and their fault runs (``make check-faults``), for each
+layout its equivalence, for release 1.2 its figures, IDLE checks and IDLE
+mutants, and for the grade its figures (``make grade-figures``: the clock
+arrival at the gated groups and the enable path's slack) and its IDLE
+mutants (``make grade-idle-mutants``). ``SIGNOFF_FLAGS=--release``
 or ``--record`` is passed to the sign-off runs. For the ECO'd layouts the
 own checks read the spare list, leave out its instances and say how many,
 and the reset check expects that release's ID; for release 1.2 they read its
@@ -126,9 +117,49 @@ Other targets are ``make synth``, ``floorplan``, ``place``, ``cts``,
 ``bench``, ``unit``, ``model``, ``early``, ``mutant-proofs``,
 ``eco-equivalence``, ``eco-mutant-proofs``, ``busy-checks``,
 ``busy-mutants``, ``metal-final``, ``metal-synth``, ``metal-equivalence``,
-``metal-figures``, ``idle-checks`` and ``idle-mutants``. ``views``,
-``image``, ``checks``, ``check-faults`` and ``route-check`` take
-``VARIANT=eco`` or ``VARIANT=metal``.
+``metal-figures``, ``idle-checks``, ``idle-mutants``, ``grade-sources``,
+``grade-model``, ``grade-unit``, ``grade-baseline``, ``grade-timing``,
+``grade-figures`` and ``grade-idle-mutants``. ``views``, ``image``,
+``checks``, ``check-faults`` and ``route-check`` take ``VARIANT=eco``,
+``metal`` or ``grade``, and the flow's stages, ``equivalence``, ``early``
+and ``floorplan-check`` take ``VARIANT=grade``.
+
+Stage table, release 2.0 grade
+------------------------------
+
+Run release-2.0's build of the grade (commit 541bf49, 8 threads), at
+666 ps, with the settings of full-pass-2 below. WNS, TNS and hold come from
+the flow's stage metrics, except at the clock tree, whose metrics are read
+before its repair, where they are the repair's own final row, and at the
+detailed route and the ECO, where they are the ECO's readings on its own
+extraction before and after its repair. Area and cells are those of the
+standard cells and macros without fill; the final count includes taps and
+ties.
+
+============================ ========= ========== ========= ============= ========== ========== ========
+Stage                        WNS (ps)  TNS (ps)   Hold (ps) GR overflow   DRC        Area (um2) Cells
+============================ ========= ========== ========= ============= ========== ========== ========
+Synthesis                    n/a       n/a        n/a       n/a           n/a        n/a        83,998
+Floorplan, with scan flops   +22.5     0          -15.7     n/a           n/a        17,423     85,212
+Global placement             -7.5      -16.4      -18.8     n/a           n/a        19,015     94,742
+Placement repair (resizing)  -13.3     -111.1     -15.0     n/a           n/a        19,017     94,760
+Detailed placement           -21.7     -58.5      -15.3     n/a           0 (place)  19,017     94,760
+Clock tree and repair        -10.0     -162.8     +5.0      n/a           0 (place)  19,198     95,596
+Global route and repair      +5.27     0          +5.25     45 tracks     n/a        20,083     105,266
+Detailed route               +11.46    0          +4.50     n/a           3          n/a        n/a
+ECO (routes the 3 again)     +18.60    0          +7.14     n/a           0          n/a        n/a
+Final                        +15.75    0          +6.94     n/a           0          20,203     106,776
+============================ ========= ========== ========= ============= ========== ========== ========
+
+Notes:
+
+* Placed WNS, -21.7 ps, meets 5% of the 666 ps period (-33 ps). The
+  global placement's own timing-driven pass read -18.0 ps.
+* The global route leaves 45 tracks of overflow on 45 gcell edges, none
+  short of tracks, as release 1.0's left 35; the detailed route opened all
+  but three end-of-line markers at SRAM bank 9's read data pins, which the
+  ECO routed again (run record "Release 2.0", attempt 3f).
+* Sign-off reads +18.7 ps setup and +7.4 ps hold on the final layout.
 
 Stage table, full-pass-2
 ------------------------

@@ -10,13 +10,17 @@ takes 3,136 cycles in steady state.
 
 The block is one flat hard macro, `ostrich_rwe`, in ASAP7 at 1.40 GHz (SS,
 0.63 V, 100 C), with a 200 MHz register port and a 100 MHz scan shift mode.
+Release 2.0 is its 1.50 GHz speed grade: release 1.2's function laid out
+anew at 666 ps on release 1.2's footprint, a drop-in for the SoC's faster
+version.
 
 ![Routed layout](doc/layout.png)
 
-Release 1.2's routed layout from run release-1.2 (`make image
-VARIANT=metal`, larger in `doc/layout_large.png`): SRAMs in two rows along
-the north and south edges of the west half, lanes in the east half. The
-ECO's cells and spares are too small to see.
+Release 2.0's routed layout (`make image VARIANT=grade`, larger in
+`doc/layout_large.png`), drawn from the working build whose final DEF run
+release-2.0 rebuilt byte for byte: SRAMs in two rows along the north and
+south edges of the west half, lanes in the east half, the same outline and
+pins as every release.
 
 ## Releases
 
@@ -26,13 +30,37 @@ signed off by a clean-checkout `make signoff NUM_CORES=8` with
 
 | Version | Commit | Signed off by | What it is |
 |---|---|---|---|
-| 1.0 | 18f26f3 | run release-1.0; again, on its layout, by release-1.0-repeat, release-1.1 and release-1.2 | the block as first released, ID 0x52574501 |
-| 1.1 | e3a309a | run release-1.1; again, on its layout, by release-1.2 | release 1.0's layout with a functional ECO and a spare field, ID 0x52574502 |
-| 1.2 | b8f1cae | run release-1.2 | release 1.1's layout with a metal-only ECO from spares, ID 0x52574503 |
+| 1.0 | 18f26f3 | run release-1.0; again, on its layout, by release-1.0-repeat, release-1.1, release-1.2 and release-2.0 | the block as first released, ID 0x52574501 |
+| 1.1 | e3a309a | run release-1.1; again, on its layout, by release-1.2 and release-2.0 | release 1.0's layout with a functional ECO and a spare field, ID 0x52574502 |
+| 1.2 | b8f1cae | run release-1.2; again, on its layout, by release-2.0 | release 1.1's layout with a metal-only ECO from spares, ID 0x52574503 |
+| 2.0 | 541bf49 | run release-2.0 | release 1.2's function laid out anew at 666 ps (1.50 GHz) on release 1.2's footprint, ID 0x52574504 |
 
-Later commits change records and documents only. What each release changed, and
+Later commits change records and documents only, but for two own-check
+scripts after release 2.0 (run record "Release 2.0", section Run
+release-2.0). What each release changed, and
 how an earlier release is rebuilt, are in *Ostrich-RWE integration notes*,
 section Releases.
+
+## Release 2.0
+
+Release 2.0 is a 1.50 GHz speed grade of release 1.2 (`make final
+VARIANT=grade`, configuration `signoff/ostrich_rwe_grade.toml`):
+
+* `clk_core` at 666 ps, four times the faster SoC's 375 MHz ISP clock,
+  with every other target in the same absolute figures (*Ostrich-RWE
+  specification*, section Release 2.0). ID reads 0x52574504; the function
+  is release 1.2's.
+* The same die, core, signal pins, M9 supply pins and pin order as release
+  1.2, held by a frozen table against release 1.2's final DEF and by the
+  abstract's read-back against its pins.
+* Closed at its causes (run records "Release 2.0 timing at 666 ps" and
+  "Release 2.0"): repairs may use SLVT (12.17% of cells); the binding clock
+  gate is split into 32 SLVT copies at the leaf level of the tree; every
+  input port keeps its buffer; the ECO routes the router's last knot
+  again. No target was relaxed and the RTL changes only the ID.
+* A new layout: its own scan chain order, no spare cells, its own timing
+  views at 666 ps (*Ostrich-RWE integration notes*, section Release 2.0
+  speed grade).
 
 ## Release 1.2
 
@@ -57,86 +85,89 @@ rerouted leaf and the new paths' slack.
 
 ## Targets and results
 
-Every figure comes from run release-1.2, the clean-checkout `make signoff`
-of commit b8f1cae, on release 1.2's layout (`signoff/ostrich_rwe_metal.toml`),
-unless its row names another source. The same run signed off release 1.1's
-layout (`signoff/ostrich_rwe_eco.toml`) and release 1.0's
-(`signoff/ostrich_rwe.toml`), whose figures are given as "1.1" or "1.0"
-where they differ. Rows marked "own check" come from that run's `make
-checks` and `make metal-figures`, and the placed WNS, start utilization and
-placed cells from the flow's reports of that run's rebuild of release 1.0.
-The latency row and the survivor proofs come from the CI run of b8f1cae.
+Every release 2.0 figure comes from run release-2.0, the clean-checkout
+`make signoff` of commit 541bf49, on the grade's layout
+(`signoff/ostrich_rwe_grade.toml`), unless its row names another source.
+Rows marked "own check" come from that run's `make checks VARIANT=grade`,
+and the placed WNS and start utilization from the flow's reports of that
+run's build. The release 1.2 column gives run release-1.2's figures where
+they differ (run release-2.0 rebuilt release 1.2's layout byte for byte and
+signed it off again); the release 1.1 and 1.0 figures are in run records
+"Release 1.2" and "Release 1.1". The latency row and the survivor proofs come from CI.
 
-| Target | Limit | Release 1.2 |
-|---|---|---|
-| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +24.1 ps |
-| Hold, SS/TT/FF | >= 0 | +7.3 ps at FF (1.0: +7.2) |
-| Shift setup, hold | >= 0 | +33.4 ps, +7.3 ps (1.1: +82.7 ps; 1.0: +102.5 ps, +7.2 ps) |
-| New paths of release 1.2 in both modes at SS and FF (own check) | >= 0 | +10.3 ps setup, +31.7 ps hold |
-| Sinks of the rerouted clock leaf (own check) | >= 0 | +59.6 ps setup, +10.8 ps hold |
-| Shift paths, `scan_en` free (own check) | >= 0, every scan flop clocked | +198.5 ps, +8.2 ps, 14,968 clocked (1.1: +201.2 ps; 1.0: +199.8 ps) |
-| `scan_en` tree, shift clocks (own check) | >= 0, every SE pin on it, no slew over | +6,317.5 ps, +55.4 ps, slew 167.5 of 320 ps (1.1: +6,320.2 ps; 1.0: +6,318.8 ps) |
-| Placed WNS, SS, ideal clocks | >= -36 ps | -6.5 ps (release 1.0's placement, frozen) |
-| Insertion delay, SS | <= 380 ps | 254.6 ps (1.1: 254.7) |
-| Skew, flops and SRAM clock pins (own check) | <= 60 ps | 50.5 ps SS, 36.2 TT, 31.1 FF |
-| SLVT share | <= 25% | 0.26% |
-| Die, fixed at RTL freeze | <= 32,640 um2, 1.6:1 | 227.232 x 143.640 um |
-| Start utilization | 60% | 58.8% (59.0% by the floorplan check) |
-| Static IR drop per rail | <= 3% | 0.81% VDD, 1.01% VSS |
-| Routing layers | M1 to M7 | M2 to M7 |
-| Router DRC, opens, shorts | 0 | 0 |
-| Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4) |
-| Walker-to-output latency | <= 11 cycles | 9, with 12 credits and queue entries (unit bench `lanes_tb`, CI of b8f1cae) |
-| Cells | about 85,000 placed | 82,326 synthesized (patched copy), 100,389 routed (1.0: 81,921, 92,823 placed) |
-| Power, workload at TT | recorded | 228.5 mW (1.0: 228.9) |
-| Line and branch coverage | >= 90% | 99.70%, 99.19% (1.0: 98.98% of branches) |
-| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20); release 1.1's survivors, proved on its copy (CI of b8f1cae) |
-| ECO: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 |
-| ECO: nets rerouted | <= 30 | 25 |
-| Spare of each type near every logic cell, free list (own check) | <= 36 um | 31.2 um at most |
+| Target | Limit | Release 2.0 | Release 1.2 |
+|---|---|---|---|
+| `clk_core` period in `func` (goal `period_ns`) | <= 666 ps (2.0), 714 ps (1.2) | 666 ps | 714 ps |
+| `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +18.7 ps | +24.1 ps |
+| Hold, SS/TT/FF | >= 0 | +7.4 ps at FF | +7.3 ps at FF |
+| Shift setup, hold | >= 0 | +90.5 ps, +7.4 ps | +33.4 ps, +7.3 ps |
+| Binding gate's enable from `landmark_valid`, SS (own timer, `make grade-timing`) | >= 0 | +15.5 ps | -21.5 ps at 666 ps, +25.4 ps at 714 ps |
+| Shift paths, `scan_en` free (own check) | >= 0, every scan flop clocked | +168.2 ps, +8.1 ps, 14,968 clocked | +198.5 ps, +8.2 ps |
+| `scan_en` tree, shift clocks (own check) | >= 0, every SE pin on it, no slew over | +5,723.6 ps, +30.3 ps, slew 151.8 of 320 ps | +6,317.5 ps, +55.4 ps, slew 167.5 |
+| Placed WNS, SS, ideal clocks | >= -33 ps (5% of the period, as -36 ps of 714 ps) | -21.7 ps | -6.5 ps |
+| Insertion delay, SS (own check) | <= 380 ps | 251.4 ps | 254.6 ps |
+| Skew, flops and SRAM clock pins (own check) | <= 60 ps | 47.3 ps SS, 35.7 TT, 30.5 FF | 50.5 ps SS, 36.2 TT, 31.1 FF |
+| SLVT share (own check) | <= 25% | 12.17% of 102,144 cells | 0.26% |
+| Die, pins, pin order | release 1.2's | 227.232 x 143.640 um; pins, pin order and outline frozen against release 1.2's DEF | |
+| Start utilization | about 60% | 59.6% by the floorplan check | 59.0% |
+| Static IR drop per rail | <= 3% | 0.99% VDD, 1.10% VSS | 0.81% VDD, 1.01% VSS |
+| Routing layers | M1 to M7 | M2 to M7 | |
+| Router DRC, opens, shorts | 0 | 0 after the ECO (3 route-stage markers routed again), 0, 0 | 0 |
+| Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4), at 666 ps | |
+| Walker-to-output latency | <= 11 cycles | 9 (unit bench `lanes_tb` on the grade's sources, CI) | |
+| Cells | about 85,000 placed | 83,998 synthesized, 102,144 routed | 82,326 synthesized, 100,389 routed |
+| Power, workload at TT | recorded | 243.4 mW | 228.5 mW |
+| Line and branch coverage | >= 90% | 99.70%, 99.19% | |
+| Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20) | |
+| ID | 0x52574504 (2.0) | 0x52574504, read by all twelve bench runs | 0x52574503 |
+
+A blank cell means the same figure as release 2.0's. Release 1.2's ECO rows
+(no cell changed, 25 nets rerouted, spares within 31.2 um) stand in run
+record "Release 1.2".
 
 ## Closed and open
 
-Closed in run release-1.2 (commit b8f1cae) unless another run is named:
+Closed in run release-2.0 (commit 541bf49) unless another run is named:
 
-* SIGNOFF PASS with `--release` on all three layouts (29, 31 and 31 checks), with
-  every view read-back and fault run passing, and every own check but the
-  reset X check on release 1.2 (below).
-* Every target above on each layout, and the goals of both ECOs.
-* Release 1.2 from spares alone: no cell changed, `base_layers` frozen, the
-  routed netlist equal to the patched RTL (sign-off's `equiv` and `rtl`, and
-  `make metal-equivalence` in the CI run of b8f1cae).
-* The IDLE checks, each seen failing on release 1.1's RTL and passing on
-  release 1.2's (`make idle-checks`), and all twelve IDLE mutants caught by
-  the unit benches (`make idle-mutants`).
-* Release 1.2's chain order, handed off and shifted through by the scan
-  shift check.
-* Release 1.1's BUSY checks, spare field and fill check, as in run record
-  "Release 1.1".
+* SIGNOFF PASS with `--release` on all four layouts: release 2.0's at
+  666 ps with its footprint frozen against release 1.2's and its goals met,
+  and releases 1.0, 1.1 and 1.2 again, each rebuilt to the same final DEF
+  as run release-1.2.
+* Every target of the grade (table above), its views built and read back
+  with `clk_core` at 666 ps in the `func` SDC and its abstract's pins equal
+  to release 1.2's, and every fault run passing.
+* The grade's routed netlist equal to its RTL: sign-off's `equiv` and
+  `rtl`, and `make equivalence VARIANT=grade` after the 32 gate copies are
+  proved to share the gate's clock, enable and test enable and merged.
+* The grade's bench, cases and patches equal to the locked ones; its bench
+  at 666 ps with the grade's ID read by all twelve runs.
+* The first timing record and the attempts, each with its paths and cause
+  (run records "Release 2.0 timing at 666 ps" and "Release 2.0").
 
-Open, with figures from run release-1.2 unless another run is named, none a
-miss of a target. The two misses of the project's own checks stand in
-`signoff/pending` (added after run release-1.2, which ran with the list
-empty); sign-off itself has no open item:
+Open, none a miss of a target of the specification. The two misses of the
+project's own checks stand in `signoff/pending` with release 1.2's and the
+grade's figures; sign-off itself has no open item:
 
-* `project:checks:reset_xcheck`: the own reset X check fails on release 1.2
-  in its register-port scenario, where the core leaves reset while the port
-  is still unknown. An unknown write can set IDLE, so `irq` is unknown in
-  444 of 504 samples. The interface now requires the port's reset at
-  power-up, the check stays in unchanged, and `make signoff` fails on it
-  (exit 2).
+* `project:checks:reset_xcheck`: the own reset X check fails in its
+  register-port scenario on release 1.2 and on the grade alike (irq unknown
+  in 444 of 504 samples), where the core leaves reset while the port is
+  still unknown; the interface requires the port's reset at power-up, the
+  check stays in unchanged, and `make signoff` fails on it.
 * `project:idle-mutants:term_registered_enable`: the bench misses one IDLE
   mutant (`irq` one edge late after a write of bit 4), caught in 0 of 5
-  runs; only the unit benches catch it.
-* DRC is sampled: 69 windows a run. 43 draws reached 342 of the 345
-  windows of release 1.1's layout (runs release-1.1 and release-1.1-rc1,
-  run record "DRC coverage of release 1.1"). Release 1.2's layout had the
-  seed-0 draw of run release-1.2 only.
-* The kit has no device-level LVS deck.
-* The SRAM has a typical Liberty view only and an empty GDS cell.
-* Sign-off's RTL comparison leaves 187 of 47,509 points to random cycles.
-* The flow's own IR-drop analysis reads 2.42% and 2.48% on each layout.
-* Clock skew is 50.5 of 60 ps at SS.
+  runs on release 1.2's and on the grade's sources; only the unit benches
+  catch it.
+* DRC is sampled: 69 windows a draw. On the grade's layout the draws of run
+  release-2.0 and of the working build reached only part of the die's 345
+  windows (run record "DRC coverage of release 2.0" names each window not
+  drawn and whether it holds logic); release 1.1's layout had 342.
+* The grade has no spare cells, so no metal-only fix is possible on it.
+* On the grade, the own timer with the flow's extraction reads -0.4 ps of
+  hold at FF on one solver path, where sign-off reads +7.4 ps for the whole
+  design (the same path read -0.8 ps on release 1.2).
+* The kit has no device-level LVS deck; the SRAM has a typical Liberty view
+  only and an empty GDS cell; sign-off's RTL comparison leaves 186 of
+  47,509 points of the grade to random cycles.
 
 The detail and reasons of each item, and the known weaknesses of the own
 checks, are in *Ostrich-RWE integration notes*, sections Sign-off state,
@@ -145,19 +176,24 @@ Caveats and Known weaknesses.
 ## Building and testing
 
 `make ci` is the test command, which `.ci/run` calls with an empty home
-folder. In two lanes it runs sign-off's lock, design, bench and coverage on
-the sources of each release and its mutants on release 1.2's, the model
-tests, unit benches, mutant proofs and the BUSY and IDLE checks and
-mutants, and the flow at full size through both ECO stages with
-equivalence, floorplan and route checks of each routed netlist.
+folder. In two lanes it runs, for release 2.0, the grade's flow at full size
+through detailed routing and its ECO with `signoff run --early` on the
+placed design, equivalence of the routed netlist with the RTL, and the
+floorplan and route checks, and sign-off's lock, design, bench, coverage
+and mutants on the grade's sources with its model tests and unit benches;
+for releases 1.0 to 1.2, sign-off's lock, design, bench and coverage on
+each release's sources, the model tests, unit benches, mutant proofs and
+the BUSY and IDLE checks and mutants.
 
 `make signoff` rebuilds every layout from a clean checkout, with the views,
-and signs off each one: the whole `signoff run`, the own checks and their
-fault runs, and release 1.2's figures. Sign-off's mutants of releases 1.0
-and 1.1 run only here. `SIGNOFF_FLAGS` passes `--release` or `--record`,
-`NUM_CORES` sets the thread count (the figures here are at 8), and
-`VARIANT=eco` or `metal` points the views, checks and picture at release
-1.1's or 1.2's layout. `runs/README.rst`, section Making the runs, lists
+and signs off each one, the grade first: the whole `signoff run`, the own
+checks and their fault runs, and for the grade its equivalence, figures and
+IDLE mutants. The layout parts of releases 1.0 to 1.2 (their flows, ECOs,
+equivalence, floorplan and route checks) and their sign-off mutants run
+only here. `SIGNOFF_FLAGS` passes `--release` or `--record`, `NUM_CORES`
+sets the thread count (the figures here are at 8), and `VARIANT=eco`,
+`metal` or `grade` points the views, checks and picture at release 1.1's,
+1.2's or 2.0's layout. `runs/README.rst`, section Making the runs, lists
 every part and target.
 
 ## Tools
