@@ -619,6 +619,15 @@ SIGNOFF_FLAGS=--release``.
 Sign-off state
 --------------
 
+Run release-2.0 (commit 541bf49) gave SIGNOFF PASS with ``--release`` on
+the release 2.0 grade's layout with ``signoff/ostrich_rwe_grade.toml`` (at
+666 ps, with its frozen footprint against release 1.2's final DEF and its
+goals met), and again on the layouts of releases 1.0, 1.1 and 1.2, which it
+rebuilt to the same final DEFs as run release-1.2 (run record "Release
+2.0"). The paragraph below, from run release-1.2, holds for those three.
+On the grade every own check passed but the reset X check, with the same
+figures as on release 1.2 (section Known weaknesses).
+
 Run release-1.2 (commit b8f1cae) gave SIGNOFF PASS with ``--release`` on
 all three layouts: release 1.0's with its own configuration (29 checks),
 release 1.1's with ``signoff/ostrich_rwe_eco.toml`` (31 checks) and
@@ -702,7 +711,9 @@ Caveats
   timed with a 10% derate and is an estimate, in sign-off and in the timing
   models. Their power is the Liberty's plus 2.5 mW each, also an estimate.
 * DRC was sampled. Sign-off runs the deck on 69 of the die's 345 windows,
-  drawn by seed. On the ECO'd layout 43 draws reached 342 windows, all clean
+  drawn by seed. The grade's layout had the draws listed in run record
+  "DRC coverage of release 2.0", which names every window that no draw
+  reached and whether it holds logic. On the ECO'd layout 43 draws reached 342 windows, all clean
   (run record "DRC coverage of release 1.1"). Release 1.2's layout had only
   the draw of its release run, clean, and its wires differ from release
   1.1's on 25 nets around the register unit. The three never drawn, at the
@@ -735,6 +746,26 @@ Known weaknesses
 
 These weaknesses of the project's own checks and proofs were found while
 running and testing them, and are not fixed:
+
+* On the grade, the own timer with the flow's extraction reads -0.4 ps of
+  hold at FF in ``func`` on one solver path (``part_u_square_low[1]`` to
+  ``term_q[1]``, through a full adder's SN arc), where sign-off reads
+  +7.4 ps at its worst and the ECO's hold repair read +7.1 ps; the same
+  path read -0.8 ps on release 1.2. No own check judges hold on the own
+  timer's reading, so nothing fails on it.
+* The grade's equivalence with its RTL (``make equivalence VARIANT=grade``)
+  rests on ``scripts/gate_copies.py``, which shows from the netlist's
+  structure alone that each of the 32 gate copies takes the gate's clock,
+  enable and test enable through buffers and inverters. It judges function
+  only: a copy's enable arriving later than another's is a timing question,
+  which sign-off's slack covers.
+* Run release-2.0's ``make grade-idle-mutants`` failed on its start, since
+  the copy's design.json gives no ``+id``; ``scripts/idle_mutants.py`` was
+  mended in commit dd049ea, after the run's commit, and the
+  target was run on the run's build, with the results of the pending list.
+* The grade's global route leaves 45 tracks of overflow on 45 gcell edges,
+  none short of tracks (release 1.0: 35 tracks), and its detailed route three
+  markers that the ECO routes again.
 
 * ``scripts/check_floorplan.py`` reads the kit's LEF files from its own list
   rather than the flow's settings, and takes the core as the bounding box of

@@ -542,11 +542,13 @@ record.
   at the top of a three-level gated branch it came 142 ps early, which left
   about 90 ps for the port buffer and the enable cone, against 112 ps used.
   The grade copies the gate into 32 SLVT gates, one for each cluster of
-  about 35 registers, before the tree is built, so the copies sit about
-  45 ps before the registers (181 to 188 ps against a mean of 230 ps at
-  SS), and their setup is about 41 ps. That leaves about 200 ps for the port
-  buffer, the AND cone and its fan-out to the 32 copies, which take about
-  145 ps.
+  about 35 registers, before the tree is built, so the copies sit near the
+  leaf level (181 to 188 ps against the registers' mean of 230 ps at SS
+  without derates). On the enable's worst path, with the derates, the copy's
+  clock comes 78 ps before the registers' mean (164 ps against 242 ps) and
+  its setup is 41 ps, which leaves 166 ps for the port buffer, the AND cone
+  and its fan-out to the 32 copies. They take 150 ps, for +15.5 ps (own
+  timer, ``make grade-timing``).
 * The lanes' gated groups X, B1 and B2 are balanced by the tree within
   9 ps of each other's mean in every lane (own figures of the grade).
 * The register-port crossings and raw resets are bounded by the

@@ -87,10 +87,13 @@ the 1,136 registers moved west across the SRAMs. We chose the clock tree:
 the grade splits the gate into 32 copies of ICGx4, one for each cluster of
 about 35 registers, before the tree is built (``flow/gate_clones.tcl``). Each
 copy drives its registers directly, as a leaf buffer would, so the tree sets
-the copies at the leaf level. On the grade's layout their clock pins read
-182 to 192 ps at SS without derates, against 110 ps for the one gate of
-release 1.2 (``scripts/gated_groups.tcl``). The enable now fans out to 32
-copies, which costs 32 ps on the data side; the path reads +10.1 ps.
+the copies near the leaf level. On the grade's final layout their clock
+pins read 181 to 188 ps at SS without derates, against 110 ps for the one
+gate of release 1.2 (``make grade-figures``). The enable now fans out to 32
+copies, which costs about 30 ps on the data side, and the copies are SLVT,
+whose setup is 41 ps against 50 ps; the path reads +15.5 ps. Run record
+"Release 2.0" gives the attempts that led there, and the port buffer that
+this path lost on the way.
 
 The lanes' X to B1 path is the Booth selection and five full-adder levels:
 
@@ -113,13 +116,13 @@ credited. Over whole groups the mean arrivals of X, B1 and B2 lie within
 7 ps of each other in every lane, so the loss is the spread inside lane 0's
 groups rather than a group clocked early. The logic is all LVT. The grade's
 repairs may use SLVT, and its tree, built afresh with the gate copies, sets
-lane 0's B1 group 0.3 ps after its X group; the path reads +15.7 ps.
+lane 0's B1 group 0.7 ps after its X group (make grade-figures); the path reads +19.9 ps.
 
 The register-port crossing runs from the port's address flops through the
 read data mux, release 1.1's AO31 and release 1.2's spare XOR2 to read data
 bit 4, bounded at the functional period as a crossing (671.3 ps against
 633.5 ps). The release 1.2 spares could take no repair. In the grade this
-logic is synthesized and repaired like any other, and reads +82.9 ps.
+logic is synthesized and repaired like any other, and reads +78.4 ps.
 
 The remaining classes are each a chain of LVT logic that is 20 to 30 ps too
 long at 666 ps, with no skew or wire cause in its report. The walker's

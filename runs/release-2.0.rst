@@ -110,3 +110,44 @@ Attempt 3: the port buffer at its cause, and the gate's setup
 
 The grade was not routed with any target relaxed, and the RTL was not
 changed for timing: the grade's patch changes the ID alone.
+
+Run release-2.0
+---------------
+
+Commit 541bf49 was cloned into a new folder beside the locked limits, with
+``build/`` an empty cache folder, and built and signed off with one call::
+
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS="--release -j 8"
+
+It rebuilt release 1.0's layout, release 1.1's ECO and release 1.2's
+metal-only ECO from their unchanged scripts, and the grade from its patched
+copy (``eco/release-1.1.patch``, ``eco/release-1.2.patch`` and
+``eco/release-2.0.patch``) at 666 ps, then wrote the views of each layout
+and read them back, and ran ``signoff run --release -j 8`` with each
+layout's configuration, the own checks and their fault runs on each, the
+grade first. The final DEFs of releases 1.0, 1.1 and 1.2 are byte for byte
+those of run release-1.2 (md5 4269cfdb…, 46e1041a…, b48c8d2f…), and the
+grade's (d55bfa3f…) that of the working build in which its figures were
+first read and recorded. The grade's GDS differs from the working build's
+only in the date records of its library and structures (compared record by
+record with the dates left out).
+
+An earlier start of the same call from commit 3817fcb was stopped after a
+few minutes, when the working build showed that the route check failed on
+the grade's route-stage markers and the IDLE mutants on the grade's ID
+(commit 541bf49 mends the first and, in part, the second).
+
+Verdicts
+--------
+
+===================== ============================== =============================================
+Layout                Sign-off (``--release``)       Own checks, fault runs, extras
+===================== ============================== =============================================
+Release 2.0 grade     SIGNOFF PASS, 30 checks        every own check but the reset X check (a
+                                                     listed miss); fault runs 0 failed; views read
+                                                     back 0 failed; equivalence after merging the
+                                                     gate copies: equivalent; grade figures: 12
+                                                     paths, none negative; IDLE mutants: failed to
+                                                     start (below)
+Release 1.0           SIGNOFF PASS, 29 checks        every own check; fault runs 0 failed; views
+                                                     0 failed; equivalence: equivalent

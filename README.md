@@ -35,9 +35,9 @@ signed off by a clean-checkout `make signoff NUM_CORES=8` with
 | 1.2 | b8f1cae | run release-1.2; again, on its layout, by release-2.0 | release 1.1's layout with a metal-only ECO from spares, ID 0x52574503 |
 | 2.0 | 541bf49 | run release-2.0 | release 1.2's function laid out anew at 666 ps (1.50 GHz) on release 1.2's footprint, ID 0x52574504 |
 
-Later commits change records and documents only, but for two own-check
-scripts after release 2.0 (run record "Release 2.0", section Run
-release-2.0). What each release changed, and
+Later commits change records and documents only, but for own-check
+scripts after release 2.0 (the IDLE mutants' ID and the DRC window count;
+run record "Release 2.0", section Run release-2.0), which change no layout. What each release changed, and
 how an earlier release is rebuilt, are in *Ostrich-RWE integration notes*,
 section Releases.
 
