@@ -60,7 +60,10 @@ these notes holds for both; what differs for the SoC is this:
   the grade needs a new layout; the metal-only procedure of section Spare
   cells and metal-only fixes applies to release 1.2 only.
 * Power. The workload at TT takes 243.4 mW (release 1.2: 228.5 mW), with
-  12.17% of the grade's cells SLVT against 0.26% in release 1.2.
+  12.17% of the grade's cells SLVT against 0.26% in release 1.2. The
+  standard cells' leakage at TT is 0.266 mW, against 0.125 mW in release
+  1.2; the sixteen SRAMs' Liberty leakage, 2.06 mW, is the same (sign-off's
+  power runs in run release-2.0).
 
 Outline and layers
 ------------------

@@ -34,6 +34,7 @@ Record                     Decision
 ``busy-checks-on-1.0.rst`` each release 1.1 BUSY check and the ID check seen failing on release 1.0
 ``release-1.1.rst``        the release 1.1 ECO and both layouts signed off from a clean checkout
 ``drc-coverage-1.1.rst``   DRC draws on the ECO'd layout until 342 of 345 windows were reached
+``drc-coverage-2.0.rst``   DRC draws on the grade's layout: 286 of 345 windows reached, 41 with logic not
 ``release-1.2.rst``        the metal-only ECO from spares, and all three layouts signed off from a clean checkout
 ``release-2.0-timing.rst`` release 1.2's layout timed at 666 ps: failing classes, causes, fixes
 ``release-2.0.rst``        the 666 ps grade's attempts, and all four layouts signed off from a clean checkout

@@ -151,3 +151,80 @@ Release 2.0 grade     SIGNOFF PASS, 30 checks        every own check but the res
                                                      start (below)
 Release 1.0           SIGNOFF PASS, 29 checks        every own check; fault runs 0 failed; views
                                                      0 failed; equivalence: equivalent
+Release 1.1           SIGNOFF PASS, 31 checks        every own check; fault runs 0 failed; views
+                                                     0 failed; ECO equivalence: equivalent
+Release 1.2           SIGNOFF PASS, 31 checks        every own check but the reset X check (a
+                                                     listed miss); fault runs 0 failed; views 0
+                                                     failed; metal equivalence: equivalent;
+                                                     figures, IDLE checks and IDLE mutants as in
+                                                     run release-1.2 (path slack 36 rows, none negative; every IDLE check failing on release 1.1's RTL; 12 IDLE mutants, 0 failed)
+===================== ============================== =============================================
+
+The call took 2 hours 56 minutes 51 seconds of wall time on 15 cores, with a peak of 14.3 GiB in one
+process, beside CI and the DRC draws of run record "DRC coverage of release
+2.0". It exited 2: ``make checks`` counted the reset X check on the
+layouts of releases 1.2 and 2.0, and ``make grade-idle-mutants`` stopped at
+its start, because the grade's copy of the sources holds release 1.2's
+``design.json``, whose runs give no ``+id``, so that the unmutated copy
+failed every bench run on the ID. ``scripts/idle_mutants.py`` now gives the
+copy's ID to each run (``--id``, commit dd049ea, after 541bf49). Run on the
+run's build with that script::
+
+   python3 scripts/idle_mutants.py --sources RUN/build/grade/src --id 52574504 \
+      --build RUN/build --jobs 4 --out FOLDER
+
+it gave every mutant as on release 1.2's sources: the unmutated copy passes
+``irq_tb``, ``config_tb`` and all five bench runs with IDLE checks; every
+mutant is caught by both unit benches; the bench catches eleven, and misses
+``term_registered_enable`` in all five runs, as listed. The working build,
+at the same commit, gave the same.
+
+Sign-off of the grade
+---------------------
+
+The grade's rows of ``runs/signoff.csv`` were recorded by ``signoff run
+signoff/ostrich_rwe_grade.toml --record -j 8`` on the working build of
+commit baea70b's layout (SIGNOFF PASS, 29 checks and the record), and run
+release-2.0's ``--release`` run compared every figure with them (``record``:
+18 of 18 items passed). From run release-2.0's sign-off of the grade:
+
+=============================== ===========================================================
+Check                           Reading
+=============================== ===========================================================
+setup, ``func``, SS             +18.7 ps, ``landmark_valid`` to ``u_icg_copy30/ENA``
+setup, ``func``, TT and FF      +84.5 ps, +117.6 ps, from landmark_valid to a gate copy
+hold, SS, TT, FF                +23.5 ps, +13.9 ps, +7.4 ps (``cfg_addr[5]`` to the port's
+                                address flop at FF)
+setup, ``shift``, SS            +90.5 ps, register-port address to read data, bounded at 666 ps
+period goal                     0.666 ns at most: 0.666 ns
+frozen                          pins, pin order and outline equal to release 1.2's final DEF
+equivalence                     with the grade's resynthesized RTL, scan_en = 0
+power, workload at TT           243.4 mW (release 1.2: 228.5 mW); cells' leakage 0.266 mW
+                                (0.125 mW)
+static IR drop                  0.99% VDD, 1.10% VSS
+mutants                         27 of 30 and 18 of 20
+drc (seed 0)                    pass, 125,368 markers in 13 rules not judged
+=============================== ===========================================================
+
+Own checks of the grade in the run: clock tree 251.4 ps insertion and
+47.3 ps skew at SS; shift timing +168.2 ps and +8.1 ps over 14,968 scan
+flops; ``scan_en`` tree +5,723.6 ps and +30.3 ps, slew 151.8 of 320 ps;
+scan shift through all nine chains (1,857 flops in chains 2, 5 and 7);
+SLVT 12.17% of 102,144 cells; floorplan check (59.6% start utilization);
+route check (the route stage's three markers routed again by the ECO, 0
+after it); views read back with ``clk_core`` at 666 ps and release 1.2's
+footprint; reset X check failing in its register-port scenario, 444 of 504
+samples, as on release 1.2. ``make grade-figures``: the 32 copies' clock
+pins at 181 to 188 ps at SS against the registers' mean of 230 ps, each
+lane's B1 less X within 2.2 ps and B2 less B1 within 8.2 ps, and the
+enable, B1-to-B2 and taps-to-B1 paths at +15.5, +21.8 and +19.9 ps at SS.
+
+CI
+--
+
+CI of commit 02a8bef (``HOME`` empty, ``NUM_CORES=4``, beside run
+release-2.0 and the draws) passed in 36 minutes 50 seconds: "ci: 0 parts
+failed". Its grade parts: ``early`` 228 s, ``route`` 295 s, equivalence
+34 s, floorplan check 15 s, route check 3 s, sign-off's lock, design,
+bench, coverage and mutants on the grade's sources 554 s, model tests 6 s,
+unit benches 13 s.

@@ -117,6 +117,7 @@ signed it off again); the release 1.1 and 1.0 figures are in run records
 | Walker-to-output latency | <= 11 cycles | 9 (unit bench `lanes_tb` on the grade's sources, CI) | |
 | Cells | about 85,000 placed | 83,998 synthesized, 102,144 routed | 82,326 synthesized, 100,389 routed |
 | Power, workload at TT | recorded | 243.4 mW | 228.5 mW |
+| Leakage at TT, standard cells (sign-off's power run, per instance) | recorded | 0.266 mW (SLVT 0.159, LVT 0.106) | 0.125 mW (SLVT 0.003, LVT 0.122) |
 | Line and branch coverage | >= 90% | 99.70%, 99.19% | |
 | Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20) | |
 | ID | 0x52574504 (2.0) | 0x52574504, read by all twelve bench runs | 0x52574503 |
@@ -143,6 +144,13 @@ Closed in run release-2.0 (commit 541bf49) unless another run is named:
   at 666 ps with the grade's ID read by all twelve runs.
 * The first timing record and the attempts, each with its paths and cause
   (run records "Release 2.0 timing at 666 ps" and "Release 2.0").
+* CI of commit 02a8bef, with the grade's flow, equivalence, early,
+  floorplan and route checks and its sign-off parts: passed in 36 minutes
+  50 seconds at `NUM_CORES=4`.
+* `make signoff` exits 2 on the listed reset X miss of releases 1.2 and
+  2.0; in run release-2.0 `make grade-idle-mutants` also stopped at its
+  start on the grade's ID, and the mended script, run on that run's build,
+  gave the listed result (run record "Release 2.0").
 
 Open, none a miss of a target of the specification. The two misses of the
 project's own checks stand in `signoff/pending` with release 1.2's and the
@@ -157,10 +165,11 @@ grade's figures; sign-off itself has no open item:
   mutant (`irq` one edge late after a write of bit 4), caught in 0 of 5
   runs on release 1.2's and on the grade's sources; only the unit benches
   catch it.
-* DRC is sampled: 69 windows a draw. On the grade's layout the draws of run
-  release-2.0 and of the working build reached only part of the die's 345
-  windows (run record "DRC coverage of release 2.0" names each window not
-  drawn and whether it holds logic); release 1.1's layout had 342.
+* DRC is sampled: 69 windows a draw. Eleven draws on the grade's layout
+  (seed 0 of run release-2.0, ten more on the same layout) reached 286 of
+  the die's 345 windows, all clean; 41 windows that hold logic cells and 18
+  of fill alone were never drawn (run record "DRC coverage of release
+  2.0" names them). Release 1.1's layout had 342.
 * The grade has no spare cells, so no metal-only fix is possible on it.
 * On the grade, the own timer with the flow's extraction reads -0.4 ps of
   hold at FF on one solver path, where sign-off reads +7.4 ps for the whole
