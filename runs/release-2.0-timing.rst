@@ -20,7 +20,7 @@ Failing endpoints
 Setup at SS in ``func``, 988 endpoints in all. In ``shift`` only the
 register-port crossing fails (-37.7 ps), because its bound follows the
 functional period in both modes. Hold fails nowhere but on one solver path
-at FF (-0.8 ps); that path reads the same at 714 ps in this session, so it
+at FF (-0.8 ps); that path reads the same at 714 ps on the same build, so it
 is no effect of the period, and sign-off's own extraction read +7.3 ps of
 hold on this layout in run release-1.2.
 

@@ -18,9 +18,9 @@ pins. Setup and hold are the worst slack at SS and FF in ``func`` as the
 routed ECO's repair reports them on its own extraction ("ECO"), and where
 given, the own timer's worst setup of the gate-enable class on the final
 or routed layout (``scripts/failing_endpoints.tcl``). Attempts 1 and 2 ran
-in an earlier session on another machine of the same kind; their
-databases were not kept, and their figures are from that session's logs as
-noted then. Attempt 3's variants ran here, each from the grade's placed
+on an earlier machine of the same kind, which was replaced; their
+databases were not kept, and their figures are those noted from their logs
+at the time. Attempt 3's variants ran here, each from the grade's placed
 database of commit 40a5479's flow (``3_place.odb``), through the tree,
 routing and the ECO, at four or eight threads; a variant run at both
 (3d) gave the same figures.
