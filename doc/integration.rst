@@ -701,8 +701,10 @@ run release-1.2 unless another run or commit is named.
   cells, compares with 92,823 placed cells on release 1.0's layout and
   100,389 routed cells on release 1.1's.
 
-Sign-off has no open item. ``signoff/pending`` holds the two misses of the
-project's own checks on release 1.2, ``project:checks:reset_xcheck`` and
+Sign-off has no open item. ``signoff/pending`` holds the grade's DRC
+coverage (``project:drc-coverage:grade``, 41 windows with logic never
+drawn) and the two misses of the project's own checks on release 1.2 and
+the grade, ``project:checks:reset_xcheck`` and
 ``project:idle-mutants:term_registered_enable``, each with its figure, and
 none of them or of the open items under Caveats below is a miss of a
 target.

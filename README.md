@@ -92,8 +92,12 @@ Rows marked "own check" come from that run's `make checks VARIANT=grade`,
 and the placed WNS and start utilization from the flow's reports of that
 run's build. The release 1.2 column gives run release-1.2's figures where
 they differ (run release-2.0 rebuilt release 1.2's layout byte for byte and
-signed it off again); the release 1.1 and 1.0 figures are in run records
-"Release 1.2" and "Release 1.1". The latency row and the survivor proofs come from CI.
+signed it off again), unless the cell names another source; the release
+1.1 and 1.0 figures are in run records "Release 1.2" and "Release 1.1".
+Rows marked "own timer" come from `make grade-timing` and `make
+grade-baseline` on the working build of commit baea70b's flow, whose grade
+layout run release-2.0 rebuilt byte for byte and whose release 1.2 layout is
+run release-1.2's. The latency row comes from CI of commit 02a8bef.
 
 | Target | Limit | Release 2.0 | Release 1.2 |
 |---|---|---|---|
@@ -101,10 +105,10 @@ signed it off again); the release 1.1 and 1.0 figures are in run records
 | `clk_core` setup, SS, 5% OCV, SRAMs 10% | >= 0 | +18.7 ps | +24.1 ps |
 | Hold, SS/TT/FF | >= 0 | +7.4 ps at FF | +7.3 ps at FF |
 | Shift setup, hold | >= 0 | +90.5 ps, +7.4 ps | +33.4 ps, +7.3 ps |
-| Binding gate's enable from `landmark_valid`, SS (own timer, `make grade-timing`) | >= 0 | +15.5 ps | -21.5 ps at 666 ps, +25.4 ps at 714 ps |
+| Binding gate's enable from `landmark_valid`, SS (own check, `make grade-figures`; release 1.2 at 666 ps by the own timer) | >= 0 | +15.5 ps | -21.5 ps at 666 ps (at 714 ps, +25.4 ps on release 1.0's layout, run release-1.0) |
 | Shift paths, `scan_en` free (own check) | >= 0, every scan flop clocked | +168.2 ps, +8.1 ps, 14,968 clocked | +198.5 ps, +8.2 ps |
 | `scan_en` tree, shift clocks (own check) | >= 0, every SE pin on it, no slew over | +5,723.6 ps, +30.3 ps, slew 151.8 of 320 ps | +6,317.5 ps, +55.4 ps, slew 167.5 |
-| Placed WNS, SS, ideal clocks | >= -33 ps (5% of the period, as -36 ps of 714 ps) | -21.7 ps | -6.5 ps |
+| Placed WNS, SS, ideal clocks | >= -33 ps, derived here as 5% of the period, as -36 ps is of 714 ps | -21.7 ps | -6.5 ps |
 | Insertion delay, SS (own check) | <= 380 ps | 251.4 ps | 254.6 ps |
 | Skew, flops and SRAM clock pins (own check) | <= 60 ps | 47.3 ps SS, 35.7 TT, 30.5 FF | 50.5 ps SS, 36.2 TT, 31.1 FF |
 | SLVT share (own check) | <= 25% | 12.17% of 102,144 cells | 0.26% |
@@ -114,10 +118,10 @@ signed it off again); the release 1.1 and 1.0 figures are in run records
 | Routing layers | M1 to M7 | M2 to M7 | |
 | Router DRC, opens, shorts | 0 | 0 after the ECO (3 route-stage markers routed again), 0, 0 | 0 |
 | Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4), at 666 ps | |
-| Walker-to-output latency | <= 11 cycles | 9 (unit bench `lanes_tb` on the grade's sources, CI) | |
+| Walker-to-output latency | <= 11 cycles | 9 (unit bench `lanes_tb` on the grade's sources, CI of 02a8bef) | |
 | Cells | about 85,000 placed | 83,998 synthesized, 102,144 routed | 82,326 synthesized, 100,389 routed |
 | Power, workload at TT | recorded | 243.4 mW | 228.5 mW |
-| Leakage at TT, standard cells (sign-off's power run, per instance) | recorded | 0.266 mW (SLVT 0.159, LVT 0.106) | 0.125 mW (SLVT 0.003, LVT 0.122) |
+| Leakage at TT, standard cells (sign-off's power run, per instance) | recorded | 0.266 mW (SLVT 0.159, LVT 0.106) | 0.125 mW (SLVT 0.003, LVT 0.122), run release-2.0's sign-off of release 1.2 |
 | Line and branch coverage | >= 90% | 99.70%, 99.19% | |
 | Mutants caught, all and control | >= 85%, >= 70% | 90% (27 of 30), 90% (18 of 20) | |
 | ID | 0x52574504 (2.0) | 0x52574504, read by all twelve bench runs | 0x52574503 |
@@ -154,7 +158,8 @@ Closed in run release-2.0 (commit 541bf49) unless another run is named:
 
 Open, none a miss of a target of the specification. The two misses of the
 project's own checks stand in `signoff/pending` with release 1.2's and the
-grade's figures; sign-off itself has no open item:
+grade's figures, and so does the grade's DRC coverage
+(`project:drc-coverage:grade`); sign-off itself has no open item:
 
 * `project:checks:reset_xcheck`: the own reset X check fails in its
   register-port scenario on release 1.2 and on the grade alike (irq unknown
@@ -169,14 +174,16 @@ grade's figures; sign-off itself has no open item:
   (seed 0 of run release-2.0, ten more on the same layout) reached 286 of
   the die's 345 windows, all clean; 41 windows that hold logic cells and 18
   of fill alone were never drawn (run record "DRC coverage of release
-  2.0" names them). Release 1.1's layout had 342.
+  2.0" names them; `project:drc-coverage:grade`). Release 1.1's layout had
+  342.
 * The grade has no spare cells, so no metal-only fix is possible on it.
 * On the grade, the own timer with the flow's extraction reads -0.4 ps of
-  hold at FF on one solver path, where sign-off reads +7.4 ps for the whole
+  hold at FF on one solver path (`make grade-timing`, working build of
+  baea70b's layout), where sign-off reads +7.4 ps for the whole
   design (the same path read -0.8 ps on release 1.2).
 * The kit has no device-level LVS deck; the SRAM has a typical Liberty view
   only and an empty GDS cell; sign-off's RTL comparison leaves 186 of
-  47,509 points of the grade to random cycles.
+  47,509 points of the grade to random cycles (run release-2.0).
 
 The detail and reasons of each item, and the known weaknesses of the own
 checks, are in *Ostrich-RWE integration notes*, sections Sign-off state,
