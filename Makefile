@@ -340,8 +340,10 @@ EQUIVALENCE_DIR := $(BUILD)/$(if $(filter grade,$(VARIANT)),grade/)equivalence
 # the copies have no partner in the RTL. scripts/gate_copies.py proves from
 # the netlist's structure that each copy takes the gate's clock, enable and
 # test enable, and merges them back into the gate in a copy of the netlist,
-# which is then compared with the RTL.
-GRADE_COPIED_GATES := u_config.u_active_gate.u_icg
+# which is then compared with the RTL. The gates are those that the grade's
+# flow settings copy (GATE_COPIES in flow/grade.mk, instance=count).
+GRADE_COPIED_GATES := $(foreach entry,$(shell sed -n 's/^export GATE_COPIES = //p' flow/grade.mk),\
+	$(firstword $(subst =, ,$(entry))))
 
 equivalence: $(CI_STAGE)
 	@mkdir -p $(EQUIVALENCE_DIR)

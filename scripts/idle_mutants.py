@@ -259,7 +259,7 @@ def main(argv=None):
     parser.add_argument("mutants", nargs="*", help="mutants to run (all by default)")
     arguments = parser.parse_args(argv)
     # The ID mutant reads the ID before the copy's.
-    MUTANTS["id_value"] = (REGISTERS, id_line(arguments.id), id_line(f"{int(arguments.id, 16) - 1:08X}"))
+    mutants = dict(MUTANTS, id_value=(REGISTERS, id_line(arguments.id), id_line(f"{int(arguments.id, 16) - 1:08X}")))
     extra = "" if arguments.id == ID else f" +id={arguments.id}"
 
     sources = (ROOT / arguments.sources).resolve()
@@ -277,15 +277,15 @@ def main(argv=None):
     missing = [plusargs for plusargs in IDLE_CHECKS if plusargs not in plusargs_list]
     benches = [sources / "tests" / "unit" / f"{bench}.sv" for bench in UNIT_BENCHES]
     absent = [str(bench) for bench in benches if not bench.exists()]
-    names = arguments.mutants or list(MUTANTS)
-    unknown = [name for name in names if name not in MUTANTS]
+    names = arguments.mutants or list(mutants)
+    unknown = [name for name in names if name not in mutants]
     problems = ([f"runs not in the bench: {', '.join(missing)}"] if missing else []) + \
         ([f"no unit bench {', '.join(absent)}"] if absent else []) + \
         ([f"unknown mutants {', '.join(unknown)}"] if unknown else []) + \
         ([f"unknown survivors listed: {', '.join(sorted(set(EXPECTED_SURVIVORS) - set(MUTANTS)))}"]
          if set(EXPECTED_SURVIVORS) - set(MUTANTS) else [])
     if not unknown:
-        problems += check_edits(sources, {name: MUTANTS[name] for name in names})
+        problems += check_edits(sources, {name: mutants[name] for name in names})
     if problems:
         for problem in problems:
             print(f"FAIL: {problem}")
@@ -319,7 +319,7 @@ def main(argv=None):
     # MUTANTS
     if good:
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = [pool.submit(run_mutant, name, MUTANTS[name], context) for name in names]
+            futures = [pool.submit(run_mutant, name, mutants[name], context) for name in names]
             for future in futures:
                 record = future.result()
                 good, lines = judge_mutant(record)

@@ -207,3 +207,13 @@ def test_other_id_is_given_to_every_run(sources, fake, monkeypatch):
     idle_mutants.main(["--sources", str(sources), "--id", "52574504", "--out", str(sources.parent / "out"),
                        "id_value"])
     assert seen and all(plusargs.endswith(" +id=52574504") for plusargs in seen)
+
+
+def test_other_id_leaves_the_release_1_2_mutants_alone(sources, fake, monkeypatch):
+    runs = fake()
+    monkeypatch.setattr(idle_mutants, "run_bench",
+                        lambda plusargs, *rest, **keywords: runs.run_bench(plusargs.removesuffix(" +id=52574504"),
+                                                                           *rest, **keywords))
+    idle_mutants.main(["--sources", str(sources), "--id", "52574504", "--out", str(sources.parent / "out"),
+                       "id_value"])
+    assert idle_mutants.MUTANTS["id_value"][1] == idle_mutants.ID_LINE
