@@ -641,8 +641,10 @@ with 0 failures, and every fault run passed. Every own check passed on
 releases 1.0 and 1.1. On release 1.2 every own check passed but the reset
 X check, which fails in its register-port scenario (section Known
 weaknesses), so ``make signoff`` exited 2. Each layout met every target of
-the specification (run record "Release 1.2"). The figures below come from
-run release-1.2 unless another run or commit is named.
+the specification (run record "Release 1.2") but the fit of an ROI on an
+idle engine, which that run did not measure (section Sign-off state, last
+paragraph). The figures below come from run release-1.2 unless another run
+or commit is named.
 
 * Release 1.2's goals were met: no cell added, removed, resized or moved,
   fill included, and 25 nets rerouted against a bound of 30 written as
@@ -701,13 +703,16 @@ run release-1.2 unless another run or commit is named.
   cells, compares with 92,823 placed cells on release 1.0's layout and
   100,389 routed cells on release 1.1's.
 
-Sign-off has no open item. ``signoff/pending`` holds the grade's DRC
-coverage (``project:drc-coverage:grade``, 41 windows with logic never
-drawn) and the two misses of the project's own checks on release 1.2 and
-the grade, ``project:checks:reset_xcheck`` and
-``project:idle-mutants:term_registered_enable``, each with its figure, and
-none of them or of the open items under Caveats below is a miss of a
-target.
+Sign-off has no open item. ``signoff/pending`` holds one miss of a target
+of the specification, on every release: an ROI that reaches an idle engine
+is solved 115 to 121 ``clk_core`` edges after its last beat, against about
+60 cycles (``project:fit-latency:isolated_roi``, run record "Fit of an ROI
+on an idle engine"). It also holds the grade's DRC coverage
+(``project:drc-coverage:grade``, 41 windows with logic never drawn) and the
+two misses of the project's own checks on release 1.2 and the grade,
+``project:checks:reset_xcheck`` and
+``project:idle-mutants:term_registered_enable``, each with its figure. None
+of the open items under Caveats below is a miss of a target.
 
 Caveats
 -------

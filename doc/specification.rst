@@ -37,6 +37,11 @@ Utilization                         60% at start
 Routing                             signals on M1 to M7
 Static IR drop                      at most 3% per rail, each SRAM at 2.5 mW
 Throughput                          12,544 / LANES cycles per crop, plus at most 64 in steady state
+Fit of an ROI on an idle engine     about 60 cycles, so that a crop that follows no other takes about
+                                    12,544 / LANES + 60. Missed: 115 to 121 ``clk_core`` edges from the
+                                    edge that takes the last beat (68 for a degenerate fit), and 3,295 to
+                                    3,360 cycles from first beat to last quad at LANES = 4 (unit bench
+                                    ``fit_latency_tb``)
 Latency                             walker register to tensor output register at most 11 cycles
 =================================== ============================================
 
@@ -509,6 +514,11 @@ Footprint                           release 1.2's die (227.232 x 143.640 um), co
 Routing                             signals on M1 to M7
 Static IR drop                      at most 3% per rail, each SRAM at 2.5 mW
 Throughput                          12,544 / LANES cycles per crop, plus at most 64 in steady state
+Fit of an ROI on an idle engine     about 60 cycles, so that a crop that follows no other takes about
+                                    12,544 / LANES + 60. Missed: 115 to 121 ``clk_core`` edges from the
+                                    edge that takes the last beat (68 for a degenerate fit), and 3,295 to
+                                    3,360 cycles from first beat to last quad at LANES = 4 (unit bench
+                                    ``fit_latency_tb``)
 Latency                             walker register to tensor output register at most 11 cycles
 Utilization                         about 60% at the start, in the fixed core
 =================================== ============================================

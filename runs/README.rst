@@ -38,6 +38,7 @@ Record                     Decision
 ``release-1.2.rst``        the metal-only ECO from spares, and all three layouts signed off from a clean checkout
 ``release-2.0-timing.rst`` release 1.2's layout timed at 666 ps: failing classes, causes, fixes
 ``release-2.0.rst``        the 666 ps grade's attempts, and all four layouts signed off from a clean checkout
+``fit-latency.rst``        an ROI's fit on an idle engine measured, and listed as a miss
 ========================== ==========================================================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
