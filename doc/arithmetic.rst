@@ -162,10 +162,11 @@ Pixel ``k`` with position ``(X, Y)`` has ``x0 = int(X)``, ``y0 = int(Y)``,
 for ``dx, dy`` in {0, 1}. A tap that lies outside the window therefore returns the
 window pixel of the same bank, and a window pixel outside the slot's footprint
 returns the slot word at the wrapped address. The model keeps the contents of
-every bank word, so these cases are defined. For a fit of scale one or less every
-tap lies inside both the window and the footprint. A flagged fit may read words
-written by an earlier fill of the slot, but only from fills that completed,
-so a flagged fit in the first two tiles after a core reset is not predicted by
+every bank word, so these cases are defined. For a fit of scale one or less
+whose positions do not wrap, every tap lies inside both the window and the
+footprint. Any other fit may read words written by an earlier fill of the
+slot, but only from fills that completed, so a flagged fit, or one whose
+positions wrap, in the first two tiles after a core reset is not predicted by
 the model.
 
 Interpolation

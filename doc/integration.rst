@@ -94,7 +94,8 @@ clk_core   south edge, x = 113.552 um  M7     714 ps / 10 ns     the source of t
 clk_cfg    north edge, x = 45.228 um   M5     5 ns / 10 ns       any, asynchronous to clk_core
 ========== =========================== ====== ================== ======================================
 
-Pin positions are measured along the edge from the die's south-west corner.
+In release 2.0 the functional ``clk_core`` period is 666 ps. Pin positions
+are measured along the edge from the die's south-west corner.
 No port of the block is on a divided clock, and no clock leaves it.
 ``clk_cfg`` serves the register port and scan chain 8 only.
 
@@ -135,8 +136,11 @@ Port        Place      Domain     Alone, it resets                             T
 rst_core_n  south, M5  clk_core   solver, fetch unit, slot state, walker,      reset the pixel memory's return path, the
                                   lanes' valid bits, output queue, status,     landmark source and the tensor buffer in
                                   interrupt enable, commit flag and counters   the same event
-rst_cfg_n   north, M5  clk_cfg    the register port's clk_cfg side             take an access in flight as done once
-                                                                               or not at all
+rst_cfg_n   north, M5  clk_cfg    the register port's clk_cfg side             hold it low for at least four clk_cfg
+                                                                               cycles with clk_cfg running, at
+                                                                               power-up before rst_core_n is
+                                                                               released, and take an access in
+                                                                               flight as done once or not at all
 =========== ========== ========== ============================================ ==========================================
 
 * Both resets are active low. Each asserts asynchronously into a synchronizer
@@ -177,9 +181,9 @@ The budgets above are for ``func`` mode. They are the delay outside the block,
 counted from the mean clock arrival at its registers, and every minimum delay
 is 0. The constraints take every input as driven by a BUFx4 (LVT) and every
 output as loaded with 5 fF. In ``shift`` every port has 2.5 ns in and out at
-10 ns. The reset pins are
-bounded inside the block by a 714 ps maximum delay to their first
-synchronizer stage.
+10 ns. The reset pins are bounded inside the block by the functional
+``clk_core`` period (714 ps, 666 ps in release 2.0) as a maximum delay to
+their first synchronizer stage.
 
 Every functional output comes from a flop, except ``fetch_data[63:40]``,
 which are tied to 0. Most functional inputs are registered at the pins, and
@@ -536,8 +540,9 @@ Release 1.2 changed the following from release 1.1:
 * IRQ_ENABLE bit 4 (IDLE) is read-write and 0 after a core reset. ``irq``
   is also high while IDLE is set and BUSY was 0 before the edge, and ID
   reads 0x52574503 (*Ostrich-RWE interface*, sections Interrupt and Changes
-  from release 1.1). At power-up the register port's reset must come before
-  the core's is released, or with it (section Resets).
+  from release 1.1). At power-up ``rst_cfg_n`` must have been low, with
+  ``clk_cfg`` running, for at least four ``clk_cfg`` cycles before
+  ``rst_core_n`` is released (section Resets).
 * The change is a metal-only ECO on release 1.1's layout
   (``make metal-final``, flow variant ``metal``): nine spares of groups
   10_08 and 12_08, wired by the change table ``eco/release-1.2/change.tsv``

@@ -1,10 +1,11 @@
 Ostrich-RWE interface
 =====================
 
-This is what a user sees at the pins and in the registers of release 1.2. It
-is written to be verified against, and its last section gives what changed
-from release 1.1. Numbers are given in the arithmetic note where they are
-part of the computation.
+This is what a user sees at the pins and in the registers of release 1.2 and of
+release 2.0, its speed grade, which differs only in its ``clk_core`` period and
+its ID. It is written to be verified against, and its last section gives what
+changed from release 1.1. Numbers are given in the arithmetic note where they
+are part of the computation.
 
 Ports
 -----
@@ -16,7 +17,7 @@ transfer.
 ================== ====== ======= ======== ===================================================
 Port               Dir    Width   Clock    Meaning
 ================== ====== ======= ======== ===================================================
-clk_core           in     1                1.40 GHz engine clock
+clk_core           in     1                engine clock, 714 ps (666 ps in release 2.0)
 rst_core_n         in     1                engine reset, active low, asynchronous assertion
 clk_cfg            in     1                200 MHz register port clock
 rst_cfg_n          in     1                register port reset, active low
@@ -90,12 +91,15 @@ Register port
 
 An access is a four-phase handshake on ``clk_cfg``. The host raises ``cfg_req``
 with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The engine raises
-``cfg_ack``, with ``cfg_rdata`` valid for a read. The host drops ``cfg_req``, and
-the engine then drops ``cfg_ack``. The host raises ``cfg_req`` again only after
-``cfg_ack`` is low. A whole access takes eight ``clk_cfg`` cycles: five from
-the first sampled ``cfg_req`` to ``cfg_ack``, and three from the sampled fall of
-``cfg_req`` to the fall of ``cfg_ack``. Inside, each direction takes three
-``clk_core`` cycles.
+``cfg_ack``, with ``cfg_rdata`` valid for a read. The host drops ``cfg_req``,
+and the engine then drops ``cfg_ack``. The host raises ``cfg_req`` again only
+after ``cfg_ack`` is low. ``cfg_ack`` rises at the fourth ``clk_cfg`` edge
+after the one that first samples ``cfg_req``, and falls at the second edge
+after the one that samples ``cfg_req`` low, or at the first if ``cfg_req``
+stayed high a cycle or more after ``cfg_ack`` rose. These counts hold while
+three ``clk_core`` cycles are shorter than one ``clk_cfg`` cycle. The two
+clocks may have any ratio, and an access otherwise takes longer. ``clk_cfg``
+may stop while ``cfg_req`` and ``cfg_ack`` are low and ``rst_cfg_n`` is high.
 
 Register map
 ------------
@@ -114,7 +118,7 @@ Address   Name           Type  Reset   Content
 0x32      IRQ_ENABLE     RW    0       [3:0] enables for the STATUS bits; [4] IDLE, enables irq while the engine is idle
 0x33      CROP_COUNT     RO    0       [15:0] ROIs whose last quad was taken, wrapping
 0x34      FIT_COUNT      RO    0       [15:0] fits solved, wrapping
-0x3F      ID             RO    const   0x52574503
+0x3F      ID             RO    const   0x52574503 in release 1.2, 0x52574504 in release 2.0
 ========= ============== ===== ======= ==============================================================
 
 Writes go to the pending set. A commit binds the whole pending set (templates
@@ -130,13 +134,16 @@ though both sets keep their contents.
 
 STATUS bits 3:0 are set by events: DONE when a quad with ``quad_last`` is
 taken, SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a
-landmark framing error. Writing 1 clears a bit. An event in the same cycle as
-the clear wins. ``irq`` follows these bits and their enables as section
-Interrupt gives.
+landmark framing error. A fit is solved, and SCALE, DEGENERATE and FIT_COUNT
+change, 115 to 121 ``clk_core`` edges after the edge that takes the ROI's last
+beat (68 for a degenerate fit), or later while the fit before it waits for the
+fetch unit. PROTOCOL is set at the edge after the one that takes the eighth
+beat. Writing 1 clears a bit. An event in the same cycle as the clear wins.
+``irq`` follows these bits and their enables as section Interrupt gives.
 
 The low byte of ID is the layout revision. Release 1.0 reads 0x52574501,
-release 1.1 reads 0x52574502 and this release reads 0x52574503. Every later
-ECO release raises the low byte by one.
+release 1.1 reads 0x52574502, release 1.2 reads 0x52574503 and release 2.0
+reads 0x52574504. Every later release raises the low byte by one.
 
 Busy
 ----
@@ -191,7 +198,8 @@ Commit while an ROI's beats are arriving                  Bound at the next ROI'
 Read and write of one bank word in one cycle              Never happens: a slot is filled only when it is not being read
 Register access while ``rst_core_n`` is low               Held: ``cfg_ack`` rises only after the core leaves reset
 Core reset while a read is in flight                      ``cfg_rdata`` is the word held when the core raised its acknowledge
-Register access while ``rst_cfg_n`` is low                Not seen once the reset has reached the port (third ``clk_cfg`` edge)
+Core reset while a write is in flight                     Done once: before the reset if the core performed it first, and the reset then clears it where the reset reaches that register; otherwise after the core leaves reset
+Register access while ``rst_cfg_n`` is low                Not seen once the port has taken the reset (fourth ``clk_cfg`` edge)
 Register-port reset during an access                      The access is done once or not at all, and ``cfg_ack`` is 0
 Eighth landmark beat without ``landmark_last``            PROTOCOL, and beats are discarded up to the next ``landmark_last``
 STATUS event and a W1C clear of that bit in one cycle     The bit stays set
@@ -220,26 +228,31 @@ Register-port reset during a write of IRQ_ENABLE          Done once or not at al
 Resets
 ------
 
-``rst_core_n`` resets the whole ``clk_core`` domain: the solver, the fetch unit,
-the slot state, the walker, the lanes' valid bits, the output queue, status,
-the interrupt enable (bit 4 included), ``irq``, control and counters. Beats, requests, blocks and quads in flight are lost. The
-pixel memory's return path, the landmark source and the tensor buffer must be
-reset in the same event, because a returned block carries no tag. Templates and
-constants, pending and active, keep their values. The reset asserts on the
-third ``clk_core`` edge after ``rst_core_n`` falls and releases on the fourth
-edge after it rises. The ready and valid outputs are 0 from then until the
-logic behind them takes traffic.
+``rst_core_n`` resets the whole ``clk_core`` domain: the solver, the fetch
+unit, the slot state, the walker, the lanes' valid bits, the output queue,
+status, the interrupt enable (bit 4 included), ``irq``, control and counters.
+Beats, requests, blocks and quads in flight are lost. The pixel memory's return
+path, the landmark source and the tensor buffer must be reset in the same
+event, because a returned block carries no tag. Templates and constants,
+pending and active, keep their values. The ready and valid outputs, ``irq`` and
+the registers that the reset clears are 0 from the fourth ``clk_core`` edge
+after ``rst_core_n`` falls up to the fourth edge after it rises, and the logic
+runs from the fifth.
 
 ``rst_cfg_n`` resets only the register port's ``clk_cfg`` side. An access in
-flight is abandoned, a core access already started completes inside the core,
-and ``cfg_ack`` is 0 after the reset.
+flight is abandoned, and a core access already started completes inside the
+core. ``rst_cfg_n`` must stay low for at least four ``clk_cfg`` cycles, with
+``clk_cfg`` running. The port takes the reset at the fourth ``clk_cfg`` edge
+after ``rst_cfg_n`` falls, and ``cfg_ack`` is 0 from then until the next access
+is acknowledged. Before that edge the abandoned access's ``cfg_ack`` may still
+rise. ``rst_core_n`` has no least width.
 
-At power-up ``rst_cfg_n`` must be asserted before ``rst_core_n`` is released,
-or together with it. Until the register port's side has taken its first
-reset, its state is unknown and it can present an access that writes any
-register. From release 1.2 such a write can set IDLE, and ``irq`` then rises
-while the engine is idle. Once both sides have been reset, either reset may
-be asserted alone at any time.
+At power-up ``rst_cfg_n`` must have been low, with ``clk_cfg`` running, for at
+least four ``clk_cfg`` cycles before ``rst_core_n`` is released. Until the
+register port's side has taken its first reset, its state is unknown and it can
+present an access that writes any register. From release 1.2 such a write can
+set IDLE, and ``irq`` then rises while the engine is idle. Once both sides have
+been reset, either reset may be asserted alone at any time.
 
 Changes from release 1.1
 ------------------------

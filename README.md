@@ -178,8 +178,10 @@ itself has no open item:
 * `project:checks:reset_xcheck`: the own reset X check fails in its
   register-port scenario on release 1.2 and on the grade alike (irq unknown
   in 444 of 504 samples), where the core leaves reset while the port is
-  still unknown; the interface requires the port's reset at power-up, the
-  check stays in unchanged, and `make signoff` fails on it.
+  still unknown; the interface requires `rst_cfg_n` to have been low, with
+  `clk_cfg` running, for at least four `clk_cfg` cycles before `rst_core_n`
+  is released at power-up, the check stays in unchanged, and `make signoff`
+  fails on it.
 * `project:idle-mutants:term_registered_enable`: the bench misses one IDLE
   mutant (`irq` one edge late after a write of bit 4), caught in 0 of 5
   runs on release 1.2's and on the grade's sources; only the unit benches
