@@ -37,9 +37,10 @@ signed off by a clean-checkout `make signoff NUM_CORES=8` with
 
 Later commits change records and documents only, but for own-check
 scripts after release 2.0 (the IDLE mutants' ID and the DRC window count;
-run record "Release 2.0", section Run release-2.0), which change no layout. What each release changed, and
-how an earlier release is rebuilt, are in *Ostrich-RWE integration notes*,
-section Releases.
+run record "Release 2.0", section Run release-2.0) and the unit bench
+`fit_latency_tb` (run record "Fit of an ROI on an idle engine"), which
+change no layout. What each release changed, and how an earlier release is
+rebuilt, are in *Ostrich-RWE integration notes*, section Releases.
 
 ## Release 2.0
 
