@@ -44,13 +44,13 @@ Cause
 
 The solver runs its steps one after another on one multiplier: 21 moment
 steps, the normalization of the spread (shifts by eight bits and then by
-one), 25 reciprocal steps, 19 scale steps, 21 translation steps and two divisions by
-n of 12 steps, of which the first overlaps the translation. A degenerate fit
-skips normalization, reciprocal and scale, which gives its 68 edges. Meeting
-about 60 cycles would take a solver that overlaps these steps, a change of
-the solver's RTL that needs a new layout of release 2.0 and its sign-off.
-That was not done, and the figure stands as a miss of the specification's
-target.
+one), 25 reciprocal steps, 19 scale steps, 21 translation steps and two
+divisions by n of 12 steps, of which the first overlaps the translation. A
+degenerate fit skips normalization, reciprocal and scale, which gives its 68
+edges. Meeting about 60 cycles would take a solver that overlaps these
+steps, a change of the solver's RTL that needs a new layout of release 2.0
+and its sign-off. That was not done, and the figure stands as a miss of the
+specification's target.
 
 Checks
 ------
@@ -60,6 +60,7 @@ lists, so a slower or faster solver fails it until the documents change. It
 failed as expected with the listed fit maximum narrowed to 120
 (``fit_edges measured 115..121, listed 115..120``) and on a copy of the RTL
 with one more moment step (five figures one edge later). A copy with one
-more translation step changed nothing at the ports and passed, so the bench
-does not see that step. Release 1.1's and 1.2's sources pass the bench in
+more translation step kept every figure and passed: the divisions by n start
+at the translation's fourteenth step and end after its last, so that step
+does not set the fit's length. Release 1.1's and 1.2's sources pass the bench in
 ``make eco-unit`` and ``make metal-unit``, so they give the same figures.
