@@ -57,10 +57,15 @@ Checks
 
 The bench fails when any measured range differs from the range that it
 lists, so a slower or faster solver fails it until the documents change. It
-failed as expected with the listed fit maximum narrowed to 120
-(``fit_edges measured 115..121, listed 115..120``) and on a copy of the RTL
-with one more moment step (five figures one edge later). A copy with one
-more translation step kept every figure and passed: the divisions by n start
-at the translation's fourteenth step and end after its last, so that step
-does not set the fit's length. Release 1.1's and 1.2's sources pass the bench in
+failed as expected with the listed fit maximum narrowed to 120 (``fit_edges
+measured 115..121, listed 115..120``) and on a copy of the RTL with one more
+moment step (five figures one edge later). A copy with one more translation
+step kept every figure and passed: the divisions by n start at the
+translation's fourteenth step and end after its last, so that step does not
+set the fit's length. Release 1.1's and 1.2's sources pass the bench in
 ``make eco-unit`` and ``make metal-unit``, so they give the same figures.
+
+CI of commit f9a55b9 (``NUM_CORES=8``, ``HOME`` empty) ran the bench in
+``make unit``, ``eco-unit``, ``metal-unit`` and ``grade-unit`` and passed in
+3,154 s, for its first 44 minutes beside CI of commit 888a92e, which passed
+too.
