@@ -67,5 +67,5 @@ set the fit's length. Release 1.1's and 1.2's sources pass the bench in
 
 CI of commit f9a55b9 (``NUM_CORES=8``, ``HOME`` empty) ran the bench in
 ``make unit``, ``eco-unit``, ``metal-unit`` and ``grade-unit`` and passed in
-3,154 s, for its first 44 minutes beside CI of commit 888a92e, which passed
+3,154 s, its first four minutes beside CI of commit 888a92e, which passed
 too.

@@ -158,8 +158,8 @@ Closed in run release-2.0 (commit 541bf49) unless another run is named:
   floorplan and route checks and its sign-off parts: passed in 36 minutes
   50 seconds at `NUM_CORES=4`. CI of commit f9a55b9, with the unit bench
   `fit_latency_tb` in every release's unit benches, passed in 52 minutes
-  34 seconds at `NUM_CORES=8`, for its first 44 minutes beside a CI run of
-  commit 888a92e, which also passed.
+  34 seconds at `NUM_CORES=8` (its first four minutes beside CI of commit
+  888a92e, which also passed).
 * `make signoff` exits 2 on the listed reset X miss of releases 1.2 and
   2.0; in run release-2.0 `make grade-idle-mutants` also stopped at its
   start on the grade's ID, and the mended script, run on that run's build,
