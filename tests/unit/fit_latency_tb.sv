@@ -42,9 +42,10 @@ module fit_latency_tb;
   localparam int OFFSET_LIMIT = 256;
 
   // GOALS
-  // The throughput target of the specification (section Targets) allows 64
-  // cycles per crop beyond 12,544 / LANES.
-  localparam int FIT_GOAL = 64;
+  // The specification's target for the fit of an ROI on an idle engine
+  // (section Targets) is about 60 cycles, so about 12,544 / LANES + 60 for
+  // its crop.
+  localparam int FIT_GOAL = 60;
   localparam int CROP_GOAL = 12544 / LANES + FIT_GOAL;
 
   // LISTED FIGURES
