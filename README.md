@@ -177,19 +177,22 @@ itself has no open item:
   cycles at LANES = 4 against about 3,196. The solver runs its moment,
   normalization, reciprocal, scale, translation and division steps one
   after another; only the steady state, where the next fit overlaps the
-  crop before it, meets 12,544 / LANES + 64. The same on every release.
-
+  crop before it, meets 12,544 / LANES + 64. The same on every release
+  (unit bench `fit_latency_tb` at commit 9198a00, in `make unit` and `make
+  grade-unit`, and in CI of f9a55b9).
 * `project:checks:reset_xcheck`: the own reset X check fails in its
   register-port scenario on release 1.2 and on the grade alike (irq unknown
-  in 444 of 504 samples), where the core leaves reset while the port is
+  in 444 of 504 samples; `make checks` in runs release-1.2 and
+  release-2.0), where the core leaves reset while the port is
   still unknown; the interface requires `rst_cfg_n` to have been low, with
   `clk_cfg` running, for at least four `clk_cfg` cycles before `rst_core_n`
   is released at power-up, the check stays in unchanged, and `make signoff`
   fails on it.
 * `project:idle-mutants:term_registered_enable`: the bench misses one IDLE
   mutant (`irq` one edge late after a write of bit 4), caught in 0 of 5
-  runs on release 1.2's and on the grade's sources; only the unit benches
-  catch it.
+  runs on release 1.2's sources (`make idle-mutants`, run release-1.2) and
+  on the grade's (`make grade-idle-mutants` on run release-2.0's build);
+  only the unit benches catch it.
 * DRC is sampled: 69 windows a draw. Eleven draws on the grade's layout
   (seed 0 of run release-2.0, ten more on the same layout) reached 286 of
   the die's 345 windows, all clean; 41 windows that hold logic cells and 18
