@@ -51,14 +51,14 @@ module fit_latency_tb;
   // LISTED FIGURES
   // Each measured range must equal its listed range, so a design that gets
   // slower or faster fails here until the documents list the new figures.
-  localparam int LISTED_FIT_MIN = 115;
-  localparam int LISTED_FIT_MAX = 121;
+  localparam int LISTED_FIT_MIN = 114;
+  localparam int LISTED_FIT_MAX = 123;
   localparam int LISTED_DEGENERATE_MIN = 68;
   localparam int LISTED_DEGENERATE_MAX = 68;
   localparam int LISTED_FLAGGED_MIN = 119;
   localparam int LISTED_FLAGGED_MAX = 119;
-  localparam int LISTED_FETCH_MIN = 126;
-  localparam int LISTED_FETCH_MAX = 132;
+  localparam int LISTED_FETCH_MIN = 125;
+  localparam int LISTED_FETCH_MAX = 134;
   localparam int LISTED_CROP_MIN = (LANES == 4) ? 3295 : 6431;
   localparam int LISTED_CROP_MAX = (LANES == 4) ? 3360 : 6496;
 
@@ -69,19 +69,23 @@ module fit_latency_tb;
     DEGENERATE                                  // flagged degenerate
   } fit_kind_t;
 
-  localparam int CASES = 10;
+  // Cases from BIND on use the wide-span templates (section WIDE-SPAN
+  // TEMPLATES), which the one-beat ROI BIND binds.
+  localparam int CASES = 13;
   localparam int WARM_UP = 0;
   localparam int FLAGGED = 7;
+  localparam int BIND = 10;
 
   string      case_name [CASES] = '{"warm8", "fit2a", "fit2b", "fit5a", "fit5b", "fit8a", "fit8b", "scale8", "single1",
-                                    "spread8"};
-  int         case_beats [CASES] = '{8, 2, 2, 5, 5, 8, 8, 8, 1, 8};
-  int         case_class [CASES] = '{0, 1, 3, 0, 1, 3, 0, 0, 1, 2};
-  fit_kind_t  case_kind [CASES] = '{PLAIN, PLAIN, PLAIN, PLAIN, PLAIN, PLAIN, PLAIN, SCALE, DEGENERATE, DEGENERATE};
-  int         case_a [CASES] = '{700, 560, 880, 610, 930, 480, 820, 1500, 700, 640};    // rotation-scale, Q10
-  int         case_b [CASES] = '{150, 204, -310, -90, 260, 330, -40, 400, 0, 120};
-  int         case_x [CASES] = '{620, 410, 905, 300, 1210, 760, 540, 640, 512, 700};   // translation, pixels
-  int         case_y [CASES] = '{410, 260, 515, 880, 640, 330, 1020, 420, 300, 600};
+                                    "spread8", "bind1", "span30", "span7"};
+  int         case_beats [CASES] = '{8, 2, 2, 5, 5, 8, 8, 8, 1, 8, 1, 2, 2};
+  int         case_class [CASES] = '{0, 1, 3, 0, 1, 3, 0, 0, 1, 2, 1, 1, 3};
+  fit_kind_t  case_kind [CASES] = '{PLAIN, PLAIN, PLAIN, PLAIN, PLAIN, PLAIN, PLAIN, SCALE, DEGENERATE, DEGENERATE,
+                                    DEGENERATE, PLAIN, PLAIN};
+  int         case_a [CASES] = '{700, 560, 880, 610, 930, 480, 820, 1500, 700, 640, 700, 700, 700};  // rotation-scale, Q10
+  int         case_b [CASES] = '{150, 204, -310, -90, 260, 330, -40, 400, 0, 120, 0, 300, 300};
+  int         case_x [CASES] = '{620, 410, 905, 300, 1210, 760, 540, 640, 512, 700, 512, 600, 600};  // translation, pixels
+  int         case_y [CASES] = '{410, 260, 515, 880, 640, 330, 1020, 420, 300, 600, 300, 500, 500};
 
   // TEMPLATES
   // Points in crop pixels. Class 2 puts every point on one spot, so any ROI of
@@ -103,9 +107,20 @@ module fit_latency_tb;
     return 16'(16 * pixels + ((class_index == 2) ? 0 : 3 * index));
   endfunction
 
+  // WIDE-SPAN TEMPLATES
+  // The solver normalizes D, the template spread, which for two points is
+  // (u0 - u1)^2 + (v0 - v1)^2: it shifts D left by eight bits, then by one,
+  // one shift a cycle, until bit 37 is set, so the fit's length follows the
+  // bit length of D. New first two points, in Q12.4, give class 1 a D of
+  // 23171^2 (bit length 30, the shortest normalization) and class 3 a D of 64
+  // (bit length 7, the longest).
+  int wide_u [4][2] = '{'{0, 0}, '{-11585, 11586}, '{0, 0}, '{-4, 4}};
+  int wide_v [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
+
   // Keypoint k is template point k of the case's class under the case's
   // similarity transform, in Q12.4. Class 2 takes class 0's points instead,
-  // so that its keypoints are spread although its template is not.
+  // so that its keypoints are spread although its template is not. Cases
+  // from BIND on take the wide-span points.
   function automatic logic [31:0] keypoint(input int roi, input int beat);
     int u;
     int v;
@@ -116,6 +131,10 @@ module fit_latency_tb;
     if (case_class[roi] == 2) begin
       u = int'($signed(template_value(0, template_u[0][beat], beat)));
       v = int'($signed(template_value(0, template_v[0][beat], beat)));
+    end
+    if (roi >= BIND) begin
+      u = wide_u[case_class[roi]][beat];
+      v = wide_v[case_class[roi]][beat];
     end
     x = ((case_a[roi] * u - case_b[roi] * v) >>> 10) + 16 * case_x[roi];
     y = ((case_b[roi] * u + case_a[roi] * v) >>> 10) + 16 * case_y[roi];
@@ -669,7 +688,7 @@ module fit_latency_tb;
     // DEGENERATE
     // The read must see each degenerate fit at the edge that irq gives.
     write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0004);
-    for (int roi = FLAGGED + 1; roi < CASES; roi++) begin
+    for (int roi = FLAGGED + 1; roi < BIND; roi++) begin
       run_trial(roi, -1);
       irq_edges = trial_irq_edges;
       check_threshold(roi, irq_edges - read_offset + 1);
@@ -679,6 +698,28 @@ module fit_latency_tb;
     // SCALE BELOW ONE
     write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0000);
     for (int roi = WARM_UP + 1; roi < FLAGGED; roi++) begin
+      sweep(roi, threshold);
+      widen(fit_minimum, fit_maximum, threshold + read_offset - 1);
+      $display("%s fit counted %0d edges after the last beat (FIT_COUNT)", case_name[roi], threshold + read_offset - 1);
+    end
+
+    // WIDE SPAN
+    // The new points are committed and bound by a degenerate one-beat ROI,
+    // and the two fits that use them are swept as above.
+    for (int class_index = 1; class_index < 4; class_index += 2) begin
+      for (int point = 0; point < 2; point++) begin
+        write_register(8'(8 * class_index + point), {16'(wide_v[class_index][point]), 16'(wide_u[class_index][point])});
+      end
+    end
+    write_register(ADDRESS_CONTROL, 32'h0000_0001);
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0004);
+    run_trial(BIND, -1);
+    read_register(ADDRESS_CONTROL, data);
+    if (data[0] !== 1'b0) begin
+      fail("COMMIT still pending after the binding ROI");
+    end
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0000);
+    for (int roi = BIND + 1; roi < CASES; roi++) begin
       sweep(roi, threshold);
       widen(fit_minimum, fit_maximum, threshold + read_offset - 1);
       $display("%s fit counted %0d edges after the last beat (FIT_COUNT)", case_name[roi], threshold + read_offset - 1);
