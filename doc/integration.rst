@@ -710,7 +710,7 @@ or commit is named.
 
 Sign-off has no open item. ``signoff/pending`` holds one miss of a target
 of the specification, on every release: an ROI that reaches an idle engine
-is solved 115 to 121 ``clk_core`` edges after its last beat, against about
+is solved 114 to 123 ``clk_core`` edges after its last beat, against about
 60 cycles (``project:fit-latency:isolated_roi``, run record "Fit of an ROI
 on an idle engine"). It also holds the grade's DRC coverage
 (``project:drc-coverage:grade``, 41 windows with logic never drawn) and the

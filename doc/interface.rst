@@ -135,7 +135,7 @@ though both sets keep their contents.
 STATUS bits 3:0 are set by events: DONE when a quad with ``quad_last`` is
 taken, SCALE and DEGENERATE when a fit with that flag is solved, PROTOCOL on a
 landmark framing error. A fit is solved, and SCALE, DEGENERATE and FIT_COUNT
-change, 115 to 121 ``clk_core`` edges after the edge that takes the ROI's last
+change, 114 to 123 ``clk_core`` edges after the edge that takes the ROI's last
 beat (68 for a degenerate fit), or later while the fit before it waits for the
 fetch unit. PROTOCOL is set at the edge after the one that takes the eighth
 beat. Writing 1 clears a bit. An event in the same cycle as the clear wins.

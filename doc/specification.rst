@@ -38,7 +38,7 @@ Routing                             signals on M1 to M7
 Static IR drop                      at most 3% per rail, each SRAM at 2.5 mW
 Throughput                          12,544 / LANES cycles per crop, plus at most 64 in steady state
 Fit of an ROI on an idle engine     about 60 cycles, so that a crop that follows no other takes about
-                                    12,544 / LANES + 60. Missed: 115 to 121 ``clk_core`` edges from the
+                                    12,544 / LANES + 60. Missed: 114 to 123 ``clk_core`` edges from the
                                     edge that takes the last beat (68 for a degenerate fit), and 3,295 to
                                     3,360 cycles from first beat to last quad at LANES = 4 (unit bench
                                     ``fit_latency_tb``)
@@ -515,7 +515,7 @@ Routing                             signals on M1 to M7
 Static IR drop                      at most 3% per rail, each SRAM at 2.5 mW
 Throughput                          12,544 / LANES cycles per crop, plus at most 64 in steady state
 Fit of an ROI on an idle engine     about 60 cycles, so that a crop that follows no other takes about
-                                    12,544 / LANES + 60. Missed: 115 to 121 ``clk_core`` edges from the
+                                    12,544 / LANES + 60. Missed: 114 to 123 ``clk_core`` edges from the
                                     edge that takes the last beat (68 for a degenerate fit), and 3,295 to
                                     3,360 cycles from first beat to last quad at LANES = 4 (unit bench
                                     ``fit_latency_tb``)

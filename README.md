@@ -100,7 +100,7 @@ grade-baseline` on the working build of commit baea70b's flow, whose grade
 layout run release-2.0 rebuilt byte for byte and whose release 1.2 layout is
 run release-1.2's. The latency row comes from CI of commit 02a8bef, and the
 row of the fit on an idle engine from the unit bench `fit_latency_tb` in
-`make unit` and `make grade-unit` at commit 9198a00 (run record "Fit of an
+`make unit` and `make grade-unit` at commit 4842b4c (run record "Fit of an
 ROI on an idle engine").
 
 | Target | Limit | Release 2.0 | Release 1.2 |
@@ -122,7 +122,7 @@ ROI on an idle engine").
 | Routing layers | M1 to M7 | M2 to M7 | |
 | Router DRC, opens, shorts | 0 | 0 after the ECO (3 route-stage markers routed again), 0, 0 | 0 |
 | Crop cycles, steady state | <= 12,544 / LANES + 64 = 3,200 | 3,136 (LANES = 4), at 666 ps | |
-| Fit of an ROI on an idle engine, and its crop | about 60 cycles, so a crop that follows no other takes about 12,544 / LANES + 60 = 3,196 | **missed**: fit 115 to 121 edges after the last beat (68 degenerate), crop 3,295 to 3,360 cycles from first beat to last quad (LANES = 4) | |
+| Fit of an ROI on an idle engine, and its crop | about 60 cycles, so a crop that follows no other takes about 12,544 / LANES + 60 = 3,196 | **missed**: fit 114 to 123 edges after the last beat (68 degenerate), crop 3,295 to 3,360 cycles from first beat to last quad (LANES = 4) | |
 | Walker-to-output latency | <= 11 cycles | 9 (unit bench `lanes_tb` on the grade's sources, CI of 02a8bef) | |
 | Cells | about 85,000 placed | 83,998 synthesized, 102,144 routed | 82,326 synthesized, 100,389 routed |
 | Power, workload at TT | recorded | 243.4 mW | 228.5 mW |
@@ -172,14 +172,14 @@ so does the grade's DRC coverage (`project:drc-coverage:grade`); sign-off
 itself has no open item:
 
 * `project:fit-latency:isolated_roi`: an ROI that reaches an idle engine is
-  solved 115 to 121 `clk_core` edges after its last beat (68 for a
+  solved 114 to 123 `clk_core` edges after its last beat (68 for a
   degenerate fit), against about 60, so its crop takes 3,295 to 3,360
   cycles at LANES = 4 against about 3,196. The solver runs its moment,
   normalization, reciprocal, scale, translation and division steps one
   after another; only the steady state, where the next fit overlaps the
   crop before it, meets 12,544 / LANES + 64. The same on every release
-  (unit bench `fit_latency_tb` at commit 9198a00, in `make unit` and `make
-  grade-unit`, and in CI of f9a55b9).
+  (unit bench `fit_latency_tb` at commit 4842b4c, in `make unit` and `make
+  grade-unit`).
 * `project:checks:reset_xcheck`: the own reset X check fails in its
   register-port scenario on release 1.2 and on the grade alike (irq unknown
   in 444 of 504 samples; `make checks` in runs release-1.2 and
