@@ -88,4 +88,6 @@ again, as did ``make unit`` and ``make grade-unit``.
 CI of commit f9a55b9 (``NUM_CORES=8``, ``HOME`` empty) ran the bench in
 ``make unit``, ``eco-unit``, ``metal-unit`` and ``grade-unit`` and passed in
 3,154 s, its first four minutes beside CI of commit 888a92e, which passed
-too.
+too. CI of commit e05fd39 (``NUM_CORES=8``, ``HOME`` empty), with the two
+wide-span fits, ran the bench in the same four targets and passed in
+3,295 s.

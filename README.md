@@ -159,7 +159,8 @@ Closed in run release-2.0 (commit 541bf49) unless another run is named:
   50 seconds at `NUM_CORES=4`. CI of commit f9a55b9, with the unit bench
   `fit_latency_tb` in every release's unit benches, passed in 52 minutes
   34 seconds at `NUM_CORES=8` (its first four minutes beside CI of commit
-  888a92e, which also passed).
+  888a92e, which also passed). CI of commit e05fd39, with the bench's two
+  wide-span fits, passed in 54 minutes 55 seconds at `NUM_CORES=8`.
 * `make signoff` exits 2 on the listed reset X miss of releases 1.2 and
   2.0; in run release-2.0 `make grade-idle-mutants` also stopped at its
   start on the grade's ID, and the mended script, run on that run's build,
@@ -179,7 +180,7 @@ itself has no open item:
   after another; only the steady state, where the next fit overlaps the
   crop before it, meets 12,544 / LANES + 64. The same on every release
   (unit bench `fit_latency_tb` at commit 4842b4c, in `make unit` and `make
-  grade-unit`).
+  grade-unit`, and in CI of e05fd39).
 * `project:checks:reset_xcheck`: the own reset X check fails in its
   register-port scenario on release 1.2 and on the grade alike (irq unknown
   in 444 of 504 samples; `make checks` in runs release-1.2 and
