@@ -128,13 +128,13 @@ module fit_latency_tb;
     int y;
     u = int'($signed(template_value(case_class[roi], template_u[case_class[roi]][beat], beat)));
     v = int'($signed(template_value(case_class[roi], template_v[case_class[roi]][beat], beat)));
-    if (case_class[roi] == 2) begin
-      u = int'($signed(template_value(0, template_u[0][beat], beat)));
-      v = int'($signed(template_value(0, template_v[0][beat], beat)));
-    end
     if (roi >= BIND) begin
       u = wide_u[case_class[roi]][beat];
       v = wide_v[case_class[roi]][beat];
+    end
+    else if (case_class[roi] == 2) begin
+      u = int'($signed(template_value(0, template_u[0][beat], beat)));
+      v = int'($signed(template_value(0, template_v[0][beat], beat)));
     end
     x = ((case_a[roi] * u - case_b[roi] * v) >>> 10) + 16 * case_x[roi];
     y = ((case_b[roi] * u + case_a[roi] * v) >>> 10) + 16 * case_y[roi];
@@ -628,6 +628,19 @@ module fit_latency_tb;
     end
   endtask
 
+  // Sweeps ROIs first to last, each a fit of scale below one, into the fit
+  // figure; read_offset must be set.
+  int read_offset;                              // edges from the reference edge to the edge that takes the read
+
+  task automatic sweep_fits(input int first, input int last);
+    int threshold;
+    for (int roi = first; roi <= last; roi++) begin
+      sweep(roi, threshold);
+      widen(fit_minimum, fit_maximum, threshold + read_offset - 1);
+      $display("%s fit counted %0d edges after the last beat (FIT_COUNT)", case_name[roi], threshold + read_offset - 1);
+    end
+  endtask
+
   // JUDGEMENT
   task automatic judge(input string name, input int minimum, input int maximum, input int listed_minimum,
                        input int listed_maximum, input int goal);
@@ -646,7 +659,6 @@ module fit_latency_tb;
   // SEQUENCE
   int          irq_edges;
   int          threshold;
-  int          read_offset;                     // edges from the reference edge to the edge that takes the read
   logic [31:0] data;
 
   initial begin
@@ -697,11 +709,7 @@ module fit_latency_tb;
 
     // SCALE BELOW ONE
     write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0000);
-    for (int roi = WARM_UP + 1; roi < FLAGGED; roi++) begin
-      sweep(roi, threshold);
-      widen(fit_minimum, fit_maximum, threshold + read_offset - 1);
-      $display("%s fit counted %0d edges after the last beat (FIT_COUNT)", case_name[roi], threshold + read_offset - 1);
-    end
+    sweep_fits(WARM_UP + 1, FLAGGED - 1);
 
     // WIDE SPAN
     // The new points are committed and bound by a degenerate one-beat ROI,
@@ -719,11 +727,7 @@ module fit_latency_tb;
       fail("COMMIT still pending after the binding ROI");
     end
     write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0000);
-    for (int roi = BIND + 1; roi < CASES; roi++) begin
-      sweep(roi, threshold);
-      widen(fit_minimum, fit_maximum, threshold + read_offset - 1);
-      $display("%s fit counted %0d edges after the last beat (FIT_COUNT)", case_name[roi], threshold + read_offset - 1);
-    end
+    sweep_fits(BIND + 1, CASES - 1);
 
     // SUMMARY
     $display("FIGURE fit_edges %0d %0d", fit_minimum, fit_maximum);
