@@ -90,4 +90,5 @@ CI of commit f9a55b9 (``NUM_CORES=8``, ``HOME`` empty) ran the bench in
 3,154 s, its first four minutes beside CI of commit 888a92e, which passed
 too. CI of commit e05fd39 (``NUM_CORES=8``, ``HOME`` empty), with the two
 wide-span fits, ran the bench in the same four targets and passed in
-3,295 s.
+3,295 s, and CI of commit a601c6b, where one task runs both sweeps of fits
+of scale below one, passed in 2,787 s.

@@ -160,7 +160,9 @@ Closed in run release-2.0 (commit 541bf49) unless another run is named:
   `fit_latency_tb` in every release's unit benches, passed in 52 minutes
   34 seconds at `NUM_CORES=8` (its first four minutes beside CI of commit
   888a92e, which also passed). CI of commit e05fd39, with the bench's two
-  wide-span fits, passed in 54 minutes 55 seconds at `NUM_CORES=8`.
+  wide-span fits, passed in 54 minutes 55 seconds at `NUM_CORES=8`, and CI
+  of commit a601c6b, the bench's two sweep loops made one task, in 46
+  minutes 27 seconds.
 * `make signoff` exits 2 on the listed reset X miss of releases 1.2 and
   2.0; in run release-2.0 `make grade-idle-mutants` also stopped at its
   start on the grade's ID, and the mended script, run on that run's build,
